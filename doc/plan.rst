@@ -1,0 +1,395 @@
+PVD block specification
+=======================
+
+The ``pvd`` block is the pattern vector decompressor and per-pin format
+expander of one 32-pin tester channel ASIC. It takes a compressed pattern
+stream on four recovered-clock lanes, lines the lanes up, decodes tokens,
+replays loop bodies from an on-chip vector cache and produces, once per core
+cycle, drive and compare data for 32 pins. A 256-pin tester card carries
+eight of these ASICs, and all eight start a pattern on the same vector after
+the tester sync strobe.
+
+The block is one flat level in sky130hd with seven sky130 SRAMs, clocked by
+four lane clocks (100 MHz), the core clock (80 MHz) and the APB clock
+(50 MHz). It sustains one vector per core cycle, 80 Mvectors/s, whenever the
+stream compresses at least 2:1. Port and register tables are in the PVD
+interface document, which is the reference for verification.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane_data0..3 -> pvd_lane_rx -> pvd_elastic_buffer -> pvd_deskew
+        -> pvd_stream_fifo (256 x 64 SRAM + read-ahead window)
+        -> pvd_token_decoder -> pvd_loop_engine -> pvd_vector_cache
+        -> pvd_format_expander -> pin_out, vec_strobe
+
+=========================  ============  ===================================================
+unit                       clock         function
+=========================  ============  ===================================================
+``pvd_lane_rx`` (x4)       lane_clkN     marker lock, drops IDLE and markers, tags data
+``pvd_elastic_buffer`` x4  lane / core   32 x 18 flop FIFO, 6-bit Gray pointers
+``pvd_deskew``             core_clk      START hunt, one word per lane per cycle, marker check
+``pvd_stream_fifo``        core_clk      256 x 64 in two 256x32 SRAMs, 12-word read-ahead window
+``pvd_token_decoder``      core_clk      token groups, repeat, loop token checks, vector issue
+``pvd_loop_engine``        core_clk      8-level stack, descriptor table SRAM, next-line decision
+``pvd_vector_cache``       core_clk      512 x 128 in four 512x32 SRAMs, capture and bypass
+``pvd_format_expander``    core_clk      32 ``pvd_waveform_table`` slices and the east register
+``pvd_run_control``        core_clk      arm, start on the sync strobe, end, sticky errors
+``pvd_apb_regs``           pclk / core   APB slave, bridge to the core clock, registers
+=========================  ============  ===================================================
+
+The wrappers ``pvd_sram_256x32``, ``pvd_sram_512x32``, ``pvd_clock_gate``
+(sdlclkp), ``pvd_clock_mux``, ``pvd_sync`` and ``pvd_reset_sync`` hold every
+kit cell, so that the rest of the RTL names no library cell.
+
+Lane protocol
+-------------
+
+Each lane carries a 16-bit word and a flag, ``lane_markN``, launched on the
+lane's own recovered clock. A word with the flag low is a data word. A word
+with the flag high is a control word:
+
+==========  =========  ==========================================================
+code        name       meaning
+==========  =========  ==========================================================
+``16'h0F0F``  IDLE     no data; dropped
+``16'hA55A``  ALIGN    alignment marker; dropped, the next data word is tagged
+``16'hA5F0``  START    start-of-pattern marker; dropped, the next data word is tagged
+other       invalid    a code error; the lane loses lock
+==========  =========  ==========================================================
+
+The source sends a marker (ALIGN or START) in every 256th word slot of a lane,
+counting every word, idles included. Markers are sent on all four lanes in the
+same slot of each lane's own word count. A pattern's stream begins with a
+START on all four lanes, and every other marker is an ALIGN.
+
+The lane receiver hunts for lock after reset. It is locked after two markers
+exactly 256 words apart. While locked, a missing marker in its slot, a marker
+outside its slot or an invalid code drops lock and the receiver hunts again.
+Data words are passed to the elastic buffer only while locked. The first data
+word after a marker carries a 2-bit tag (1 for ALIGN, 2 for START). When a
+second marker comes before any data word, START takes precedence over ALIGN.
+
+Elastic buffers and deskew
+--------------------------
+
+Each elastic buffer is a 32 x 18 flop FIFO (16 data bits and the tag) with
+6-bit Gray pointers, written on the lane clock and read on the core clock. A
+write into a full buffer drops the word and sets a sticky overflow flag. Each
+buffer keeps a high-water mark of its core-side level, cleared when a pattern
+is armed.
+
+The deskew runs on the core clock in three states:
+
+``HUNT``
+  entered when a pattern is armed. A lane whose head word is not START-tagged
+  is popped (the word is discarded). When all four heads carry the START tag,
+  the deskew enters RUN.
+``RUN``
+  when all four buffers are non-empty, one word is popped from each and the
+  four form a 64-bit stream word (lane 0 in bits 15:0) that is written to the
+  stream FIFO. The ALIGN tags must pop together: a word group in which some
+  but not all lanes carry a tag is a marker error. A START tag on any head
+  ends RUN without popping: that is the next pattern, which waits in the
+  buffers for the next arm (state PARK).
+``STOP``
+  entered on a stream error or an abort; nothing is popped until the next arm.
+
+After an abort, the words of the old stream still in the buffers are
+discarded by the next HUNT, so the next pattern always begins at its own
+START and never inside the old stream.
+
+Depth of the elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer must hold eight words of skew plus the words that arrive during the
+pointer round trip and a burst margin. The round trip is two core cycles of
+synchronizer, one of deskew decision and two lane cycles of synchronizer on
+the return path, about 60 ns, or 6 lane words. The lanes run at 100 MHz
+against 80 MHz of consumption, so a burst of 32 data words grows the level by
+up to 32 x (1 - 80/100) = 6.4 words. With 8 + 6 + 7 = 21 words and a margin of
+about a half, 32 entries are used, which also keeps the Gray pointers a power
+of two.
+
+Stream FIFO, read-ahead window and flow control
+-----------------------------------------------
+
+The stream FIFO holds 256 words of 64 bits in two 256x32 SRAMs, port 0 writing
+and port 1 reading. SRAM read data arrives after the falling edge and is
+captured on the next rising edge into the read-ahead window, a shift register
+of 12 words. The FIFO level in the interface document is the number of words
+in the SRAMs plus the words in the window.
+
+The decoder may consume up to 20 units (five words) in one cycle. A run of
+literals at one vector per cycle consumes 9 units per cycle against a refill
+of 4, so a full window of 12 words (48 units) sustains a run of eight
+literals: after k literals the window holds 48 + 4k - 9k units, which is
+still 13 units, enough for the ninth group's header, at k = 7. The bench
+runs runs of 2 to 8 literals between repeats.
+
+``stream_hold`` tells the source to pause. It is registered on the core
+clock, set while the FIFO level is at or above ``HOLD_LEVEL`` (default 160)
+or any elastic buffer holds 24 or more words, and cleared otherwise. The
+source treats it as asynchronous and stops sending data words (IDLE and
+markers stay in their slots) within 400 ns of its rise. Above the default
+level there are 96 free words. In the worst case the source sends 40 more
+words per lane before it stops, and the elastic buffers hold at most 32, so
+72 words arrive after the rise and 24 words of margin remain. A pattern that
+replays from the cache consumes no input, so without this output the source
+would overflow the FIFO in about 3 us, and a source whose clock is 200 ppm
+fast would overflow it after about 8 ms of a 2:1 pattern.
+
+Tokens
+------
+
+A token unit is 16 bits. A stream word holds four units, lane 0 first. The
+opcode is in bits 15:12 of the first unit of a token.
+
+======  ============  =======  ===============================================
+opcode  token         units    meaning
+======  ============  =======  ===============================================
+0       PAD           1        skipped
+1       LITERAL       9        the next eight units are a vector
+2       REPEAT        1        bits 11:0 give N (1 to 4095): the last vector N more times
+3       LOOP_BEGIN    1        bits 7:0 give the descriptor number
+4       LOOP_END      1        closes the innermost open loop
+5       HALT          1        ends the pattern
+6-15    invalid       1        pattern error
+======  ============  =======  ===============================================
+
+A vector is 128 bits, four bits of symbol per pin, pin p in bits 4p+3:4p. Unit
+i of a literal's payload (i = 0 to 7) holds vector bits 16i+15:16i.
+
+The decoder takes one group per cycle from the head of the window. A group is
+any number of PAD, LOOP_BEGIN and LOOP_END tokens followed by one LITERAL,
+REPEAT or HALT, and must fit in 20 units. The loop tokens ride on the vector
+of their group: the loop-begins push before the vector, and the loop-ends are
+counted and checked by the loop engine. A REPEAT issues the last vector N
+times, one per cycle, with the group's loop tokens on the first of them.
+
+Descriptors are numbered in program order, so a pattern's loop-begins name
+0, 1, 2 and so on, in the order in which they stand in the stream. A
+loop-begin that names any other number is a pattern error. A REPEAT before the
+first literal, a REPEAT of 0, an invalid opcode and a group that does not fit
+in 20 units while the window holds at least six words are pattern errors.
+
+Loop engine
+-----------
+
+A descriptor is one 32-bit word of the descriptor table:
+
+=======  ===============================================
+bits     field
+=======  ===============================================
+8:0      start line in the vector cache
+17:9     body length minus one (1 to 512 lines)
+29:18    count minus one (1 to 4096 passes)
+31:30    zero
+=======  ===============================================
+
+Every vector issued while at least one loop is open and the engine streams
+(first pass) is written to the next cache line, literal or repeated. The
+first line of an outermost loop is its descriptor's start line, and every
+nested loop's start line must equal the line that its first vector is written
+to (else a pattern error). A push whose end line lies beyond 511 is a
+pattern error. The engine ends a first pass at the descriptor's end line, so
+a body that streams more lines than its descriptor states is flagged by the
+loop-end check below when its next streamed vector comes up. A descriptor
+holds at most 512 lines, so a body of more than 512 lines is always flagged
+and no cache line is overwritten. A long wait inside a body is coded as a
+one-line inner loop with a large count.
+
+Each of the eight stack levels is held in flops: descriptor number, start
+line, end line (start plus length minus one, formed at push), remaining
+passes, reload count, and the saved descriptor queue described below. In
+every cycle the line that was just issued is compared with every open level's
+end line in parallel. The innermost level that ends on this line and has
+passes left jumps back to its start line, and every level inside it that
+starts on that same line is re-armed with its full count. Levels that end on
+this line with no passes left pop. Loops that begin on the next line are
+pushed in the same cycle. A loop with a count of one is pushed like any
+other and pops at its end line.
+
+While every open level is in its first pass, the engine streams: the next
+vector comes from the decoder. Once a level jumps back, the engine replays
+from the cache and takes nothing from the decoder until that level pops. In a
+replay, the loops met inside the body are the descriptors after the jumping
+level's own, in program order, and a descriptor is pushed when the next line
+equals its start line. A descriptor at or beyond the stream's next expected
+loop-begin is never pushed during a replay, so a stale table entry after the
+last loop is never taken.
+
+Descriptors come from the table through a queue of the next eight in program
+order, kept in flops and refilled from SRAM port 1, one per cycle. At a push,
+the level saves the seven queue entries after its own descriptor. At a jump,
+that saved copy is restored, so the loops that share the jumping level's
+first line are pushed in the same cycle, even when later loops in the body
+used the same stack levels in between.
+
+The loop-ends of a group must equal the number of levels whose first pass
+ended on the previous streamed vector; a mismatch is a pattern error. HALT
+with open levels is a pattern error.
+
+Shapes that the engine rejects
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each raises the sticky pattern error at the loop-begin or vector that shows
+it, and the interface document lists the cause codes.
+
+* A ninth nested level.
+* A push whose descriptor is not yet in the queue. The queue holds eight and
+  refills one per cycle, so more than eight loop-begins on one vector, or a
+  run of pushes that outpaces the refill, is rejected. The pattern compiler
+  keeps at most eight loop-begins on any one line and at most one more per
+  line after that until the queue has refilled.
+* A group that does not fit in 20 units (more than eleven loop tokens before
+  a literal).
+
+Pipeline and latency
+--------------------
+
+=====  ====================================================================
+edge   stage
+=====  ====================================================================
+E0     token group at the head of the read-ahead window
+E1     realigned group in the decoder's parse register
+E2     vector issue register, with pushes and loop-end count
+E3     loop engine decision registered into the cache SRAM (write of a
+       streamed vector, or read of a replayed line) and the bypass register
+E4     128-bit cache capture register, or the bypassed streamed vector
+E5     symbol register in each pin slice
+E6     east output register (``pin_out``, ``vec_strobe``)
+=====  ====================================================================
+
+A streamed vector passes E0 to E6 in six cycles when the engine takes it at
+once, and a replayed or repeated vector joins at E3. From E3 to the pins the
+pipeline is the same for every vector, so the latency is identical for
+streamed and replayed vectors.
+
+A pattern is armed over APB (``CTRL.ARM``). The block is primed when the
+deskew has found START, the first vector waits in E2 with its leading pushes
+ready, and the FIFO level is at least ``PREFILL`` (default 64 words). Let edge
+t be the first core clock edge at which ``sync_strobe`` is sampled high while
+the block is armed. If it is primed at that edge, the engine takes the first
+vector at edge t+1 and the first vector is on ``pin_out``, with
+``vec_strobe`` high, from edge t+4 on. From then on one vector is driven per
+cycle until the pattern ends. If the block is not primed at edge t, it sets
+the sticky start error and keeps the outputs safe. Every ASIC on a card
+therefore either starts on the same vector or reports that it could not.
+
+The least time from lane lock to the strobe is the time to receive the
+START, fill ``PREFILL`` words and prime the decoder: at 2:1 with four lanes
+at full rate, 64 words take 64 core cycles, plus about 12 cycles of
+synchronizers and pipeline, so software waits for ``STATUS.PRIMED`` or at
+least 1 us after the START has been sent.
+
+Errors
+------
+
+During a pattern (from arm to its end) the following set a sticky bit in
+``ERROR``, stop FIFO writes and end the pattern: a start error, an underrun
+(the engine needs a streamed vector and none waits in E2), a lost lane lock,
+an elastic buffer reset from either side, an elastic buffer overflow, a
+stream FIFO overflow, a marker error and a pattern error. The east output
+register is forced to the safe value from the edge after the error bit is
+set, so no vector from after the fault reaches the pins. The safe value of a
+pin is drive 0, drive enable 0, expect 0, mask 1 and edge set 0, and
+``vec_strobe`` is low. A symbol at or above ``WT_DEPTH`` drives the safe value
+on its pin and sets the sticky symbol bit, and the pattern goes on.
+
+Clocks, modes and resets
+------------------------
+
+=================  ==========  ========  =====================  ======
+clock              source      period    setup uncertainty      mode
+=================  ==========  ========  =====================  ======
+lane_clk0..3       own pins    10.0 ns   0.30 ns                func
+core_clk           core_clk    12.5 ns   0.375 ns               func
+pclk               pclk        20.0 ns   0.60 ns                func
+scan_clk           core_clk    50.0 ns   1.50 ns                shift
+=================  ==========  ========  =====================  ======
+
+Hold uncertainty is 0.05 ns for every clock. In ``shift`` mode ``test_mode``
+is 1 and each ``pvd_clock_mux`` passes the core clock pin to the lane and APB
+domains. The lane and APB clock muxes sit beside their own clock pins.
+
+Each domain has its own active-low reset pin. Its own logic sees it through
+``pvd_reset_sync``: asserted asynchronously, released on the second clock
+edge. ``test_mode`` bypasses the synchronizers. Where a reset must also clear
+the other side of an elastic buffer or of the APB bridge, it is synchronized
+into that side in assertion and release, and used there as a synchronous
+clear. This keeps the other side's pointers and status from changing
+asynchronously under logic that is not in reset.
+
+=============  ======================================================================  =======
+reset          what it clears                                                          minimum
+=============  ======================================================================  =======
+lane_rst_nN    lane N receiver and lock, both sides of buffer N; during a pattern      50 ns
+               it is a stream error
+core_rst_n     all core logic, the core side of every buffer and of the bridge, and    80 ns
+               through synchronizers the lane side of every buffer and the APB side
+               of the bridge
+presetn        APB registers and both sides of the bridge                              80 ns
+=============  ======================================================================  =======
+
+Each minimum is four periods of the slowest clock that the reset must reach,
+which covers the two synchronizer stages, one cycle for the clear to act and
+one cycle of margin for the phase between the clocks. While a domain or its
+partner side is in reset, the ports in front of it accept nothing: a lane
+drops its words, an APB access to the core ends with ``pslverr``, and the
+east outputs are safe with ``vec_strobe`` low.
+
+Crossings
+---------
+
+===============================================  ===================================
+from, to                                         scheme and bound
+===============================================  ===================================
+lane write pointer (Gray, 6 bits), to core       two-flop synchronizer, 8 ns, skew 1 ns
+core read pointer (Gray, 6 bits), to lane        two-flop synchronizer, 8 ns, skew 1 ns
+buffer storage, to core read mux                 qualified by the synchronized pointer, 8 ns
+lane lock and overflow flags, to core            synchronizer, 8 ns
+APB request toggle and held data, to core        synchronizer and qualified, 8 ns
+core acknowledge toggle and read data, to pclk   synchronizer and qualified, 8 ns
+each reset, and its partner-side copies          reset synchronizer, 8 ns
+``stream_hold``, to the source                   asynchronous at the source
+===============================================  ===================================
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: APB, pclk, presetn
+    +--------+------------+-----------+--------------------------------+---------+
+    | lane 0 | fifo0 (MX) |           |  cache0 (R0)     cache1 (R0)   |  pin    |
+    | lane 1 |  read ports|  decoder  | ==== cache channel: din, dout, | slices  |
+    | lane 2 | fifo1 (R0) |  loop     |      capture registers ======= |  0..31  |
+    | lane 3 |   desc     |  engine   |  cache2 (MX)     cache3 (MX)   | + output|
+    +--------+------------+-----------+--------------------------------+---------+
+    south: core_clk, sync_strobe, core_rst_n, test and scan
+
+Utilization is standard cells plus SRAMs over the core area, 46% at the
+floorplan on the scan netlist, and the floorplan script derives the outline
+from the synthesized area at an aspect of 1.6:1. The SRAMs take about
+1.71 mm2 (three of 479.8 x 397.5 um and four of 683.1 x 416.5 um). Each lane's
+receiver, buffer and pointer synchronizers sit in a region beside its pins on
+the west edge, lane 0 northmost. The FIFO macros face their read ports into
+the channel between them. The cache macros form a 2 x 2 block whose port-0
+edges face a central channel of about 120 um, which carries the 128-bit write
+data in and the read data out. At least 142 nets cross that channel, which
+needs more than the 88 met3 tracks of a 60 um gap. The capture and bypass
+registers sit in it in a placement region. Other channels are at least 60 um
+wide with soft blockages. The ``core_clk`` pin is in the middle of the south
+edge.
+
+Power
+-----
+
+VDD and VSS run on met1 rails, met4 vertical straps and met5 horizontal
+straps. The SRAMs' ``vccd1`` and ``vssd1`` rings on met4 are reached by the
+met5 straps. Signals route on met1 to met4. The static drop is at most 3% per
+rail with each SRAM taken at 5 mW, with the block fed at the ends of its met5
+straps.
