@@ -1,0 +1,219 @@
+// Elastic buffer between a lane clock and the core clock. A 32-entry flop
+// FIFO of tagged lane words with 6-bit Gray pointers, each pointer passed to
+// the other side through a two-flop synchronizer. Each side's reset reaches
+// the other side through a synchronizer and clears its pointers and flags
+// there synchronously, so nothing is reset across the crossing.
+module pvd_elastic_buffer (
+    input  logic        wr_clk,
+    input  logic        wr_rst_n,
+    input  logic        wr_valid,
+    input  logic [17:0] wr_data,
+    input  logic        wr_locked,
+
+    input  logic        rd_clk,
+    input  logic        rd_rst_n,
+    input  logic        rd_pop,
+    output logic        rd_valid,
+    output logic [17:0] rd_data,
+    output logic [5:0]  rd_level,
+    input  logic        rd_hwm_clear,
+    output logic [5:0]  rd_hwm,
+    output logic        rd_locked,
+    output logic        rd_overflow,
+    output logic        rd_partner_reset
+);
+
+    localparam int Depth = 32;
+
+    // Gray conversion
+    function automatic logic [5:0] to_gray(input logic [5:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [5:0] to_binary(input logic [5:0] gray);
+        logic [5:0] value;
+        value[5] = gray[5];
+        for (int bit_index = 4; bit_index >= 0; bit_index--) begin
+            value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+        end
+        return value;
+    endfunction
+
+    // core reset and read pointer into the lane side
+    logic       wr_partner_rst_n;
+    logic       wr_clear;
+    logic [5:0] wr_rd_gray;
+
+    pvd_sync #(
+        .WIDTH (1)
+    ) u_wr_partner_reset (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (rd_rst_n),
+        .q     (wr_partner_rst_n)
+    );
+
+    assign wr_clear = !wr_partner_rst_n;
+
+    logic [5:0] rd_gray_q;
+
+    pvd_sync #(
+        .WIDTH (6)
+    ) u_rd_pointer_sync (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (rd_gray_q),
+        .q     (wr_rd_gray)
+    );
+
+    // write pointer
+    logic [5:0] wr_bin_q;
+    logic [5:0] wr_gray_q;
+    logic       wr_overflow_q;
+    logic       wr_full;
+    logic       wr_write;
+    logic [5:0] wr_bin_next;
+
+    assign wr_full     = (wr_gray_q == {~wr_rd_gray[5:4], wr_rd_gray[3:0]});
+    assign wr_write    = wr_valid && !wr_full && !wr_clear;
+    assign wr_bin_next = wr_bin_q + 6'd1;
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_bin_q      <= '0;
+            wr_gray_q     <= '0;
+            wr_overflow_q <= 1'b0;
+        end else if (wr_clear) begin
+            wr_bin_q      <= '0;
+            wr_gray_q     <= '0;
+            wr_overflow_q <= 1'b0;
+        end else begin
+            if (wr_write) begin
+                wr_bin_q  <= wr_bin_next;
+                wr_gray_q <= to_gray(wr_bin_next);
+            end
+            if (wr_valid && wr_full) begin
+                wr_overflow_q <= !wr_overflow_q;
+            end
+        end
+    end
+
+    // Storage has no reset on purpose. A lane reset must never change a word
+    // under the core-side read mux, which reads it on the core clock.
+    logic [17:0] storage_q [Depth];
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_write) begin
+            storage_q[wr_bin_q[4:0]] <= wr_data;
+        end
+    end
+
+    // lane reset and lock flag into the core side
+    logic rd_partner_rst_n;
+    logic rd_clear;
+
+    pvd_sync #(
+        .WIDTH (1)
+    ) u_rd_partner_reset (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_rst_n),
+        .q     (rd_partner_rst_n)
+    );
+
+    assign rd_clear         = !rd_partner_rst_n;
+    assign rd_partner_reset = rd_clear;
+
+    pvd_sync #(
+        .WIDTH (1)
+    ) u_locked_sync (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_locked),
+        .q     (rd_locked)
+    );
+
+    // write pointer and overflow toggle into the core
+    logic [5:0] rd_wr_gray_sync;
+    logic       rd_overflow_sync;
+
+    pvd_sync #(
+        .WIDTH (6)
+    ) u_wr_pointer_sync (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_gray_q),
+        .q     (rd_wr_gray_sync)
+    );
+
+    pvd_sync #(
+        .WIDTH (1)
+    ) u_overflow_sync (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_overflow_q),
+        .q     (rd_overflow_sync)
+    );
+
+    // A lane reset clears the write pointer and toggle asynchronously, so a
+    // torn value can leave the synchronizer. One more stage here makes the
+    // synchronized lane reset arrive no later than that value, and the clear
+    // masks it.
+    logic [5:0] rd_wr_gray_q;
+    logic       rd_overflow_q;
+    logic       rd_overflow_seen_q;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_wr_gray_q       <= '0;
+            rd_overflow_q      <= 1'b0;
+            rd_overflow_seen_q <= 1'b0;
+        end else begin
+            rd_wr_gray_q       <= rd_wr_gray_sync;
+            rd_overflow_q      <= rd_overflow_sync;
+            rd_overflow_seen_q <= rd_overflow_q;
+        end
+    end
+
+    assign rd_overflow = (rd_overflow_q != rd_overflow_seen_q) && !rd_clear;
+
+    // read pointer
+    logic [5:0] rd_bin_q;
+    logic [5:0] rd_bin_next;
+    logic [5:0] rd_wr_bin;
+    logic       rd_read;
+
+    assign rd_wr_bin   = to_binary(rd_wr_gray_q);
+    assign rd_level    = rd_clear ? 6'd0 : (rd_wr_bin - rd_bin_q);
+    assign rd_valid    = (rd_level != 6'd0);
+    assign rd_read     = rd_pop && rd_valid;
+    assign rd_bin_next = rd_bin_q + 6'd1;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_bin_q  <= '0;
+            rd_gray_q <= '0;
+        end else if (rd_clear) begin
+            rd_bin_q  <= '0;
+            rd_gray_q <= '0;
+        end else if (rd_read) begin
+            rd_bin_q  <= rd_bin_next;
+            rd_gray_q <= to_gray(rd_bin_next);
+        end
+    end
+
+    // head word, only while the synchronized pointer shows it written
+    assign rd_data = rd_valid ? storage_q[rd_bin_q[4:0]] : '0;
+
+    // high-water mark
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_hwm <= '0;
+        end else if (rd_hwm_clear) begin
+            rd_hwm <= rd_level;
+        end else if (rd_level > rd_hwm) begin
+            rd_hwm <= rd_level;
+        end
+    end
+
+endmodule
