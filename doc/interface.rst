@@ -79,7 +79,10 @@ If ``sync_strobe`` is sampled high at core clock edge t while the block is
 armed and primed, the first vector of the pattern is on ``pin_out`` with
 ``vec_strobe`` high from edge t+4, and one vector follows at each later edge
 until the pattern ends. ``vec_strobe`` is low and every pin byte is safe from
-the edge after the last vector, and from the edge after an error bit is set.
+the edge after the last vector. After a pattern error or an underrun, the
+vectors issued before the faulting group still reach the pins and nothing
+follows them. After any other error bit (0 and 2 to 6) is set, the pins are
+safe from the next edge.
 
 APB
 ---

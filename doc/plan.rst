@@ -292,12 +292,25 @@ During a pattern (from arm to its end) the following set a sticky bit in
 ``ERROR``, stop FIFO writes and end the pattern: a start error, an underrun
 (the engine needs a streamed vector and none waits in E2), a lost lane lock,
 an elastic buffer reset from either side, an elastic buffer overflow, a
-stream FIFO overflow, a marker error and a pattern error. The east output
-register is forced to the safe value from the edge after the error bit is
-set, so no vector from after the fault reaches the pins. The safe value of a
-pin is drive 0, drive enable 0, expect 0, mask 1 and edge set 0, and
-``vec_strobe`` is low. A symbol at or above ``WT_DEPTH`` drives the safe value
-on its pin and sets the sticky symbol bit, and the pattern goes on.
+stream FIFO overflow, a marker error and a pattern error.
+
+A pattern error and an underrun end the pattern at the group that shows
+them: every vector issued before that group reaches the pins, and none
+after it. The decoder stops at a faulting group and holds its cause. The
+error is reported when the engine reaches that point, that is when it needs
+the next streamed vector and finds the decoder stopped, and it is then
+counted as a pattern error with the decoder's cause rather than an
+underrun. A decoder fault found while the block is armed and not yet
+running is reported at once. The stream errors (lock, buffer reset and
+overflow, FIFO overflow, marker) come from outside the vector flow, so the
+east output register is forced to the safe value from the edge after their
+error bit is set, and the vectors still in the pipeline are dropped.
+
+The safe value of a pin is drive 0, drive enable 0, expect 0, mask 1 and
+edge set 0, and ``vec_strobe`` is low. A symbol at or above ``WT_DEPTH``
+drives the safe value on its pin and sets the sticky symbol bit, and the
+pattern goes on. After HALT, the last vectors drain through the pipeline and
+the outputs are safe from the edge after the last one.
 
 Clocks, modes and resets
 ------------------------

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+after the specification was written. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named as in the testbench (``+test=NAME``), and cases as in
+``tests/cases``. The status column says whether the covering test has been run
+and passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR1
+     - Nested loops that share a first or last line, for example A x2 { a,
+       B x3 { b, c } } with B ending on A's last line (14 vectors), or
+       A x2 { B x3 { X } }, lose a cycle or a pass when the engine keeps only
+       the stack top and one next-inner start.
+     - high
+     - All eight levels in flops, end line formed at push, parallel end
+       compares, re-arm of levels that share the start, pushes from flopped
+       descriptors, a descriptor queue and a saved copy per level.
+     - ``+test=loops`` with ``dr1_*``; engine unit bench; engine Murphi model
+     - open
+   * - DR2
+     - "a, b, repeat 3" is 2.1:1, but with the fixed latency starting at the
+       FIFO read the second literal comes two reads later, so 5 vectors take
+       6 cycles.
+     - high
+     - A read-ahead window after the FIFO, counted in the deskew buffer. The
+       fixed pipeline runs from the window head to the east register.
+     - ``+test=workload`` (``FIGURE mvectors_per_s``), ``+test=literal_runs``
+     - open
+   * - DR3
+     - Loop tokens that take a vector issue slot leave two empty cycles in
+       "z, repeat 7, loop-begin A, loop-begin B, a, loop-end, loop-end".
+     - high
+     - Loop tokens are parsed with the next vector token in one group and
+       ride on its issue.
+     - ``+test=loops`` with ``dr3_loop_tokens``
+     - open
+   * - DR4
+     - A start gated on the prefill level lets two ASICs with skews 0 and 8
+       start up to 8 cycles apart, silently.
+     - high
+     - Start a fixed number of cycles after the registered strobe. If not
+       primed, set the sticky start error and keep the outputs safe.
+     - ``+test=latency`` (skews 0 to 8, +-200 ppm, strobe stepped across the
+       fill window), ``+test=errors``
+     - open
+   * - DR5
+     - A 16-entry elastic buffer overflows at 8 words of skew with bursts of
+       24 data words.
+     - high
+     - 32 entries with 6-bit Gray pointers, depth derived in the
+       specification, sticky overflow, high-water marks.
+     - ``+test=errors`` (skew 8, bursts of 32 data and 8 idle words)
+     - open
+   * - DR6
+     - A lane reset or lost lock during a pattern splices the stream.
+     - high
+     - Lost lock, buffer reset or overflow, FIFO overflow and marker error end
+       the pattern with a sticky error and safe outputs.
+     - ``+test=resets``, ``+test=errors``; lanes Murphi model
+     - open
+   * - DR7
+     - A marker that takes a FIFO slot makes an exactly 2:1 stream underrun.
+     - medium
+     - Markers are dropped at the receiver and tag the next data word.
+     - ``+test=long`` (``long_2to1`` at +200 and -200 ppm)
+     - open
+   * - DR8
+     - A repeat inside a body fills cache lines, and a body over 512 lines
+       overwrites line 0.
+     - medium
+     - Every first-pass vector takes a line. A body longer than its
+       descriptor is a pattern error, and a descriptor cannot describe more
+       than 512 lines.
+     - ``+test=loops`` (511, 512), ``+test=body_errors`` (513, 602)
+     - open
+   * - DR9
+     - ``presetn`` alone after an odd number of accesses flips the request
+       toggle, and the core repeats the held write.
+     - medium
+     - Both bridge sides are cleared by either reset, and an access in flight
+       ends with ``pslverr``.
+     - ``+test=reset_phase``
+     - open
+   * - DR10
+     - 142 nets cross a 60 um channel of 88 met3 tracks, and the soft
+       blockage keeps the capture flops away from ``dout0``.
+     - low to medium
+     - A 120 um cache channel with a placement region for the capture and
+       bypass registers.
+     - Floorplan check and global-route overflow map of the placed run
+     - open
+   * - R1
+     - A 2:1 pattern from a source whose clock is 200 ppm fast overflows a
+       half-full FIFO after about 8 ms, and a replay with the source still
+       sending fills it in 3.2 us. No port paces the source.
+     - high
+     - ``stream_hold`` output from the FIFO and buffer levels, with the
+       source's response time and the threshold derived in the
+       specification.
+     - ``+test=long`` (stream_hold exercised), ``+test=loops``
+     - open
+   * - R2
+     - After an abort, the next ALIGN inside the old stream looks like the
+       start of the next pattern, so the decoder starts in the middle of old
+       data with no error.
+     - high
+     - A START marker of its own. Arming flushes the FIFO and window, and the
+       deskew discards words until START stands at all four heads.
+     - ``+test=errors`` (abort then re-arm), lanes Murphi model
+     - open
+   * - R3
+     - With one-ahead prefetch, an outer loop over lines 0 to 2 with loops 1
+       to 7 on line 1 and loops 8 to 14 on line 2 cannot push seven
+       descriptors when it jumps back.
+     - high
+     - A queue of the next eight descriptors in flops, saved by each level at
+       its push and restored at its jump.
+     - ``+test=loops`` with ``dr1_queue``; engine unit bench
+     - open
+   * - R4
+     - A lane or APB reset alone clears the other side of its buffer or
+       bridge asynchronously, under deskew or core logic that is not in
+       reset, so pointers and status can be captured half-changed.
+     - high
+     - Each reset reaches the other side through a synchronizer in assertion
+       and release and acts there as a synchronous clear. Minimum reset
+       lengths cover the synchronizers.
+     - ``+test=resets``, ``+test=reset_phase``; lanes Murphi model
+     - open
+   * - R5
+     - An eight-word read-ahead window cannot sustain eight back-to-back
+       literals: after k literals it holds 32 + 4k - 9k units, too few for
+       the sixth.
+     - medium
+     - Twelve words, derived in the specification.
+     - ``+test=literal_runs``
+     - open
+   * - R6
+     - An APB access in the first cycles after ``presetn`` ends, while the
+       core side still sees the synchronized reset, would be dropped and
+       leave ``pready`` low for ever.
+     - medium
+     - The APB side answers ``pslverr`` until the core side reports ready
+       through a synchronized flag.
+     - ``+test=reset_phase``, ``+test=resets``
+     - open

@@ -1,0 +1,507 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import random
+import re
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pvd_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+SYMBOL_RANGE_DEPTH = 12
+
+
+def read_wt_depth(top=ROOT / "rtl" / "pvd.sv"):
+    match = re.search(r"parameter\s+int\s+WT_DEPTH\s*=\s*(\d+)", Path(top).read_text())
+    if not match:
+        raise SystemExit(f"no WT_DEPTH default found in {top}")
+    return int(match.group(1))
+
+
+@dataclass
+class Case:
+    name: str
+    tokens: list
+    table: list
+    depth: int
+    program: list = None
+    start_line: int = 0
+
+
+class Vectors:
+    """Random vectors whose symbols all lie below the table depth."""
+
+    def __init__(self, rng, depth):
+        self.rng = rng
+        self.depth = depth
+
+    def one(self, high_pins=()):
+        vector = 0
+        for pin in range(model.PINS):
+            if pin in high_pins:
+                symbol = self.rng.randrange(self.depth, 16)
+            else:
+                symbol = self.rng.randrange(self.depth)
+            vector |= symbol << (4 * pin)
+        return vector
+
+    def run(self, count):
+        return [self.one() for _ in range(count)]
+
+
+def refill_repeat(literals):
+    # repeat that brings the read-ahead window back to 48 units after a run
+    return -(-(5 * literals + 1) // 4)
+
+
+def waveform_tables(rng):
+    tables = []
+    choices = [byte for byte in range(256) if byte != model.SAFE_BYTE]
+    for _ in range(model.PINS):
+        tables.append(rng.sample(choices, model.TABLE_ENTRIES))
+    return tables
+
+
+def legal(name, program, depth, start_line=0):
+    encoded = model.encode(program, start_line)
+    return Case(name, encoded.tokens, encoded.table, depth, program, start_line)
+
+
+def raw_case(name, tokens, loops, depth):
+    # bodies longer than a descriptor can hold get the longest one
+    table = [0] * model.TABLE_SIZE
+    for number, (start, length, count) in enumerate(loops):
+        table[number] = model.descriptor_word(start, min(length, model.BODY_MAX), count)
+    return Case(name, tokens, table, depth)
+
+
+# Legal patterns
+
+def workload(vectors):
+    rng = vectors.rng
+    program = []
+    loops_placed = 0
+    while model.vector_count(program) < 3950:
+        choice = rng.random()
+        if choice < 0.08 and loops_placed < 10:
+            loops_placed += 1
+            inner = [vectors.one(), ("repeat", rng.randint(1, 3))]
+            if rng.random() < 0.5:
+                inner = [("loop", rng.randint(2, 3), [vectors.one()]), *inner]
+            body = [*vectors.run(2), ("repeat", refill_repeat(2)),
+                    ("loop", rng.randint(2, 4), inner),
+                    vectors.one(), ("repeat", rng.randint(2, 6))]
+            start = rng.choice([0, 0, rng.randint(1, 400)])
+            program.append(("loop", rng.randint(2, 5), body, start))
+        elif choice < 0.12:
+            program += [vectors.one(), ("repeat", rng.randint(10, 40))]
+        else:
+            run = rng.randint(2, 8)
+            program += vectors.run(run)
+            program.append(("repeat", refill_repeat(run) + rng.randint(0, 3)))
+    return program
+
+
+def long_2to1(vectors, target=20000):
+    # Every block leaves the stream balance (units minus four per vector) in
+    # -3..0, so the total lands on exactly one word per vector.
+    rng = vectors.rng
+    program = []
+    balance = 0
+    count = 0
+
+    def pairs(number):
+        items = []
+        for _ in range(number):
+            items += [vectors.one(), ("repeat", 1)]
+        return items
+
+    while count < target - 40:
+        choice = rng.random()
+        loops = sum(1 for item in program if model.is_loop(item))
+        if loops > 80:
+            choice = 1.0
+        if choice < 0.06:
+            block = pairs(6) + [("loop", 2, [vectors.one(), ("repeat", 2)])]
+            block_balance = 12 + 12 - 24
+        elif choice < 0.09:
+            block = pairs(9) + [("loop", 2, [vectors.one(), ("loop", 3, [("repeat", 1)])])]
+            block_balance = 18 + 14 - 32
+        elif choice < 0.12:
+            block = [("loop", 1, [vectors.one(), ("repeat", 2)])]
+            block_balance = 0
+        else:
+            run = rng.randint(2, 7)
+            repeat = -(-(balance + 5 * run + 1) // 4)
+            block = vectors.run(run) + [("repeat", repeat)]
+            block_balance = 5 * run + 1 - 4 * repeat
+        program += block
+        balance += block_balance
+        count += model.vector_count(block)
+
+    tails = {-1: [], -2: pairs(2) + [("repeat", 1)], -3: pairs(1), 0: pairs(1) + [("repeat", 1)]}
+    return program + tails[balance]
+
+
+def literal_runs(vectors):
+    rng = vectors.rng
+    runs = [2, 3, 4, 5, 6, 7, 8] * 2
+    rng.shuffle(runs)
+    runs.insert(0, 8)
+    program = []
+    for run in runs:
+        program += vectors.run(run)
+        program.append(("repeat", rng.randint(12, 16)))
+    return program
+
+
+def short_literal(vectors):
+    rng = vectors.rng
+    program = []
+    while model.vector_count(program) < 150:
+        run = rng.randint(1, 8)
+        program += vectors.run(run)
+        program.append(("repeat", refill_repeat(run) + rng.randint(0, 8)))
+    return program
+
+
+def short_loops(vectors):
+    v = vectors.one
+    return [
+        ("loop", 2, [("loop", 3, [v(), v()]), v(), ("repeat", 2)], 5),
+        v(), ("repeat", 3),
+        ("loop", 3, [v(), ("loop", 2, [v()]), v()], 40),
+        v(), ("repeat", 4),
+        ("loop", 4, [("repeat", 1), v()]),
+        v(), v(), ("repeat", 6),
+        ("loop", 2, [v(), ("loop", 2, [v(), ("repeat", 1)]), ("loop", 3, [v()]), v()], 200),
+        v(), ("repeat", 5),
+    ]
+
+
+def dr1_shared_start(vectors):
+    v = vectors.one
+    return [
+        ("loop", 2, [("loop", 3, [v(), v()]), v()]),
+        v(), ("repeat", 2),
+        ("loop", 2, [("loop", 3, [v()])]),
+        v(), ("repeat", 3),
+        ("loop", 2, [("loop", 2, [("loop", 2, [v(), v()]), v()])]),
+        v(), ("repeat", 3),
+        ("loop", 3, [("loop", 2, [("loop", 2, [v()]), v()])]),
+        v(), v(), ("repeat", 4),
+    ]
+
+
+def dr1_shared_end(vectors):
+    v = vectors.one
+    return [
+        v(), v(), ("repeat", 3),
+        ("loop", 2, [v(), ("loop", 3, [v(), v()])]),
+        v(), ("repeat", 3),
+        ("loop", 2, [v(), ("loop", 2, [v(), ("loop", 3, [v()])])]),
+        v(), ("repeat", 3),
+        ("loop", 3, [v(), ("repeat", 2), ("loop", 2, [v(), ("repeat", 1)])]),
+        v(), ("repeat", 4),
+    ]
+
+
+def dr1_siblings(vectors):
+    v = vectors.one
+    return [
+        v(), ("repeat", 2),
+        ("loop", 2, [("loop", 2, [v(), v()]), ("loop", 3, [v()]), ("loop", 2, [v(), v()]), v()]),
+        ("loop", 2, [v(), v()], 300),
+        ("loop", 3, [v()], 302),
+        ("loop", 2, [v(), ("repeat", 1)], 0),
+        v(), ("repeat", 3),
+        ("loop", 2, [("loop", 2, [v()]), ("loop", 2, [v()]), ("loop", 2, [v()])]),
+        v(), ("repeat", 4),
+    ]
+
+
+def nest(counts, body):
+    for count in reversed(counts):
+        body = [("loop", count, body)]
+    return body[0]
+
+
+def dr1_eight_deep(vectors):
+    v = vectors.one
+
+    # eight levels pushed on one line, each ending on its own line
+    deep = [("loop", 3, [v()])]
+    for count in (1, 2, 1, 2, 1, 2, 2):
+        deep = [("loop", count, deep + [v()])]
+
+    return [
+        v(), v(), ("repeat", 3),
+        *deep,
+        v(), ("repeat", 4),
+        ("loop", 2, [nest([1, 1, 2, 1, 1, 1, 2], [v()]), v()]),
+        v(), ("repeat", 4),
+    ]
+
+
+def dr1_body_lengths(vectors):
+    rng = vectors.rng
+    v = vectors.one
+    body = []
+    while True:
+        run = rng.randint(2, 6)
+        body += vectors.run(run)
+        body.append(("repeat", refill_repeat(run) + rng.randint(4, 20)))
+        if len(body) % 3 == 0:
+            body.append(("loop", 4, [v()]))
+        if model.vector_count(body) > 420:
+            break
+    lines = model.vector_count([item for item in body if not model.is_loop(item)])
+    lines += sum(1 for item in body if model.is_loop(item))
+    body += [v(), ("repeat", 512 - lines - 2), ("loop", 3, [v()])]
+    return [
+        v(), ("repeat", 2),
+        ("loop", 5, [v()], 511),
+        v(), ("repeat", 2),
+        ("loop", 3, [v()], 0),
+        v(), ("repeat", 3),
+        ("loop", 2, body, 0),
+        v(), ("repeat", 3),
+    ]
+
+
+def dr1_counts(vectors):
+    v = vectors.one
+    return [
+        v(), v(), ("repeat", 3),
+        ("loop", 1, [v(), ("repeat", 2), ("loop", 2, [v(), ("loop", 1, [v()])]), v()]),
+        ("repeat", 6),
+        v(), ("loop", 2, [("loop", 1, [v(), ("repeat", 1), v()])]),
+        ("repeat", 6),
+        ("loop", 1, [v()]),
+        ("repeat", 4),
+        v(), ("loop", 1, [("loop", 1, [v()])]),
+        ("repeat", 5),
+        ("loop", 2, [v(), ("repeat", 1)]),
+        v(), ("repeat", 6),
+        ("loop", 2, [("loop", 2, [v(), ("repeat", 2), v()]), ("loop", 1, [v(), ("repeat", 3)])]),
+        ("repeat", 4),
+        ("loop", 1, [v(), ("repeat", 2)], 100),
+        v(), ("repeat", 4),
+    ]
+
+
+def dr1_stale(vectors):
+    v = vectors.one
+    program = [
+        v(), v(), v(), ("repeat", 5),
+        v(), v(), ("repeat", 4),
+        ("loop", 2, [v(), v(), ("loop", 2, [v()])], 0),
+        v(), ("repeat", 4),
+        ("loop", 3, [v(), v(), v(), ("repeat", 1), v(), ("repeat", 2)], 0),
+        v(), v(), ("repeat", 4),
+    ]
+    return program
+
+
+def dr1_queue(vectors):
+    v = vectors.one
+    return [
+        v(), ("repeat", 2),
+        ("loop", 2, [v(), nest([2] * 7, [v()]), nest([2] * 7, [("repeat", 1)])], 0),
+        v(), ("repeat", 3),
+    ]
+
+
+def dr3_loop_tokens(vectors):
+    v = vectors.one
+    return [
+        v(), v(), ("repeat", 3),
+        v(), ("repeat", 7),
+        ("loop", 2, [("loop", 3, [v()])]),
+        v(), ("loop", 2, [v(), v()]),
+        ("loop", 1, [v(), v()]),
+        v(), ("repeat", 3),
+        ("loop", 2, [("repeat", 2), v()]),
+        ("loop", 3, [("loop", 1, [("loop", 2, [v()])]), v()]),
+        v(), ("repeat", 6),
+        ("loop", 1, [v()]),
+        v(), ("repeat", 4),
+    ]
+
+
+def dr8_body(vectors, repeat):
+    v = vectors.one
+    return [v(), v(), ("repeat", 2), ("loop", 3, [v(), v(), ("repeat", repeat)]), v(), ("repeat", 2)]
+
+
+def symbol_range(vectors):
+    v = vectors.one
+    rng = vectors.rng
+    program = []
+    for index in range(12):
+        high = rng.sample(range(model.PINS), 3) if index % 3 == 1 else ()
+        program += [v(), v(high), ("repeat", rng.randint(3, 8))]
+    program.insert(6, ("loop", 3, [v(), v((0, 31)), ("repeat", 1)]))
+    return program
+
+
+# Error patterns
+
+def err_opcode(vectors):
+    v = vectors.one
+    program = [*vectors.run(3), ("repeat", 20), ("loop", 3, [v(), v(), ("repeat", 4)]), v(), v(), ("repeat", 3)]
+    tokens, loops = model.program_tokens(program)
+    position = tokens.index(("end",)) + 1
+    tokens.insert(position, ("raw", 0xB5A5))
+    return tokens, loops
+
+
+def err_repeat_first(vectors):
+    tokens, loops = model.program_tokens([vectors.one(), ("repeat", 4), *vectors.run(4)])
+    return [("repeat", 5)] + tokens, loops
+
+
+def err_desc_order(vectors):
+    v = vectors.one
+    program = [
+        v(), v(), ("repeat", 10),
+        ("loop", 2, [v(), ("loop", 3, [v()])]),
+        v(), ("repeat", 6),
+        ("loop", 2, [v(), v()]),
+        v(), ("repeat", 2),
+    ]
+    tokens, loops = model.program_tokens(program)
+    position = tokens.index(("begin", 2))
+    tokens[position] = ("begin", 3)
+    return tokens, loops
+
+
+def err_halt_open(vectors):
+    v = vectors.one
+    program = [v(), v(), ("repeat", 30), ("loop", 2, [v(), v(), ("repeat", 2)], 20)]
+    tokens, loops = model.program_tokens(program)
+    tokens.remove(("end",))
+    start, length, count = loops[0]
+    return tokens, [(start, length + 3, count)]
+
+
+def err_nine_deep(vectors):
+    v = vectors.one
+    deep = [v(), ("repeat", 1)]
+    for _ in range(9):
+        deep = [("loop", 2, [v(), *deep])]
+    program = [v(), v(), ("repeat", 30), *deep, v()]
+    return model.program_tokens(program)
+
+
+# Case table
+
+def build_cases(depth):
+    def vectors(name, table_depth=depth):
+        return Vectors(random.Random(f"pvd-{name}"), table_depth)
+
+    cases = [
+        legal("workload", workload(vectors("workload")), depth),
+        legal("short_literal", short_literal(vectors("short_literal")), depth),
+        legal("short_loops", short_loops(vectors("short_loops")), depth),
+        legal("dr1_shared_start", dr1_shared_start(vectors("dr1_shared_start")), depth),
+        legal("dr1_shared_end", dr1_shared_end(vectors("dr1_shared_end")), depth),
+        legal("dr1_siblings", dr1_siblings(vectors("dr1_siblings")), depth),
+        legal("dr1_eight_deep", dr1_eight_deep(vectors("dr1_eight_deep")), depth, start_line=7),
+        legal("dr1_body_lengths", dr1_body_lengths(vectors("dr1_body_lengths")), depth),
+        legal("dr1_counts", dr1_counts(vectors("dr1_counts")), depth),
+        legal("dr1_stale", dr1_stale(vectors("dr1_stale")), depth),
+        legal("dr1_queue", dr1_queue(vectors("dr1_queue")), depth),
+        legal("dr3_loop_tokens", dr3_loop_tokens(vectors("dr3_loop_tokens")), depth, start_line=64),
+        legal("dr8_body_511", dr8_body(vectors("dr8_body_511"), 509), depth),
+        legal("dr8_body_512", dr8_body(vectors("dr8_body_512"), 510), depth),
+        legal("literal_runs", literal_runs(vectors("literal_runs")), depth),
+        legal("long_2to1", long_2to1(vectors("long_2to1")), depth),
+    ]
+
+    # Stale entries after the last loop start on lines of its body. Pushed
+    # by mistake, each one plays part of the body three times.
+    stale = next(case for case in cases if case.name == "dr1_stale")
+    used = sum(1 for token in stale.tokens if token[0] == "begin")
+    for offset in range(8):
+        stale.table[used + offset] = model.descriptor_word(offset % 3, 1 + offset % 2, 3)
+
+    for name, repeat in (("dr8_body_513", 511), ("dr8_body_602", 600)):
+        tokens, loops = model.program_tokens(dr8_body(vectors(name), repeat))
+        cases.append(raw_case(name, tokens, loops, depth))
+
+    builders = (err_opcode, err_repeat_first, err_desc_order, err_halt_open, err_nine_deep)
+    for builder in builders:
+        tokens, loops = builder(vectors(builder.__name__))
+        cases.append(raw_case(builder.__name__, tokens, loops, depth))
+
+    # The symbol field reaches 15, so a symbol error needs a shallower table.
+    range_depth = min(depth, SYMBOL_RANGE_DEPTH)
+    program = symbol_range(vectors("symbol_range", range_depth))
+    cases.append(legal("symbol_range", program, range_depth))
+    return cases
+
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def write_case(directory, case):
+    words = model.pack_words(model.token_units(case.tokens))
+    wt = waveform_tables(random.Random(f"pvd-wt-{case.name}"))
+    result = model.run(words, case.table)
+    if case.program is not None:
+        model.check_program(case.program, case.start_line)
+        if result.error or result.vectors != model.expand(case.program):
+            raise SystemExit(f"{case.name}: the written descriptor table changes the pattern")
+        shortfall = model.window_shortfall(result.cycle_units)
+        if shortfall is not None:
+            raise SystemExit(f"{case.name}: read-ahead window runs short at vector {shortfall}")
+    pins, symbol_error = model.pin_words(result.vectors, wt, case.depth)
+    error = result.error | (model.ERROR_SYMBOL if symbol_error else 0)
+    opens_with_loop = int(case.tokens[0][0] == "begin")
+    meta = [len(words), len(pins), error, result.cause, case.depth, opens_with_loop, len(pins), 0]
+
+    directory.mkdir(parents=True, exist_ok=True)
+    write_lines(directory / "stream.hex", words, 16)
+    write_lines(directory / "desc.hex", case.table, 8)
+    write_lines(directory / "wt.hex", [byte for pin in wt for byte in pin], 2)
+    write_lines(directory / "expect.hex", pins, 64)
+    write_lines(directory / "meta.hex", meta, 8)
+    return len(words), len(pins), error, result.cause
+
+
+def loop_shape(tokens):
+    loops = depth = deepest = 0
+    for token in tokens:
+        if token[0] == "begin":
+            loops += 1
+            depth += 1
+            deepest = max(deepest, depth)
+        elif token[0] == "end":
+            depth -= 1
+    return loops, deepest
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the pvd testbench cases.")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+
+    depth = read_wt_depth()
+    print(f"WT_DEPTH {depth}")
+    print(f"{'case':20} {'vectors':>7} {'words':>6} {'ratio':>9} {'loops':>6} {'depth':>6}  ERROR  CAUSE")
+    for case in build_cases(depth):
+        words, vectors, error, cause = write_case(args.out / case.name, case)
+        ratio = 2 * vectors / words
+        loops, deepest = loop_shape(case.tokens)
+        print(f"{case.name:20} {vectors:7} {words:6} {ratio:7.2f}:1 {loops:6} {deepest:6}"
+              f"  {error:#05x}  {cause:5}")
+
+
+if __name__ == "__main__":
+    main()
