@@ -1,0 +1,600 @@
+// Loop engine: picks the cache line of the next vector in one cycle and
+// decides whether it is streamed from the decoder or replayed from the cache.
+// The eight stack levels sit in flops with their end-line matches already
+// registered, so the decision is a priority pick over flags and one mux into
+// the cache address. Loops that begin on the next line are pushed from a queue
+// of prefetched descriptors, and a level that jumps back restores the copy of
+// the queue that it saved at its own push.
+module pvd_loop_engine (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         flush,
+    input  logic         run,
+    input  logic         issue_valid,
+    input  logic [127:0] issue_vector,
+    input  logic [3:0]   issue_pushes,
+    input  logic [3:0]   issue_pops,
+    input  logic         issue_halt,
+    output logic         issue_take,
+    input  logic         desc_cs,
+    input  logic         desc_we,
+    input  logic [7:0]   desc_addr,
+    input  logic [31:0]  desc_wdata,
+    output logic [31:0]  desc_rdata,
+    output logic         cache_cs,
+    output logic         cache_we,
+    output logic [8:0]   cache_addr,
+    output logic [127:0] cache_wdata,
+    output logic         e3_valid,
+    output logic         e3_replay,
+    output logic [127:0] e3_vector,
+    output logic         primed,
+    output logic         done,
+    output logic         underrun,
+    output logic         error,
+    output logic [3:0]   cause
+);
+
+    localparam logic [3:0] CauseNinthLevel = 4'd5;
+    localparam logic [3:0] CauseNotFetched = 4'd6;
+    localparam logic [3:0] CauseEndLine    = 4'd7;
+    localparam logic [3:0] CauseStartLine  = 4'd8;
+    localparam logic [3:0] CauseLoopEnds   = 4'd9;
+    localparam logic [3:0] CauseHaltOpen   = 4'd10;
+
+    // A queue slot and a saved slot hold the raw descriptor word: start line
+    // in 8:0, body length minus one in 17:9, count minus one in 29:18.
+    function automatic logic [8:0] field_start(input logic [29:0] word);
+        field_start = word[8:0];
+    endfunction
+
+    function automatic logic [8:0] field_length(input logic [29:0] word);
+        field_length = word[17:9];
+    endfunction
+
+    function automatic logic [11:0] field_count(input logic [29:0] word);
+        field_count = word[29:18];
+    endfunction
+
+    function automatic logic [3:0] count_ones(input logic [7:0] bits);
+        count_ones = 4'd0;
+        for (int b = 0; b < 8; b++) begin
+            count_ones = count_ones + {3'd0, bits[b]};
+        end
+    endfunction
+
+    // length of a run of ones from bit 0
+    function automatic logic [3:0] run_length(input logic [7:0] bits);
+        run_length[3] = bits[7];
+        run_length[2] = bits[3] & ~bits[7];
+        run_length[1] = (bits[1] & ~bits[3]) | (bits[5] & ~bits[7]);
+        run_length[0] = (bits[0] & ~bits[1]) | (bits[2] & ~bits[3]) | (bits[4] & ~bits[5]) | (bits[6] & ~bits[7]);
+    endfunction
+
+    // descriptor table
+    logic        fetch_cs;
+    logic [7:0]  fetch_addr;
+    logic [31:0] fetch_data;
+
+    pvd_sram_256x32 u_table (
+        .clk   (clk),
+        .cs0   (desc_cs),
+        .we0   (desc_we),
+        .addr0 (desc_addr),
+        .din0  (desc_wdata),
+        .dout0 (desc_rdata),
+        .cs1   (fetch_cs),
+        .addr1 (fetch_addr),
+        .dout1 (fetch_data)
+    );
+
+    // Descriptor n lives in queue slot n mod 8 while it is in the window
+    // [queue_head, queue_head + 8). Slots [queue_head, fill_end) are valid.
+    logic [7:0][29:0] slot_q;
+    logic [8:0]       queue_head_q;
+    logic [8:0]       fill_end_q;
+    logic             fetch_pending_q;
+    logic [8:0]       stream_next_q;
+
+    // Stack levels, level 0 outermost. The saved copy of a level holds
+    // saved_count entries after its own descriptor.
+    logic [7:0]            open_q;
+    logic [7:0]            at_end_q;
+    logic [7:0]            last_q;
+    logic [7:0]            fresh_q;
+    logic [7:0][8:0]       start_q;
+    logic [7:0][8:0]       length_q;
+    logic [7:0][11:0]      left_q;
+    logic [7:0][8:0]       number_q;
+    logic [7:0][2:0]       rearm_q;
+    logic [7:0][2:0]       saved_count_q;
+    logic [7:0][7:0]       saved_mask_q;
+    logic [7:0][7:0][29:0] saved_q;
+
+    // line and mode
+    logic [8:0] line_q;
+    logic [8:0] line_plus_q;
+    logic       replaying_q;
+    logic [7:0] replay_level_q;
+    logic       streamed_q;
+    logic [3:0] expect_pops_q;
+    logic       stopped_q;
+
+    // end of each open body, with the carry that flags a line beyond 511
+    logic [7:0][9:0] end_line;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            end_line[i] = {1'b0, start_q[i]} + {1'b0, length_q[i]};
+        end
+    end
+
+    // jump pick
+    logic [7:0] jump_cand;
+    logic [7:0] jump_sel;
+    logic [7:0] outer_of_jump;
+    logic       jump;
+
+    always_comb begin
+        jump_cand = at_end_q & ~last_q;
+        jump_sel  = 8'd0;
+        for (int i = 0; i < 8; i++) begin
+            jump_sel[i] = jump_cand[i];
+            for (int j = i + 1; j < 8; j++) begin
+                if (jump_cand[j]) begin
+                    jump_sel[i] = 1'b0;
+                end
+            end
+        end
+        jump = |jump_cand;
+        for (int i = 0; i < 8; i++) begin
+            outer_of_jump[i] = 1'b0;
+            for (int j = i + 1; j < 8; j++) begin
+                outer_of_jump[i] = outer_of_jump[i] | jump_sel[j];
+            end
+        end
+    end
+
+    // Restore candidates, formed for every level in parallel so that a jump
+    // only selects among them. The live entries after the saved copy are
+    // kept when they join on, so a jump every cycle does not starve the
+    // refill.
+    logic [7:0][8:0] level_anchor;
+    logic [7:0][8:0] restore_head;
+    logic [7:0][8:0] restore_fill;
+    logic [7:0]      restore_accept;
+    logic [7:0]      restore_room;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            logic [8:0] saved_end;
+            logic [9:0] window_top;
+            logic       joins;
+            logic       below;
+            logic [8:0] keep_end;
+            logic [8:0] room;
+            level_anchor[i]   = number_q[i] - 9'(i);
+            restore_head[i]   = number_q[i] + 9'd1 + {6'd0, rearm_q[i]};
+            saved_end         = number_q[i] + 9'd1 + {6'd0, saved_count_q[i]};
+            window_top        = {1'b0, number_q[i]} + 10'd9;
+            joins             = (queue_head_q <= saved_end) & (fill_end_q >= saved_end);
+            below             = ({1'b0, fill_end_q} < window_top);
+            if (joins & below) begin
+                keep_end = fill_end_q;
+            end else if (joins) begin
+                keep_end = window_top[8:0];
+            end else begin
+                keep_end = saved_end;
+            end
+            restore_accept[i] = joins & below & fetch_pending_q;
+            restore_fill[i]   = keep_end + {8'd0, restore_accept[i]};
+            room              = restore_fill[i] - restore_head[i];
+            restore_room[i]   = (room < 9'd8);
+        end
+    end
+
+    // fields of the jumping level
+    logic [8:0]       jump_start;
+    logic [8:0]       jump_anchor;
+    logic [8:0]       jump_head;
+    logic [8:0]       jump_fill;
+    logic [2:0]       jump_count;
+    logic [2:0]       jump_rearm;
+    logic             jump_room;
+    logic [7:0]       jump_mask;
+    logic [7:0][29:0] restored;
+
+    always_comb begin
+        jump_start  = 9'd0;
+        jump_anchor = 9'd0;
+        jump_head   = 9'd0;
+        jump_fill   = 9'd0;
+        jump_count  = 3'd0;
+        jump_rearm  = 3'd0;
+        jump_room   = 1'b0;
+        jump_mask   = 8'd0;
+        restored    = '0;
+        for (int i = 0; i < 8; i++) begin
+            if (jump_sel[i]) begin
+                jump_start  = jump_start | start_q[i];
+                jump_anchor = jump_anchor | level_anchor[i];
+                jump_head   = jump_head | restore_head[i];
+                jump_fill   = jump_fill | restore_fill[i];
+                jump_count  = jump_count | saved_count_q[i];
+                jump_rearm  = jump_rearm | rearm_q[i];
+                jump_room   = jump_room | restore_room[i];
+                jump_mask   = jump_mask | saved_mask_q[i];
+                restored    = restored | saved_q[i];
+            end
+        end
+    end
+
+    // Levels that end on this line and are not kept pop. At a jump every
+    // level inside the jumping one pops, and its same-start loops are pushed
+    // again from the restored queue with their full counts. Both keep masks
+    // run from level 0 up, so base is a run length.
+    logic [7:0] keep_pop;
+    logic [7:0] keep_jump;
+    logic [7:0] keep;
+    logic [3:0] base;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            keep_pop[i]  = open_q[i];
+            keep_jump[i] = open_q[i];
+            for (int j = 0; j <= i; j++) begin
+                if (at_end_q[j]) begin
+                    keep_pop[i] = 1'b0;
+                end
+            end
+            for (int j = 0; j < i; j++) begin
+                if (jump_sel[j]) begin
+                    keep_jump[i] = 1'b0;
+                end
+            end
+        end
+        keep = jump ? keep_jump : keep_pop;
+        base = run_length(keep);
+    end
+
+    // mode of the next vector
+    logic ready;
+    logic replay_go_on;
+    logic stream_mode;
+    logic stream_item;
+    logic take;
+    logic halt_seen;
+    logic starve;
+    logic decide;
+    logic next_in_loop;
+
+    assign ready        = run & ~flush;
+    assign replay_go_on = ~jump & replaying_q & ~|(replay_level_q & at_end_q);
+    assign stream_mode  = ~jump & ~replay_go_on;
+    assign stream_item  = ~stopped_q & stream_mode & issue_valid & ~issue_halt;
+    assign take         = ready & stream_item;
+    assign halt_seen    = ready & ~stopped_q & stream_mode & issue_valid & issue_halt;
+    assign starve       = ready & ~stopped_q & stream_mode & ~issue_valid;
+    assign decide       = ready & ~stopped_q & (jump | replay_go_on | (issue_valid & ~issue_halt));
+    assign next_in_loop = keep_pop[0] | (issue_pushes != 4'd0);
+
+    // next line and cache access
+    logic [8:0] head_start;
+    logic [8:0] next_line;
+
+    assign head_start = field_start(slot_q[queue_head_q[2:0]]);
+
+    always_comb begin
+        if (jump) begin
+            next_line = jump_start;
+        end else if (keep_pop[0]) begin
+            next_line = line_plus_q;
+        end else begin
+            next_line = head_start;
+        end
+    end
+
+    assign issue_take  = take;
+    assign cache_cs    = ready & ~stopped_q & (jump | replay_go_on | (stream_item & next_in_loop));
+    assign cache_we    = stream_mode;
+    assign cache_addr  = next_line;
+    assign cache_wdata = issue_vector;
+
+    // queue room
+    logic [8:0] fill_avail;
+    logic [8:0] stream_avail;
+
+    assign fill_avail   = fill_end_q - queue_head_q;
+    assign stream_avail = stream_next_q - queue_head_q;
+
+    // Replay pushes: the leading queue entries that start on the next line
+    // and that the stream has already pushed.
+    logic [7:0] slot_on_next;
+    logic [7:0] replay_match;
+    logic [7:0] replay_run;
+    logic [3:0] replay_pushes;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            slot_on_next[k] = (field_start(slot_q[k]) == line_plus_q);
+        end
+        for (int p = 0; p < 8; p++) begin
+            replay_match[p] = slot_on_next[3'(queue_head_q[2:0] + 3'(p))]
+                              & (fill_avail > 9'(p))
+                              & (stream_avail > 9'(p));
+        end
+        replay_run[0] = replay_match[0];
+        for (int p = 1; p < 8; p++) begin
+            replay_run[p] = replay_run[p - 1] & replay_match[p];
+        end
+        replay_pushes = run_length(replay_run);
+    end
+
+    // pushes of this cycle
+    logic [3:0]       push_count;
+    logic [4:0]       push_limit;
+    logic [8:0]       push_anchor;
+    logic [3:0]       avail_next;
+    logic [7:0][8:0]  push_number;
+    logic [8:0]       queue_next;
+    logic [7:0]       push_en;
+
+    always_comb begin
+        if (jump) begin
+            push_count = {1'b0, jump_rearm};
+        end else if (replay_go_on) begin
+            push_count = replay_pushes;
+        end else begin
+            push_count = issue_pushes;
+        end
+        push_limit = {1'b0, base} + {1'b0, push_count};
+        // Loops pushed again at a jump keep the saved counts of their first
+        // push, which the jumping level's own count gives.
+        if (jump) begin
+            push_anchor = jump_anchor;
+            avail_next  = {1'b0, jump_count};
+            queue_next  = jump_head;
+        end else begin
+            push_anchor = queue_head_q - {5'd0, base};
+            avail_next  = fill_avail[3:0] + {3'd0, fetch_pending_q};
+            queue_next  = queue_head_q + {5'd0, push_count};
+        end
+        for (int i = 0; i < 8; i++) begin
+            push_en[i]     = decide & ~keep[i] & (5'(i) < push_limit);
+            push_number[i] = push_anchor + 9'(i);
+        end
+    end
+
+    // prefetch
+    logic [8:0]       fill_next;
+    logic [7:0][29:0] slot_next;
+
+    always_comb begin
+        if (decide & jump) begin
+            fill_next = jump_fill;
+        end else begin
+            fill_next = fill_end_q + {8'd0, fetch_pending_q};
+        end
+        // The arriving word is written even when a jump drops it. Its slot is
+        // then outside the valid range or covered by the restored copy.
+        for (int k = 0; k < 8; k++) begin
+            if (decide & jump & jump_mask[k]) begin
+                slot_next[k] = restored[k];
+            end else if (fetch_pending_q & (fill_end_q[2:0] == 3'(k))) begin
+                slot_next[k] = fetch_data[29:0];
+            end else begin
+                slot_next[k] = slot_q[k];
+            end
+        end
+    end
+
+    assign fetch_cs   = ~flush & ~fill_next[8] & ((decide & jump) ? jump_room : ((fill_avail[3:0] + {3'd0, fetch_pending_q}) < 4'd8));
+    assign fetch_addr = fill_next[7:0];
+
+    // Each pushed level saves the entries after its own descriptor, seven at
+    // most. The numbers are relative to the queue head, so they stay narrow.
+    logic [7:0][29:0] push_word;
+    logic [7:0][2:0]  push_saved_count;
+    logic [7:0][7:0]  push_saved_mask;
+    logic [7:0][2:0]  push_rearm;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            logic [2:0] low;
+            logic [4:0] ahead;
+            low   = 3'(push_anchor[2:0] + 3'(i));
+            ahead = {1'b0, avail_next} + {1'b0, base} - 5'(i) - 5'd1;
+            push_word[i] = jump ? restored[low] : slot_q[low];
+            if (ahead[4]) begin
+                push_saved_count[i] = 3'd0;
+            end else if (ahead > 5'd7) begin
+                push_saved_count[i] = 3'd7;
+            end else begin
+                push_saved_count[i] = ahead[2:0];
+            end
+            for (int k = 0; k < 8; k++) begin
+                push_saved_mask[i][k] = (3'(3'(k) - low - 3'd1) < push_saved_count[i]);
+            end
+            push_rearm[i] = 3'(push_limit - 5'(i) - 5'd1);
+        end
+    end
+
+    // pattern checks
+    logic [3:0] pops_due;
+    logic       late_start;
+    logic       late_end;
+    logic       bad_pops;
+    logic       bad_halt;
+    logic       bad_queue;
+    logic       bad_depth;
+    logic       fault;
+    logic [3:0] fault_cause;
+
+    always_comb begin
+        pops_due   = streamed_q ? count_ones(at_end_q) : expect_pops_q;
+        late_start = 1'b0;
+        late_end   = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+            late_start = late_start | (fresh_q[i] & (start_q[i] != line_q));
+            late_end   = late_end | (fresh_q[i] & end_line[i][9]);
+        end
+        bad_pops  = (take | halt_seen) & (issue_pops != pops_due);
+        bad_halt  = halt_seen & ((base != 4'd0) | (issue_pushes != 4'd0));
+        bad_queue = take & ({5'd0, issue_pushes} > fill_avail);
+        bad_depth = take & (push_limit > 5'd8);
+        fault     = ~stopped_q & (late_start | late_end | bad_pops | bad_halt | bad_queue | bad_depth);
+        if (late_start) begin
+            fault_cause = CauseStartLine;
+        end else if (late_end) begin
+            fault_cause = CauseEndLine;
+        end else if (bad_pops) begin
+            fault_cause = CauseLoopEnds;
+        end else if (bad_halt) begin
+            fault_cause = CauseHaltOpen;
+        end else if (bad_queue) begin
+            fault_cause = CauseNotFetched;
+        end else begin
+            fault_cause = CauseNinthLevel;
+        end
+    end
+
+    // queue registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_q          <= '0;
+            queue_head_q    <= 9'd0;
+            fill_end_q      <= 9'd0;
+            fetch_pending_q <= 1'b0;
+            stream_next_q   <= 9'd0;
+        end else if (flush) begin
+            queue_head_q    <= 9'd0;
+            fill_end_q      <= 9'd0;
+            fetch_pending_q <= 1'b0;
+            stream_next_q   <= 9'd0;
+        end else begin
+            slot_q          <= slot_next;
+            fill_end_q      <= fill_next;
+            fetch_pending_q <= fetch_cs;
+            if (decide) begin
+                queue_head_q <= queue_next;
+            end
+            if (take) begin
+                stream_next_q <= stream_next_q + {5'd0, issue_pushes};
+            end
+        end
+    end
+
+    // stack registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_q        <= 8'd0;
+            at_end_q      <= 8'd0;
+            last_q        <= 8'd0;
+            fresh_q       <= 8'd0;
+            start_q       <= '0;
+            length_q      <= '0;
+            left_q        <= '0;
+            number_q      <= '0;
+            rearm_q       <= '0;
+            saved_count_q <= '0;
+            saved_mask_q  <= '0;
+            saved_q       <= '0;
+        end else if (flush) begin
+            open_q   <= 8'd0;
+            at_end_q <= 8'd0;
+            last_q   <= 8'd0;
+            fresh_q  <= 8'd0;
+        end else begin
+            fresh_q <= push_en;
+            for (int i = 0; i < 8; i++) begin
+                if (push_en[i]) begin
+                    open_q[i]        <= 1'b1;
+                    start_q[i]       <= field_start(push_word[i]);
+                    length_q[i]      <= field_length(push_word[i]);
+                    left_q[i]        <= field_count(push_word[i]);
+                    last_q[i]        <= (field_count(push_word[i]) == 12'd0);
+                    at_end_q[i]      <= (field_length(push_word[i]) == 9'd0);
+                    number_q[i]      <= push_number[i];
+                    rearm_q[i]       <= push_rearm[i];
+                    saved_count_q[i] <= push_saved_count[i];
+                    saved_mask_q[i]  <= push_saved_mask[i];
+                    saved_q[i]       <= slot_next;
+                end else if (decide & keep[i]) begin
+                    at_end_q[i] <= (end_line[i] == {1'b0, next_line});
+                    if (jump_sel[i]) begin
+                        left_q[i] <= left_q[i] - 12'd1;
+                        last_q[i] <= (left_q[i] == 12'd1);
+                    end
+                end else if (decide) begin
+                    open_q[i]   <= 1'b0;
+                    at_end_q[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // line, mode and checks
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_q         <= 9'd0;
+            line_plus_q    <= 9'd0;
+            replaying_q    <= 1'b0;
+            replay_level_q <= 8'd0;
+            streamed_q     <= 1'b0;
+            expect_pops_q  <= 4'd0;
+            stopped_q      <= 1'b0;
+        end else if (flush) begin
+            replaying_q    <= 1'b0;
+            replay_level_q <= 8'd0;
+            streamed_q     <= 1'b0;
+            expect_pops_q  <= 4'd0;
+            stopped_q      <= 1'b0;
+        end else begin
+            if (fault | starve | halt_seen) begin
+                stopped_q <= 1'b1;
+            end
+            if (decide) begin
+                line_q      <= next_line;
+                line_plus_q <= next_line + 9'd1;
+                replaying_q <= jump | replay_go_on;
+                streamed_q  <= stream_mode;
+                if (streamed_q) begin
+                    expect_pops_q <= count_ones(at_end_q);
+                end
+                if (jump & ~(replaying_q & |(replay_level_q & outer_of_jump))) begin
+                    replay_level_q <= jump_sel;
+                end
+            end
+        end
+    end
+
+    // E3 and status
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            e3_valid  <= 1'b0;
+            e3_replay <= 1'b0;
+            e3_vector <= '0;
+            primed    <= 1'b0;
+            done      <= 1'b0;
+            underrun  <= 1'b0;
+            error     <= 1'b0;
+            cause     <= 4'd0;
+        end else begin
+            e3_valid  <= decide & ~fault;
+            e3_replay <= ~stream_mode;
+            if (take) begin
+                e3_vector <= issue_vector;
+            end
+            // A full queue covers the leading pushes and any pushes on the
+            // vectors right after the start.
+            primed   <= ~flush & ~stopped_q & issue_valid & ((fill_avail == 9'd8) | fill_end_q[8]);
+            done     <= halt_seen & ~fault;
+            underrun <= starve;
+            error    <= fault;
+            if (fault) begin
+                cause <= fault_cause;
+            end
+        end
+    end
+
+endmodule
