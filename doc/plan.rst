@@ -303,8 +303,8 @@ counted as a pattern error with the decoder's cause rather than an
 underrun. A decoder fault found while the block is armed and not yet
 running is reported at once. The stream errors (lock, buffer reset and
 overflow, FIFO overflow, marker) come from outside the vector flow, so the
-east output register is forced to the safe value from the edge after their
-error bit is set, and the vectors still in the pipeline are dropped.
+east output register takes the safe value at the edge that sets their
+error bit, and the vectors still in the pipeline are dropped.
 
 The safe value of a pin is drive 0, drive enable 0, expect 0, mask 1 and
 edge set 0, and ``vec_strobe`` is low. A symbol at or above ``WT_DEPTH``

@@ -1,0 +1,227 @@
+// Pattern run control. An arm flushes the stream path and waits for the
+// registered sync strobe, which either starts the engine at once or, when
+// the block is not primed, raises the start error. A stream error during a
+// pattern sets its sticky bit, ends the pattern and forces the east outputs
+// safe in the same cycle. A pattern error or an underrun ends the pattern at
+// the faulting group instead: the engine stops issuing and the vectors
+// already issued drain to the pins.
+module pvd_run_control (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            sync_strobe,
+    input  logic            arm,
+    input  logic            abort,
+    input  logic [8:0]      prefill,
+    input  logic [8:0]      hold_level,
+    input  logic [8:0]      error_clear,
+    input  logic [8:0]      fifo_level,
+    input  logic [3:0][5:0] eb_level,
+    input  logic [3:0]      lane_locked,
+    input  logic [3:0]      eb_overflow,
+    input  logic [3:0]      eb_partner_reset,
+    input  logic            deskew_started,
+    input  logic            deskew_hunting,
+    input  logic            deskew_parked,
+    input  logic            marker_error,
+    input  logic            fifo_overflow,
+    input  logic            decoder_error,
+    input  logic [3:0]      decoder_cause,
+    input  logic            engine_primed,
+    input  logic            engine_done,
+    input  logic            engine_underrun,
+    input  logic            engine_error,
+    input  logic [3:0]      engine_cause,
+    input  logic            symbol_error,
+    output logic            flush,
+    output logic            running,
+    output logic            safe,
+    output logic            deskew_stop,
+    output logic            stream_hold,
+    output logic [9:0]      status,
+    output logic [8:0]      error_bits,
+    output logic [3:0]      error_cause
+);
+
+    typedef enum logic [2:0] {
+        StateIdle    = 3'd0,
+        StateArmed   = 3'd1,
+        StateRunning = 3'd2,
+        StateDone    = 3'd3,
+        StateStopped = 3'd4
+    } state_t;
+
+    state_t state_q;
+    state_t state_next;
+
+    // input registers
+    logic       strobe_q;
+    logic [3:0] locked_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobe_q <= 1'b0;
+            locked_q <= 4'h0;
+        end else begin
+            strobe_q <= sync_strobe;
+            locked_q <= lane_locked;
+        end
+    end
+
+    // start decision
+    logic armed;
+    logic in_pattern;
+    logic primed;
+    logic start_check;
+    logic start;
+
+    assign armed       = (state_q == StateArmed);
+    assign in_pattern  = armed || (state_q == StateRunning);
+    assign primed      = deskew_started && engine_primed && (fifo_level >= prefill);
+    assign start_check = armed && strobe_q && !arm;
+    assign start       = start_check && primed;
+
+    // A decoder fault seen while running is held until the engine runs dry
+    // at the faulting group, so the vectors before it still reach the pins.
+    logic       decoder_pending_q;
+    logic [3:0] decoder_cause_q;
+    logic       decoder_report;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decoder_pending_q <= 1'b0;
+            decoder_cause_q   <= 4'd0;
+        end else if (arm) begin
+            decoder_pending_q <= 1'b0;
+        end else if (decoder_error && !decoder_pending_q) begin
+            decoder_pending_q <= 1'b1;
+            decoder_cause_q   <= decoder_cause;
+        end
+    end
+
+    assign decoder_report = (armed && decoder_error)
+                            || ((state_q == StateRunning) && engine_underrun && decoder_pending_q);
+
+    // error events
+    logic [7:0] event_bits;
+    logic       stop_error;
+    logic       hard_error;
+    logic       pattern_error;
+
+    assign event_bits[0] = start_check && !primed && !decoder_report;
+    assign event_bits[1] = engine_underrun && !decoder_pending_q;
+    assign event_bits[2] = ((locked_q & ~lane_locked) != 4'h0);
+    assign event_bits[3] = (eb_partner_reset != 4'h0);
+    assign event_bits[4] = (eb_overflow != 4'h0);
+    assign event_bits[5] = fifo_overflow;
+    assign event_bits[6] = marker_error;
+    assign event_bits[7] = decoder_report || engine_error;
+
+    assign stop_error    = in_pattern && (event_bits != 8'h00);
+    assign hard_error    = in_pattern && (event_bits[6:2] != 5'd0 || event_bits[0]);
+    assign pattern_error = in_pattern && event_bits[7];
+
+    // pattern state
+    always_comb begin
+        state_next = state_q;
+        if (arm) begin
+            state_next = StateArmed;
+        end else if (in_pattern && (stop_error || abort)) begin
+            state_next = StateStopped;
+        end else if (start) begin
+            state_next = StateRunning;
+        end else if ((state_q == StateRunning) && engine_done) begin
+            state_next = StateDone;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state_q <= StateIdle;
+        end else begin
+            state_q <= state_next;
+        end
+    end
+
+    // The engine must take the first vector at the edge after the strobe
+    // register is seen, so run is raised by the start decision itself.
+    assign running = (state_q == StateRunning) || start;
+
+    // A pattern that ends at HALT, a pattern error or an underrun still
+    // drains the pipeline, so those ends are not forced safe. The engine
+    // issues nothing after them, and invalid vectors show the safe byte.
+    logic drain_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_q <= 1'b0;
+        end else if (arm || hard_error || (in_pattern && abort)) begin
+            drain_q <= 1'b0;
+        end else if ((state_q == StateRunning) && stop_error) begin
+            drain_q <= 1'b1;
+        end
+    end
+
+    assign safe = !((state_q == StateRunning) || (state_q == StateDone) || drain_q)
+                  || hard_error
+                  || (in_pattern && abort)
+                  || arm;
+
+    assign flush       = arm;
+    assign deskew_stop = !arm && (stop_error || abort);
+
+    // sticky errors
+    logic [8:0] error_set;
+
+    assign error_set = {symbol_error, in_pattern ? event_bits : 8'h00};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_bits <= 9'd0;
+        end else begin
+            error_bits <= (error_bits & ~error_clear) | error_set;
+        end
+    end
+
+    // first pattern cause, engine first because its vector is older
+    logic       cause_free;
+    logic [3:0] cause_new;
+
+    assign cause_free = !error_bits[7] || error_clear[7];
+    assign cause_new  = engine_error ? engine_cause : (decoder_pending_q ? decoder_cause_q : decoder_cause);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_cause <= 4'd0;
+        end else if (pattern_error && cause_free) begin
+            error_cause <= cause_new;
+        end else if (error_clear[7]) begin
+            error_cause <= 4'd0;
+        end
+    end
+
+    // source pause
+    logic buffer_high;
+
+    assign buffer_high = (eb_level[0] >= 6'd24)
+                         || (eb_level[1] >= 6'd24)
+                         || (eb_level[2] >= 6'd24)
+                         || (eb_level[3] >= 6'd24);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_hold <= 1'b0;
+        end else begin
+            stream_hold <= (fifo_level >= hold_level) || buffer_high;
+        end
+    end
+
+    // status
+    assign status[0]   = armed;
+    assign status[1]   = armed && primed;
+    assign status[2]   = (state_q == StateRunning);
+    assign status[3]   = (state_q == StateDone);
+    assign status[7:4] = lane_locked;
+    assign status[8]   = deskew_hunting;
+    assign status[9]   = deskew_parked;
+
+endmodule
