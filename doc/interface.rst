@@ -81,8 +81,8 @@ armed and primed, the first vector of the pattern is on ``pin_out`` with
 until the pattern ends. ``vec_strobe`` is low and every pin byte is safe from
 the edge after the last vector. After a pattern error or an underrun, the
 vectors issued before the faulting group still reach the pins and nothing
-follows them. After any other error bit (0 and 2 to 6) is set, the pins are
-safe from the next edge.
+follows them. Any other error bit (0 and 2 to 6) is set at the same edge
+that makes the pins safe.
 
 APB
 ---
