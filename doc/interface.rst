@@ -87,8 +87,11 @@ that makes the pins safe.
 APB
 ---
 
-Every access takes at least three pclk cycles: the setup phase, and wait
-states with ``pready`` low until the core clock side has answered. The
+An access that reaches the core takes at least three pclk cycles: the setup
+phase, and wait states with ``pready`` low until the core clock side has
+answered. An access that is refused at once (an unmapped address, or the core
+side not ready) ends in its first access cycle, two pclk cycles in all, with
+``pslverr`` high. The
 address is a byte address; bits 1:0 are ignored. An access to an unmapped
 address, or one made while the core or APB side of the bridge is in reset,
 ends with ``pslverr`` high, writes nothing and reads zero. An access in flight
