@@ -101,6 +101,16 @@ After an abort, the words of the old stream still in the buffers are
 discarded by the next HUNT, so the next pattern always begins at its own
 START and never inside the old stream.
 
+Software keeps three rules that the hardware does not check. The source
+sends a pattern's START only when ``STATUS`` shows all four lanes locked,
+because a START that arrives at an unlocked lane is dropped and the deskew
+would then hunt on to the next pattern's START. An abort is issued only
+after ``STATUS.HUNTING`` has fallen, or the lanes are reset and the source
+restarted, because an abort during HUNT leaves the old START at the heads
+and the next arm would take it. A lost lock or a lane reset between patterns
+is not an error (only a pattern counts them), so software checks the lock
+bits before it arms and resets the lanes if any fell.
+
 Depth of the elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -240,10 +250,12 @@ it, and the interface document lists the cause codes.
 
 * A ninth nested level.
 * A push whose descriptor is not yet in the queue. The queue holds eight and
-  refills one per cycle, so more than eight loop-begins on one vector, or a
-  run of pushes that outpaces the refill, is rejected. The pattern compiler
-  keeps at most eight loop-begins on any one line and at most one more per
-  line after that until the queue has refilled.
+  refills one per cycle, and a fetch takes two cycles from request to use,
+  so more than eight loop-begins on one vector, or a run of pushes that
+  outpaces the refill, is rejected. The pattern compiler keeps at most eight
+  loop-begins on any one line, puts none on the line after a line that
+  empties the queue, and at most one more per line after that until the
+  queue has refilled.
 * A group that does not fit in 20 units (more than eleven loop tokens before
   a literal).
 

@@ -69,7 +69,7 @@ module pvd_elastic_buffer (
     // write pointer
     logic [5:0] wr_bin_q;
     logic [5:0] wr_gray_q;
-    logic       wr_overflow_q;
+    logic [1:0] wr_overflow_q;
     logic       wr_full;
     logic       wr_write;
     logic [5:0] wr_bin_next;
@@ -82,18 +82,20 @@ module pvd_elastic_buffer (
         if (!wr_rst_n) begin
             wr_bin_q      <= '0;
             wr_gray_q     <= '0;
-            wr_overflow_q <= 1'b0;
+            wr_overflow_q <= 2'd0;
         end else if (wr_clear) begin
             wr_bin_q      <= '0;
             wr_gray_q     <= '0;
-            wr_overflow_q <= 1'b0;
+            wr_overflow_q <= 2'd0;
         end else begin
             if (wr_write) begin
                 wr_bin_q  <= wr_bin_next;
                 wr_gray_q <= to_gray(wr_bin_next);
             end
+            // Each dropped word steps a 2-bit Gray count, so two drops
+            // within one core period still show as a change.
             if (wr_valid && wr_full) begin
-                wr_overflow_q <= !wr_overflow_q;
+                wr_overflow_q <= {wr_overflow_q[0], !wr_overflow_q[1]};
             end
         end
     end
@@ -133,9 +135,9 @@ module pvd_elastic_buffer (
         .q     (rd_locked)
     );
 
-    // write pointer and overflow toggle into the core
+    // write pointer and drop count into the core
     logic [5:0] rd_wr_gray_sync;
-    logic       rd_overflow_sync;
+    logic [1:0] rd_overflow_sync;
 
     pvd_sync #(
         .WIDTH (6)
@@ -147,7 +149,7 @@ module pvd_elastic_buffer (
     );
 
     pvd_sync #(
-        .WIDTH (1)
+        .WIDTH (2)
     ) u_overflow_sync (
         .clk   (rd_clk),
         .rst_n (rd_rst_n),
@@ -155,19 +157,19 @@ module pvd_elastic_buffer (
         .q     (rd_overflow_sync)
     );
 
-    // A lane reset clears the write pointer and toggle asynchronously, so a
+    // A lane reset clears the write pointer and drop count asynchronously, so a
     // torn value can leave the synchronizer. One more stage here makes the
     // synchronized lane reset arrive no later than that value, and the clear
     // masks it.
     logic [5:0] rd_wr_gray_q;
-    logic       rd_overflow_q;
-    logic       rd_overflow_seen_q;
+    logic [1:0] rd_overflow_q;
+    logic [1:0] rd_overflow_seen_q;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             rd_wr_gray_q       <= '0;
-            rd_overflow_q      <= 1'b0;
-            rd_overflow_seen_q <= 1'b0;
+            rd_overflow_q      <= 2'd0;
+            rd_overflow_seen_q <= 2'd0;
         end else begin
             rd_wr_gray_q       <= rd_wr_gray_sync;
             rd_overflow_q      <= rd_overflow_sync;
