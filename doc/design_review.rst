@@ -156,3 +156,36 @@ and passed on the current design.
        through a synchronized flag.
      - ``+test=reset_phase``, ``+test=resets``
      - open
+   * - R7
+     - The overflow flag crossed as a toggle, so two words dropped within
+       one core period cancelled and the overflow went unseen (lanes Murphi
+       model).
+     - medium
+     - A 2-bit Gray count of dropped words crosses instead.
+     - Lanes Murphi model; front-end unit bench
+     - fixed, model rerun not done
+   * - R8
+     - A lost lock or a lane reset between patterns, while the next pattern
+       waits parked in the buffers, leaves a spliced stream that runs with no
+       error (lanes Murphi model).
+     - medium
+     - None in hardware yet. The specification gives the software rule
+       (check the lock bits before arming, reset the lanes if one fell).
+     - none
+     - open
+   * - R9
+     - A START sent before every lane is locked, or an abort during HUNT,
+       lets the next arm run the wrong pattern's stream (lanes Murphi model).
+     - medium
+     - Software rules in the specification. No hardware check.
+     - none
+     - open
+   * - R10
+     - Eight loop-begins on one line followed by one on the next line is
+       rejected, because a descriptor fetch takes two cycles from request to
+       use (engine Murphi model with a smaller queue).
+     - low
+     - The specification's compiler rule was corrected. A bypass of the
+       SRAM read data into the push would lift the limit.
+     - Engine Murphi model
+     - specification fixed

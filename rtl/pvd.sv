@@ -3,7 +3,7 @@
 // loop engine issue one vector per core cycle, and the format expander maps
 // each pin's symbol through its waveform table onto pin_out.
 module pvd #(
-    parameter int WT_DEPTH = 16
+    parameter int WT_DEPTH = 8
 ) (
     // west: lanes
     input  logic         lane_clk0,
