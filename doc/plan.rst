@@ -143,13 +143,27 @@ runs runs of 2 to 8 literals between repeats.
 clock, set while the FIFO level is at or above ``HOLD_LEVEL`` (default 160)
 or any elastic buffer holds 24 or more words, and cleared otherwise. The
 source treats it as asynchronous and stops sending data words (IDLE and
-markers stay in their slots) within 400 ns of its rise. Above the default
-level there are 96 free words. In the worst case the source sends 40 more
-words per lane before it stops, and the elastic buffers hold at most 32, so
-72 words arrive after the rise and 24 words of margin remain. A pattern that
-replays from the cache consumes no input, so without this output the source
-would overflow the FIFO in about 3 us, and a source whose clock is 200 ppm
-fast would overflow it after about 8 ms of a 2:1 pattern.
+markers stay in their slots) within 400 ns of its rise.
+
+The source also limits its rate: on each lane, at most 85 of any 100 slots
+carry data. The lanes then deliver at most 85 Mwords/s against 80 Mwords/s
+of deskew pops, so a buffer grows by at most 0.05 x 40 = 2 words in the
+400 ns reaction, plus about 3 words of synchronizer delay on the level, and
+stays below 24 + 2 + 3 = 29 of 32 entries. A source at the full lane rate
+would grow a buffer by 8 words in the reaction and overflow it, and a
+buffer threshold low enough for that makes every pause drain the buffer
+before the source resumes. Above the default FIFO level there are 96 free
+words. The deskew writes at most one word per core cycle, so in the worst
+case 32 + 3 words arrive after the rise, and the FIFO keeps more than 60
+words of margin. A pattern that replays from the cache consumes no input,
+so without this output the source would overflow the FIFO in about 3 us, and
+a source whose clock is 200 ppm fast would overflow it after about 8 ms of a
+2:1 pattern.
+
+At exactly 2:1 the pattern consumes one word per cycle, the deskew's
+maximum rate, so the FIFO level cannot rise after the start and every pause
+of the source costs a few words of it. ``PREFILL`` must cover those losses
+for the length of such a pattern.
 
 Tokens
 ------

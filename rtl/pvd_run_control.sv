@@ -98,8 +98,30 @@ module pvd_run_control (
         end
     end
 
-    assign decoder_report = (armed && decoder_error)
-                            || ((state_q == StateRunning) && engine_underrun && decoder_pending_q);
+    // The decoder raises its fault one cycle after E2 runs empty, which can
+    // be after the engine has already found no vector. An underrun is
+    // therefore judged three cycles later, and a decoder fault that comes
+    // in that window is the cause.
+    logic [1:0] dry_wait_q;
+    logic       dry;
+    logic       underrun_report;
+
+    assign dry             = (state_q == StateRunning) && (engine_underrun || (dry_wait_q != 2'd0));
+    assign decoder_report  = (armed && decoder_error)
+                             || (dry && (decoder_pending_q || decoder_error));
+    assign underrun_report = (state_q == StateRunning) && (dry_wait_q == 2'd1) && !decoder_pending_q && !decoder_error;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dry_wait_q <= 2'd0;
+        end else if (arm || (state_q != StateRunning) || decoder_report) begin
+            dry_wait_q <= 2'd0;
+        end else if (engine_underrun) begin
+            dry_wait_q <= 2'd3;
+        end else if (dry_wait_q != 2'd0) begin
+            dry_wait_q <= dry_wait_q - 2'd1;
+        end
+    end
 
     // error events
     logic [7:0] event_bits;
@@ -108,7 +130,7 @@ module pvd_run_control (
     logic       pattern_error;
 
     assign event_bits[0] = start_check && !primed && !decoder_report;
-    assign event_bits[1] = engine_underrun && !decoder_pending_q;
+    assign event_bits[1] = underrun_report;
     assign event_bits[2] = ((locked_q & ~lane_locked) != 4'h0);
     assign event_bits[3] = (eb_partner_reset != 4'h0);
     assign event_bits[4] = (eb_overflow != 4'h0);

@@ -883,7 +883,7 @@ module tb_regs_expander;
                     @(negedge core_clk);
                     release_events();
                     core_cycles(3);
-                    apb_expect(12'h00C, 32'd0, "decoder fault held until the engine runs dry");
+                    `CHECK(error_bits == 9'd0, ("decoder fault held until the engine runs dry"));
                     stops = stop_count;
                     engine_underrun = 1'b1;
                 end
@@ -891,6 +891,11 @@ module tb_regs_expander;
                 `CHECK(safe != soft_end, ("safe in the error cycle, bit %0d", bit_index));
                 @(negedge core_clk);
                 release_events();
+                // an underrun is judged three cycles later, in case the decoder reports a fault
+                if (bit_index == 1) begin
+                    `CHECK(stop_count == stops, ("no early stop for an underrun"));
+                    core_cycles(3);
+                end
                 `CHECK(stop_count == stops + 1, ("deskew stop for error bit %0d", bit_index));
                 if (!soft_end) begin
                     `CHECK(!vec_strobe && pin_out == {32{8'h08}}, ("pins at the error edge, bit %0d", bit_index));
