@@ -391,9 +391,11 @@ def err_halt_open(vectors):
 
 def err_nine_deep(vectors):
     v = vectors.one
+    # A repeat after each level's literal keeps the stream within the
+    # read-ahead window's rate, so the ninth push is what fails.
     deep = [v(), ("repeat", 1)]
     for _ in range(9):
-        deep = [("loop", 2, [v(), *deep])]
+        deep = [("loop", 2, [v(), ("repeat", 4), *deep])]
     program = [v(), v(), ("repeat", 30), *deep, v()]
     return model.program_tokens(program)
 
