@@ -35,3 +35,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the flow; functional mode holds scan_en and test_mode low"
+
+# Ports the specification leaves open: scan in functional mode, every port in shift
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10

@@ -1,0 +1,88 @@
+# pvd build targets
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR ?= /tmp
+
+BUILD ?= build
+include model/model.mk
+WORK := $(abspath $(BUILD))/flow
+RESULTS := $(WORK)/results/sky130hd/pvd/base
+PLACED ?= $(RESULTS)/3_place.odb
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	PVD_EXTRA_VERILOG="$(PVD_EXTRA_VERILOG)"
+
+.PHONY: views synth outline floorplan gpl place check-constraints place-report early check-floorplan check-floorplan-fails ci
+
+# Run-time SRAM views
+VIEWS := $(foreach m,$(SRAMS),$(WORK)/views/$(m).lef $(WORK)/views/$(m).lib)
+
+$(VIEWS) &: flow/macro_views.py
+	python3 flow/macro_views.py --kit $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros \
+		--out $(WORK)/views $(SRAMS)
+
+views: $(VIEWS)
+
+# Stages
+synth: views
+	$(ORFS) synth
+
+outline: synth
+	openroad -python -exit flow/floorplan.py --odb $(RESULTS)/1_synth.odb \
+		--out $(WORK)/floorplan > $(WORK)/floorplan.log 2>&1 || { cat $(WORK)/floorplan.log; exit 1; }
+	@cat $(WORK)/floorplan.log
+
+floorplan: outline
+	$(ORFS) floorplan
+
+gpl: floorplan check-constraints
+	$(ORFS) 3_3_place_gp
+
+place: floorplan check-constraints
+	$(ORFS) place
+
+# Each mode's SDC against the floorplan database
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIBS := $(foreach m,$(SRAMS),$(WORK)/views/$(m).lib)
+
+check-constraints:
+	for mode in func shift; do \
+		PVD_SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+		PVD_FAST_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+		PVD_CHECK_ODB=$(RESULTS)/2_floorplan.odb PVD_CHECK_SDC=constraints/$$mode.sdc \
+		openroad -no_splash -exit flow/check_constraints.tcl || exit 1; \
+	done
+
+# Setup per clock at the slow corner and hold at the fast one, and a picture
+place-report:
+	PVD_SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	PVD_FAST_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+	PVD_ODB=$(PLACED) PVD_SDC=constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+		openroad -no_splash -exit scripts/report_timing.tcl > $(WORK)/place_timing.rpt
+	grep -v STA-1140 $(WORK)/place_timing.rpt
+	openroad -python -exit scripts/layout_image.py --odb $(PLACED) --png $(WORK)/place.png
+
+# Checks
+early:
+	signoff run signoff/pvd.toml --early $(PLACED)
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py --odb $(PLACED) \
+		--floorplan-odb $(RESULTS)/2_floorplan.odb --config flow/config.mk \
+		--outline $(WORK)/floorplan/outline.mk
+
+# The same check with a wrong expectation injected must fail.
+check-floorplan-fails:
+	! openroad -python -exit scripts/check_floorplan.py --odb $(PLACED) \
+		--floorplan-odb $(RESULTS)/2_floorplan.odb --config flow/config.mk \
+		--outline $(WORK)/floorplan/outline.mk --expect-utilization 40
+
+ci:
+	signoff run signoff/pvd.toml --only lock,design,bench
+	$(MAKE) gpl
+	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan-fails PLACED=$(RESULTS)/3_3_place_gp.odb

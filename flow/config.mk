@@ -1,0 +1,73 @@
+# pvd on sky130hd, OpenROAD-flow-scripts design configuration
+
+PVD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PVD_FLOW := $(PVD_ROOT)/flow
+PVD_VIEWS ?= $(WORK_HOME)/views
+PVD_PLAN ?= $(WORK_HOME)/floorplan
+
+export DESIGN_NAME = pvd
+export DESIGN_NICKNAME = pvd
+export PLATFORM = sky130hd
+
+# Design
+PVD_RTL ?= $(PVD_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(PVD_RTL)/*.sv)) $(PVD_EXTRA_VERILOG)
+export SDC_FILE = $(PVD_ROOT)/constraints/func.sdc
+export PVD_SDC = $(SDC_FILE)
+
+# SRAMs, from run-time copies of the kit's views (flow/macro_views.py)
+PVD_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(foreach m,$(PVD_MACROS),$(PVD_VIEWS)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(PVD_MACROS),$(PVD_VIEWS)/$(m).lib)
+
+# Corners: the SRAMs have a typical view only, derated in the SDC
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS ?= 0
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
+# ABC maps at the typical corner; the slow corner takes about twice as long.
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+
+# Floorplan: outline, macros and pins from flow/floorplan.py
+-include $(PVD_PLAN)/outline.mk
+export FOOTPRINT_TCL = $(PVD_PLAN)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PVD_PLAN)/macros.tcl
+export POST_FLOORPLAN_TCL = $(PVD_FLOW)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PVD_FLOW)/post_macro_place.tcl
+export TAPCELL_TCL = $(PVD_FLOW)/tapcell.tcl
+export PDN_TCL = $(PVD_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PVD_FLOW)/post_pdn.tcl
+export MAX_ROUTING_LAYER = met4
+# Timing repair before placement chases the unbuffered reset and scan enable
+# nets for hundreds of rounds; the buffers are rebuilt at placement instead.
+export REMOVE_ABC_BUFFERS = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(PVD_FLOW)/pre_detail_place.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PVD_FLOW)/cell_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/cell_padding.tcl
+
+# Stages also redo when their own scripts change
+PVD_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(PVD_RESULTS)/2_1_floorplan.odb: $(PVD_PLAN)/outline.mk $(POST_FLOORPLAN_TCL) $(PVD_FLOW)/scan_swap.tcl
+$(PVD_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(PVD_FLOW)/floorplan_procs.tcl
+$(PVD_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl

@@ -1,0 +1,2 @@
+# Before legalization
+source $::env(PVD_FLOW)/cell_padding.tcl
