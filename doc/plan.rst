@@ -44,6 +44,27 @@ The wrappers ``pvd_sram_256x32``, ``pvd_sram_512x32``, ``pvd_clock_gate``
 (sdlclkp), ``pvd_clock_mux``, ``pvd_sync`` and ``pvd_reset_sync`` hold every
 kit cell, so that the rest of the RTL names no library cell.
 
+Size
+----
+
+``WT_DEPTH`` is the sizing parameter of the waveform tables (8 to 16
+entries per pin). The first synthesis of the complete RTL gave these logic
+cells (buffers and ties left out):
+
+==========  =======  ========  ===========  =======  =====  =====
+WT_DEPTH    total    engine    expander     FIFO     decoder lanes
+==========  =======  ========  ===========  =======  =====  =====
+8           42,146   17,420    5,866        6,333    5,839  5,522
+12          45,034   17,587    7,957        6,333    6,249  5,742
+16          45,803   17,620    9,315        6,376    5,801  5,525
+==========  =======  ========  ===========  =======  =====  =====
+
+``WT_DEPTH`` is 8, the nearest to the planned 35,000 cells, and the planned
+size is corrected to about 42,000 cells. Most of the difference is the loop
+engine: each of its eight levels keeps a saved copy of seven descriptors
+(1,920 flops), which the one-cycle pushes of loops that share a first line
+need. A symbol of 8 or more drives the safe value on its pin.
+
 Lane protocol
 -------------
 
