@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, and again
 after the specification was written. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named as in the testbench (``+test=NAME``), and cases as in
-``tests/cases``. The status column says whether the covering test has been run
-and passed on the current design.
+``tests/cases``. The status column gives the result of the covering test on the design at
+commit 25bd822 (``signoff run --only lock,design,bench``, all 19 items
+passing).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ and passed on the current design.
        compares, re-arm of levels that share the start, pushes from flopped
        descriptors, a descriptor queue and a saved copy per level.
      - ``+test=loops`` with ``dr1_*``; engine unit bench; engine Murphi model
-     - open
+     - passes
    * - DR2
      - "a, b, repeat 3" is 2.1:1, but with the fixed latency starting at the
        FIFO read the second literal comes two reads later, so 5 vectors take
@@ -37,7 +38,7 @@ and passed on the current design.
      - A read-ahead window after the FIFO, counted in the deskew buffer. The
        fixed pipeline runs from the window head to the east register.
      - ``+test=workload`` (``FIGURE mvectors_per_s``), ``+test=literal_runs``
-     - open
+     - passes
    * - DR3
      - Loop tokens that take a vector issue slot leave two empty cycles in
        "z, repeat 7, loop-begin A, loop-begin B, a, loop-end, loop-end".
@@ -45,7 +46,7 @@ and passed on the current design.
      - Loop tokens are parsed with the next vector token in one group and
        ride on its issue.
      - ``+test=loops`` with ``dr3_loop_tokens``
-     - open
+     - passes
    * - DR4
      - A start gated on the prefill level lets two ASICs with skews 0 and 8
        start up to 8 cycles apart, silently.
@@ -54,7 +55,7 @@ and passed on the current design.
        primed, set the sticky start error and keep the outputs safe.
      - ``+test=latency`` (skews 0 to 8, +-200 ppm, strobe stepped across the
        fill window), ``+test=errors``
-     - open
+     - passes, one instance (the bench can hold only one)
    * - DR5
      - A 16-entry elastic buffer overflows at 8 words of skew with bursts of
        24 data words.
@@ -62,20 +63,20 @@ and passed on the current design.
      - 32 entries with 6-bit Gray pointers, depth derived in the
        specification, sticky overflow, high-water marks.
      - ``+test=errors`` (skew 8, bursts of 32 data and 8 idle words)
-     - open
+     - passes, high-water mark 15 of 32
    * - DR6
      - A lane reset or lost lock during a pattern splices the stream.
      - high
      - Lost lock, buffer reset or overflow, FIFO overflow and marker error end
        the pattern with a sticky error and safe outputs.
      - ``+test=resets``, ``+test=errors``; lanes Murphi model
-     - open
+     - passes
    * - DR7
      - A marker that takes a FIFO slot makes an exactly 2:1 stream underrun.
      - medium
      - Markers are dropped at the receiver and tag the next data word.
      - ``+test=long`` (``long_2to1`` at +200 and -200 ppm)
-     - open
+     - passes
    * - DR8
      - A repeat inside a body fills cache lines, and a body over 512 lines
        overwrites line 0.
@@ -84,7 +85,7 @@ and passed on the current design.
        descriptor is a pattern error, and a descriptor cannot describe more
        than 512 lines.
      - ``+test=loops`` (511, 512), ``+test=body_errors`` (513, 602)
-     - open
+     - passes
    * - DR9
      - ``presetn`` alone after an odd number of accesses flips the request
        toggle, and the core repeats the held write.
@@ -92,7 +93,7 @@ and passed on the current design.
      - Both bridge sides are cleared by either reset, and an access in flight
        ends with ``pslverr``.
      - ``+test=reset_phase``
-     - open
+     - passes
    * - DR10
      - 142 nets cross a 60 um channel of 88 met3 tracks, and the soft
        blockage keeps the capture flops away from ``dout0``.
@@ -100,7 +101,7 @@ and passed on the current design.
      - A 120 um cache channel with a placement region for the capture and
        bypass registers.
      - Floorplan check and global-route overflow map of the placed run
-     - open
+     - open: placement only, no global route yet
    * - R1
      - A 2:1 pattern from a source whose clock is 200 ppm fast overflows a
        half-full FIFO after about 8 ms, and a replay with the source still
@@ -110,7 +111,7 @@ and passed on the current design.
        source's response time and the threshold derived in the
        specification.
      - ``+test=long`` (stream_hold exercised), ``+test=loops``
-     - open
+     - passes
    * - R2
      - After an abort, the next ALIGN inside the old stream looks like the
        start of the next pattern, so the decoder starts in the middle of old
@@ -118,8 +119,8 @@ and passed on the current design.
      - high
      - A START marker of its own. Arming flushes the FIFO and window, and the
        deskew discards words until START stands at all four heads.
-     - ``+test=errors`` (abort then re-arm), lanes Murphi model
-     - open
+     - ``+test=apb`` (ARM while a pattern runs), lanes Murphi model
+     - passes
    * - R3
      - With one-ahead prefetch, an outer loop over lines 0 to 2 with loops 1
        to 7 on line 1 and loops 8 to 14 on line 2 cannot push seven
@@ -128,7 +129,7 @@ and passed on the current design.
      - A queue of the next eight descriptors in flops, saved by each level at
        its push and restored at its jump.
      - ``+test=loops`` with ``dr1_queue``; engine unit bench
-     - open
+     - passes
    * - R4
      - A lane or APB reset alone clears the other side of its buffer or
        bridge asynchronously, under deskew or core logic that is not in
@@ -138,7 +139,7 @@ and passed on the current design.
        and release and acts there as a synchronous clear. Minimum reset
        lengths cover the synchronizers.
      - ``+test=resets``, ``+test=reset_phase``; lanes Murphi model
-     - open
+     - passes
    * - R5
      - An eight-word read-ahead window cannot sustain eight back-to-back
        literals: after k literals it holds 32 + 4k - 9k units, too few for
@@ -146,7 +147,7 @@ and passed on the current design.
      - medium
      - Twelve words, derived in the specification.
      - ``+test=literal_runs``
-     - open
+     - passes
    * - R6
      - An APB access in the first cycles after ``presetn`` ends, while the
        core side still sees the synchronized reset, would be dropped and
@@ -155,7 +156,7 @@ and passed on the current design.
      - The APB side answers ``pslverr`` until the core side reports ready
        through a synchronized flag.
      - ``+test=reset_phase``, ``+test=resets``
-     - open
+     - passes
    * - R7
      - The overflow flag crossed as a toggle, so two words dropped within
        one core period cancelled and the overflow went unseen (lanes Murphi
