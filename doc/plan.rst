@@ -136,13 +136,15 @@ Depth of the elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer must hold eight words of skew plus the words that arrive during the
-pointer round trip and a burst margin. The round trip is two core cycles of
-synchronizer, one of deskew decision and two lane cycles of synchronizer on
-the return path, about 60 ns, or 6 lane words. The lanes run at 100 MHz
-against 80 MHz of consumption, so a burst of 32 data words grows the level by
-up to 32 x (1 - 80/100) = 6.4 words. With 8 + 6 + 7 = 21 words and a margin of
-about a half, 32 entries are used, which also keeps the Gray pointers a power
-of two.
+pointer round trip and a burst margin. The round trip is three core cycles of
+write-pointer synchronizer, one of the core-side head register, one of deskew
+decision and two lane cycles of synchronizer on the return path, about 83 ns,
+or 8 lane words. The lanes run at 100 MHz against 80 MHz of consumption, so a
+burst of 32 data words grows the level by up to 32 x (1 - 80/100) = 6.4
+words. With 8 + 8 + 7 = 23 words and a margin of about 40%, 32 entries are
+used, which also keeps the Gray pointers a power of two. The head register
+keeps each buffer's storage out of the deskew's decision, so the storage
+reaches a core flop through the read multiplexer alone.
 
 Stream FIFO, read-ahead window and flow control
 -----------------------------------------------
@@ -170,7 +172,8 @@ The source also limits its rate: on each lane, at most 85 of any 100 slots
 carry data. The lanes then deliver at most 85 Mwords/s against 80 Mwords/s
 of deskew pops, so a buffer grows by at most 0.05 x 40 = 2 words in the
 400 ns reaction, plus about 3 words of synchronizer delay on the level, and
-stays below 24 + 2 + 3 = 29 of 32 entries. A source at the full lane rate
+stays below 24 + 2 + 3 + 1 = 30 of 32 entries (the last word is the head
+register). A source at the full lane rate
 would grow a buffer by 8 words in the reaction and overflow it, and a
 buffer threshold low enough for that makes every pause drain the buffer
 before the source resumes. Above the default FIFO level there are 96 free

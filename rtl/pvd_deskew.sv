@@ -100,6 +100,9 @@ module pvd_deskew (
     end
 
     // stream word register
+    // The word is taken whenever all four heads are present, which covers
+    // every written group and keeps the 64 enables off the pop decision.
+    // It is only seen with the registered write.
     logic write_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -109,8 +112,8 @@ module pvd_deskew (
             marker_error <= 1'b0;
         end else begin
             write_q      <= write_group;
-            marker_error  <= align_error;
-            if (write_group) begin
+            marker_error <= align_error;
+            if (all_valid) begin
                 fifo_wr_data <= {head_data[3][15:0], head_data[2][15:0], head_data[1][15:0], head_data[0][15:0]};
             end
         end

@@ -2,7 +2,9 @@
 // FIFO of tagged lane words with 6-bit Gray pointers, each pointer passed to
 // the other side through a two-flop synchronizer. Each side's reset reaches
 // the other side through a synchronizer and clears its pointers and flags
-// there synchronously, so nothing is reset across the crossing.
+// there synchronously, so nothing is reset across the crossing. The head word
+// is copied into a core-side register ahead of the pop, so no core decision
+// reads the storage directly.
 module pvd_elastic_buffer (
     input  logic        wr_clk,
     input  logic        wr_rst_n,
@@ -161,17 +163,17 @@ module pvd_elastic_buffer (
     // torn value can leave the synchronizer. One more stage here makes the
     // synchronized lane reset arrive no later than that value, and the clear
     // masks it.
-    logic [5:0] rd_wr_gray_q;
+    logic [5:0] rd_wr_bin_q;
     logic [1:0] rd_overflow_q;
     logic [1:0] rd_overflow_seen_q;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rd_wr_gray_q       <= '0;
+            rd_wr_bin_q        <= '0;
             rd_overflow_q      <= 2'd0;
             rd_overflow_seen_q <= 2'd0;
         end else begin
-            rd_wr_gray_q       <= rd_wr_gray_sync;
+            rd_wr_bin_q        <= to_binary(rd_wr_gray_sync);
             rd_overflow_q      <= rd_overflow_sync;
             rd_overflow_seen_q <= rd_overflow_q;
         end
@@ -179,33 +181,62 @@ module pvd_elastic_buffer (
 
     assign rd_overflow = (rd_overflow_q != rd_overflow_seen_q) && !rd_clear;
 
-    // read pointer
+    // read pointers
+    // The read pointer marks the head word and is the one returned to the
+    // lane side, so a word keeps its entry until it is popped and the level
+    // still counts at most 32 words. The fetch pointer runs one word ahead of
+    // it while the head register is full.
     logic [5:0] rd_bin_q;
     logic [5:0] rd_bin_next;
-    logic [5:0] rd_wr_bin;
+    logic [5:0] rd_fetch_q;
+    logic       rd_head_valid_q;
     logic       rd_read;
+    logic       rd_load;
 
-    assign rd_wr_bin   = to_binary(rd_wr_gray_q);
-    assign rd_level    = rd_clear ? 6'd0 : (rd_wr_bin - rd_bin_q);
-    assign rd_valid    = (rd_level != 6'd0);
-    assign rd_read     = rd_pop && rd_valid;
+    assign rd_level    = rd_clear ? 6'd0 : (rd_wr_bin_q - rd_bin_q);
+    assign rd_read     = rd_pop && rd_head_valid_q;
+    assign rd_load     = (rd_fetch_q != rd_wr_bin_q) && (rd_pop || !rd_head_valid_q);
     assign rd_bin_next = rd_bin_q + 6'd1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rd_bin_q  <= '0;
-            rd_gray_q <= '0;
+            rd_bin_q        <= '0;
+            rd_gray_q       <= '0;
+            rd_fetch_q      <= '0;
+            rd_head_valid_q <= 1'b0;
         end else if (rd_clear) begin
-            rd_bin_q  <= '0;
-            rd_gray_q <= '0;
-        end else if (rd_read) begin
-            rd_bin_q  <= rd_bin_next;
-            rd_gray_q <= to_gray(rd_bin_next);
+            rd_bin_q        <= '0;
+            rd_gray_q       <= '0;
+            rd_fetch_q      <= '0;
+            rd_head_valid_q <= 1'b0;
+        end else begin
+            if (rd_read) begin
+                rd_bin_q  <= rd_bin_next;
+                rd_gray_q <= to_gray(rd_bin_next);
+            end
+            if (rd_load) begin
+                rd_fetch_q <= rd_fetch_q + 6'd1;
+            end
+            rd_head_valid_q <= rd_load || (rd_head_valid_q && !rd_read);
         end
     end
 
-    // head word, only while the synchronized pointer shows it written
-    assign rd_data = rd_valid ? storage_q[rd_bin_q[4:0]] : '0;
+    // head register
+    // Only the read mux lies between the storage and this register, which
+    // keeps the lane to core paths inside the crossing bound. The fetch
+    // pointer is behind the synchronized write pointer, so the word is stable.
+    logic [17:0] rd_head_data_q;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_head_data_q <= '0;
+        end else if (rd_load) begin
+            rd_head_data_q <= storage_q[rd_fetch_q[4:0]];
+        end
+    end
+
+    assign rd_valid = rd_head_valid_q && !rd_clear;
+    assign rd_data  = rd_head_data_q;
 
     // high-water mark
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
