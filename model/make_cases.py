@@ -221,7 +221,15 @@ def dr1_siblings(vectors):
         v(), ("repeat", 3),
         ("loop", 2, [("loop", 2, [v()]), ("loop", 2, [v()]), ("loop", 2, [v()])]),
         v(), ("repeat", 4),
+        # The inner level of a shared start saves six entries, and its nine
+        # siblings move the queue head past them before it jumps back.
+        ("loop", 2, [("loop", 2, [v(), *[("loop", 2, [v()]) for _ in range(9)], v()]), v()], 100),
+        v(), ("repeat", 4),
     ]
+
+
+def repeat_run(count):
+    return [("repeat", count)] if count else []
 
 
 def nest(counts, body):
@@ -244,7 +252,31 @@ def dr1_eight_deep(vectors):
         v(), ("repeat", 4),
         ("loop", 2, [nest([1, 1, 2, 1, 1, 1, 2], [v()]), v()]),
         v(), ("repeat", 4),
+        *rotating_nests(vectors),
     ]
+
+
+def rotating_nests(vectors):
+    # Each block is an eight-deep nest and one more loop, nine descriptors,
+    # so over eight blocks every level takes a descriptor from every queue
+    # slot. Level 6 jumps back with level 7 either opening on its first
+    # line and closing early, or closing on its last line.
+    rng = vectors.rng
+    v = vectors.one
+    program = []
+    for block in range(8):
+        if block % 2 == 0:
+            body = [("loop", 2, [("loop", 2, [v()]), v()])]
+        else:
+            body = [("loop", 2, [v(), ("loop", 3, [v()])])]
+        jumping = rng.randrange(6)
+        for level in reversed(range(6)):
+            before = rng.choice([[], [v(), ("repeat", 1)]]) if level else [v(), ("repeat", 1)]
+            after = rng.choice([[], [("repeat", 1)], [v(), ("repeat", 2)]])
+            body = [("loop", 2 if level == jumping else 1, before + body + after)]
+        program += [*body, v(), ("repeat", 3)]
+        program += [("loop", 2, [v(), ("repeat", 1)]), v(), ("repeat", 3)]
+    return program
 
 
 def dr1_body_lengths(vectors):
@@ -262,6 +294,11 @@ def dr1_body_lengths(vectors):
     lines = model.vector_count([item for item in body if not model.is_loop(item)])
     lines += sum(1 for item in body if model.is_loop(item))
     body += [v(), ("repeat", 512 - lines - 2), ("loop", 3, [v()])]
+    # body length minus one and start line each take one bit
+    single_bits = []
+    for length_bit in range(9):
+        single_bits += [("loop", 2, [v(), *repeat_run(2 ** length_bit - 1), v()], 1 << (8 - length_bit)),
+                        v(), ("repeat", 3)]
     return [
         v(), ("repeat", 2),
         ("loop", 5, [v()], 511),
@@ -270,6 +307,7 @@ def dr1_body_lengths(vectors):
         v(), ("repeat", 3),
         ("loop", 2, body, 0),
         v(), ("repeat", 3),
+        *single_bits,
     ]
 
 
@@ -291,6 +329,9 @@ def dr1_counts(vectors):
         ("repeat", 4),
         ("loop", 1, [v(), ("repeat", 2)], 100),
         v(), ("repeat", 4),
+        # count minus one takes one bit in each loop
+        *[item for count_bit in range(12) for item in (("loop", 2 ** count_bit + 1, [v()], 3 * count_bit),
+                                                        v(), ("repeat", 3))],
     ]
 
 
@@ -330,7 +371,54 @@ def dr3_loop_tokens(vectors):
         v(), ("repeat", 6),
         ("loop", 1, [v()]),
         v(), ("repeat", 4),
+        *shared_start_blocks(vectors, 30),
     ]
+
+
+def shared_start_blocks(vectors, blocks):
+    # Groups of two or three loop-begins, most on a REPEAT, so that PAD
+    # tokens can move the last begin anywhere up to unit 18 of the window.
+    rng = vectors.rng
+    v = vectors.one
+    program = []
+    for block in range(blocks):
+        first = ("repeat", rng.randint(1, 3)) if block % 4 else v()
+        inner = ("loop", rng.randint(1, 3), [first, v()])
+        if block % 3 == 2:
+            inner = ("loop", 2, [inner, v()])
+        program += [("loop", rng.randint(1, 2), [inner, v(), ("repeat", 1)]), v(), ("repeat", 6)]
+    return program
+
+
+def place_begins(tokens, literal_units, repeat_units):
+    """Pad groups of several loop-begins so the last begin lands on the listed units in turn."""
+    placed = []
+    group = []
+    address = 0
+    turns = {"literal": 0, "repeat": 0}
+    for token in tokens:
+        if token[0] in ("begin", "end", "raw"):
+            group.append(token)
+            continue
+        kind = "literal" if token[0] == "literal" else "repeat"
+        targets = literal_units if kind == "literal" else repeat_units
+        vector_units = model.LITERAL_UNITS if kind == "literal" else 1
+        begins = [index for index, item in enumerate(group) if item[0] == "begin"]
+        pads = 0
+        if len(begins) > 1:
+            # the window holds the group from unit address % 4 of its first word
+            for attempt in range(len(targets)):
+                pads = targets[(turns[kind] + attempt) % len(targets)] - address % 4 - begins[-1]
+                if pads >= 0 and pads + len(group) + vector_units <= model.GROUP_UNITS:
+                    turns[kind] += attempt + 1
+                    break
+            else:
+                pads = 0
+        group = [("raw", model.PAD)] * pads + group
+        placed += group + [token]
+        address += len(group) + vector_units
+        group = []
+    return placed + group
 
 
 def dr8_body(vectors, repeat):
@@ -431,6 +519,12 @@ def build_cases(depth):
     used = sum(1 for token in stale.tokens if token[0] == "begin")
     for offset in range(8):
         stale.table[used + offset] = model.descriptor_word(offset % 3, 1 + offset % 2, 3)
+
+    # Every window unit from 1 to 18 takes a loop-begin that follows
+    # another one in its group, unit 15 on every second REPEAT group.
+    loop_tokens = next(case for case in cases if case.name == "dr3_loop_tokens")
+    loop_tokens.tokens = place_begins(loop_tokens.tokens, list(range(1, 14)),
+                                      [unit for step in range(18, 10, -1) for unit in (15, step)])
 
     for name, repeat in (("dr8_body_513", 511), ("dr8_body_602", 600)):
         tokens, loops = model.program_tokens(dr8_body(vectors(name), repeat))

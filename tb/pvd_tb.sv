@@ -72,6 +72,7 @@ module pvd_tb;
 
     // ports
     logic           lane_clk [4];
+    logic           lane_pin_clk [4];
     logic [15:0]    lane_data [4];
     logic           lane_mark [4];
     logic           lane_rst_n [4];
@@ -97,10 +98,10 @@ module pvd_tb;
     logic [7:0]     scan_out;
 
     pvd dut (
-        .lane_clk0   (lane_clk[0]),
-        .lane_clk1   (lane_clk[1]),
-        .lane_clk2   (lane_clk[2]),
-        .lane_clk3   (lane_clk[3]),
+        .lane_clk0   (lane_pin_clk[0]),
+        .lane_clk1   (lane_pin_clk[1]),
+        .lane_clk2   (lane_pin_clk[2]),
+        .lane_clk3   (lane_pin_clk[3]),
         .lane_data0  (lane_data[0]),
         .lane_data1  (lane_data[1]),
         .lane_data2  (lane_data[2]),
@@ -168,13 +169,15 @@ module pvd_tb;
 
     real core_half = 6.25;
     real pclk_half = 10.0;
+    bit  pclk_on = 1'b1;
+    bit  lane_clk_on [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
     real lane_half [4] = '{5.0, 5.0, 5.0, 5.0};
     real lane_phase [4] = '{0.0, 2.5, 5.0, 7.5};
     real lane_shift [4] = '{0.0, 0.0, 0.0, 0.0};
     int  lane_ppm [4] = '{0, 0, 0, 0};
 
     longint  edge_count = 0;
-    realtime last_pclk_rise = 0.0;
+    realtime last_bus_rise = 0.0;
 
     initial begin
         core_clk = 1'b0;
@@ -190,13 +193,22 @@ module pvd_tb;
         #1.3;
         forever begin
             #(pclk_half);
-            pclk = ~pclk;
+            pclk = ~pclk & pclk_on;
         end
     end
 
+    // In test mode the APB domain runs on core_clk, and so does the master.
+    logic bus_clk;
+
+    assign bus_clk = test_mode ? core_clk : pclk;
+
+    function automatic real bus_half();
+        return test_mode ? core_half : pclk_half;
+    endfunction
+
     always @(posedge core_clk) edge_count <= edge_count + 1;
 
-    always @(posedge pclk) last_pclk_rise = $realtime;
+    always @(posedge bus_clk) last_bus_rise = $realtime;
 
     function automatic void set_lane_ppm(input int lane, input int ppm);
         lane_ppm[lane] = ppm;
@@ -235,6 +247,7 @@ module pvd_tb;
     longint     lane_slot [4] = '{-40, -40, -40, -40};
     int         lane_skew [4] = '{0, 0, 0, 0};
     longint     corrupt_slot [4] = '{-1, -1, -1, -1};
+    logic [15:0] corrupt_code [4] = '{CODE_BAD, CODE_BAD, CODE_BAD, CODE_BAD};
 
     int      src_words = 0;
     bit      src_pending = 0;
@@ -335,6 +348,9 @@ module pvd_tb;
     endfunction
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        // a stopped lane clock leaves the source on its schedule
+        assign lane_pin_clk[lane] = lane_clk[lane] & lane_clk_on[lane];
+
         initial begin
             lane_clk[lane] = 1'b0;
             #(1.0 + lane_phase[lane]);
@@ -371,7 +387,7 @@ module pvd_tb;
                     default: word = CODE_IDLE;
                 endcase
                 if (slot == corrupt_slot[lane]) begin
-                    word = CODE_BAD;
+                    word = corrupt_code[lane];
                     mark = 1'b1;
                 end
             end
@@ -514,9 +530,8 @@ module pvd_tb;
     // ------------------------------------------------------------------
     // APB master
     //
-    // Signals change 2 ns after the rising pclk edge. pready is looked at on
-    // the falling edge, which holds the value that the next rising edge
-    // samples.
+    // Signals change 2 ns after the rising pclk edge. pready is looked at
+    // 1 ns before the next rising edge, which samples the same value.
 
     int      apb_cycles = 0;
     int      apb_accesses = 0;
@@ -538,9 +553,9 @@ module pvd_tb;
         real since;
         forever begin
             wait (requests != answers);
-            since = $realtime - last_pclk_rise;
+            since = $realtime - last_bus_rise;
             if (since < APB_DRIVE_NS - 0.01 || since > APB_DRIVE_NS + 0.01) begin
-                @(posedge pclk);
+                @(posedge bus_clk);
                 #(APB_DRIVE_NS);
             end
             psel = 1'b1;
@@ -549,7 +564,7 @@ module pvd_tb;
             paddr = request_address;
             pwdata = request_write ? request_wdata : 32'h0;
 
-            @(posedge pclk);
+            @(posedge bus_clk);
             #(APB_DRIVE_NS);
             penable = 1'b1;
             cycles = 1;
@@ -557,7 +572,8 @@ module pvd_tb;
             answer_rdata = 32'h0;
             answer_error = 1'b0;
             while (!finished) begin
-                @(negedge pclk);
+                @(negedge bus_clk);
+                #(bus_half() - 1.0);
                 if (pready === 1'b1) begin
                     finished = 1'b1;
                     answer_rdata = prdata;
@@ -565,7 +581,7 @@ module pvd_tb;
                 end else if (pready !== 1'b0) begin
                     fail("pready unknown");
                 end
-                @(posedge pclk);
+                @(posedge bus_clk);
                 cycles++;
                 if (!finished && cycles > APB_TIMEOUT) begin
                     fail($sformatf("APB %s at %03h: no pready after %0d cycles", request_write ? "write" : "read", request_address, cycles));
@@ -1040,6 +1056,105 @@ module pvd_tb;
         case_desc_count = 0;
     endtask
 
+    // bench-made stream: an out-of-range symbol on each pin in turn, each
+    // followed by a long run of clean vectors
+
+    localparam int CLEAN_RUN = 120;
+
+    function automatic logic [127:0] clean_vector(input int depth);
+        logic [127:0] vector;
+        for (int pin = 0; pin < 32; pin++)
+            vector[4 * pin +: 4] = 4'(rnd() % depth);
+        return vector;
+    endfunction
+
+    task automatic make_pin_range_case(input int depth);
+        int unit_index;
+        int vector_index;
+        logic [127:0] vector;
+        logic [15:0]  units [704];
+        for (int entry = 0; entry < 512; entry++)
+            wt_mem[entry] = 8'(rnd());
+        for (int n = 0; n < 256; n++)
+            desc_mem[n] = 32'h0;
+        unit_index = 0;
+        vector_index = 0;
+        for (int step = 0; step < 64; step++) begin
+            vector = clean_vector(depth);
+            if (step % 2 == 0)
+                vector[4 * (step / 2) +: 4] = 4'(depth + (step / 2) % (16 - depth));
+            units[unit_index] = 16'h1000;
+            unit_index++;
+            for (int part = 0; part < 8; part++) begin
+                units[unit_index] = vector[16 * part +: 16];
+                unit_index++;
+            end
+            units[unit_index] = 16'h2000 | 16'(step % 2 == 0 ? 1 : CLEAN_RUN);
+            unit_index++;
+            for (int pin = 0; pin < 32; pin++) begin
+                if (vector[4 * pin +: 4] < depth)
+                    expect_mem[vector_index][8 * pin +: 8] = wt_mem[16 * pin + int'(vector[4 * pin +: 4])];
+                else
+                    expect_mem[vector_index][8 * pin +: 8] = 8'h08;
+            end
+            vector_index++;
+            for (int copy = 0; copy < (step % 2 == 0 ? 1 : CLEAN_RUN); copy++) begin
+                expect_mem[vector_index] = expect_mem[vector_index - 1];
+                vector_index++;
+            end
+        end
+        units[unit_index] = 16'h5000;
+        unit_index++;
+        while (unit_index % 4 != 0) begin
+            units[unit_index] = 16'h0000;
+            unit_index++;
+        end
+        for (int word = 0; word < unit_index / 4; word++)
+            stream_mem[word] = {units[4 * word + 3], units[4 * word + 2], units[4 * word + 1], units[4 * word]};
+        case_name = "bench_pin_range";
+        case_words = unit_index / 4;
+        case_vectors = vector_index;
+        case_error = 32'h0;
+        case_cause = 0;
+        case_desc_count = 0;
+    endtask
+
+    task automatic wait_vectors(input int count);
+        realtime limit;
+        limit = $realtime + 20000.0;
+        while (got < count && !dropped && $realtime < limit)
+            @(posedge core_clk);
+        if (got < count)
+            fail($sformatf("case %s: %0d vectors reached the pins, waiting for %0d", case_name, got, count));
+    endtask
+
+    // ERROR bit 8 after each pin's symbol, cleared and still clear before the next one
+    task automatic run_pin_range(input int depth);
+        logic [31:0] status;
+        logic [31:0] error;
+        int clean_first;
+        make_pin_range_case(depth);
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        arm_and_launch(case_words);
+        wait_primed(status, error);
+        strobe();
+        for (int pin = 0; pin < 32; pin++) begin
+            clean_first = pin * (CLEAN_RUN + 3) + 2;
+            wait_vectors(clean_first + 2);
+            apb_read(ADDR_ERROR, error);
+            if (error !== ERR_SYMBOL)
+                fail($sformatf("symbol %0d on pin %0d alone: ERROR %03h, %03h expected", depth + pin % (16 - depth), pin, error, ERR_SYMBOL));
+            apb_write(ADDR_ERROR, ERR_SYMBOL);
+            apb_read(ADDR_ERROR, error);
+            if (error !== 32'h0)
+                fail($sformatf("ERROR %03h after clearing bit 8 during clean vectors of pin %0d", error, pin));
+            if (got >= clean_first + CLEAN_RUN)
+                fail($sformatf("bench: the ERROR check of pin %0d ran past its clean vectors", pin));
+        end
+        wait_end();
+        check_end(32'h0, 32'h0, 0);
+    endtask
+
     // ------------------------------------------------------------------
     // runs
 
@@ -1309,7 +1424,8 @@ module pvd_tb;
         first_access_write(200, 32'h0002_3456);
         check_cut_pattern();
         read_expect(ADDR_ERROR, 32'h0);
-        read_expect(ADDR_STATUS, 32'h0, 32'hF);
+        // a core reset leaves the lane receivers locked
+        read_expect(ADDR_STATUS, 32'h0F0, 32'hFF);
         $display("  core_rst_n alone, 80 ns: %0d vectors, then safe", got);
         clean_short_pattern();
 
@@ -1335,7 +1451,29 @@ module pvd_tb;
         read_expect(ADDR_ERROR, 32'h0);
         $display("  all resets together: %0d vectors, then safe", got);
         clean_short_pattern();
-        $display("covered: lane_rst_n0..3, core_rst_n, presetn alone and all together at minimum length mid-pattern, access in the first pclk cycle after each");
+
+        // Lane resets with the lane clocks stopped. The receivers are reset
+        // asynchronously, so lock must fall with no lane clock edge.
+        wait_lock();
+        for (int lane = 0; lane < 4; lane++) begin
+            @(negedge lane_clk[lane]);
+            lane_clk_on[lane] = 1'b0;
+        end
+        #(20.0);
+        lane_rst_n = '{1'b0, 1'b0, 1'b0, 1'b0};
+        #(LANE_RESET_NS);
+        lane_rst_n = '{1'b1, 1'b1, 1'b1, 1'b1};
+        repeat (2) @(posedge pclk);
+        apb_read(ADDR_STATUS, status);
+        if (status[7:4] !== 4'h0)
+            fail($sformatf("lanes still locked after a reset with their clocks stopped, STATUS %08h", status));
+        for (int lane = 0; lane < 4; lane++) begin
+            @(negedge lane_clk[lane]);
+            lane_clk_on[lane] = 1'b1;
+        end
+        clean_short_pattern();
+        $display("  lane resets with the lane clocks stopped: lock dropped, then a clean pattern");
+        $display("covered: lane_rst_n0..3, core_rst_n, presetn alone and all together at minimum length mid-pattern, access in the first pclk cycle after each, lane resets with stopped lane clocks");
     endtask
 
     // A table write with a reset pulse starting in one of its pclk cycles.
@@ -1451,6 +1589,44 @@ module pvd_tb;
         $display("covered: presetn and core_rst_n pulsed in every pclk cycle of a table write, resets at random points of traffic");
     endtask
 
+    task automatic wait_all_slots(input longint slot);
+        wait (lane_slot[0] > slot && lane_slot[1] > slot && lane_slot[2] > slot && lane_slot[3] > slot);
+    endtask
+
+    // Every lane sends IDLE in one marker slot. Lock must drop there and
+    // come back only at the second marker after the gap, because the first
+    // one is 512 words from the marker before the gap.
+    task automatic check_missing_marker();
+        logic [31:0] status;
+        longint gap;
+        wait_lock();
+        gap = (lane_slot[0] / MARKER_GAP + 2) * MARKER_GAP;
+        for (int lane = 0; lane < 4; lane++) begin
+            corrupt_code[lane] = CODE_IDLE;
+            corrupt_slot[lane] = gap;
+        end
+
+        wait_all_slots(gap + 20);
+        apb_read(ADDR_STATUS, status);
+        if (status[7:4] !== 4'h0)
+            fail($sformatf("lanes still locked after a missing marker, STATUS %08h", status));
+
+        wait_all_slots(gap + MARKER_GAP + 20);
+        apb_read(ADDR_STATUS, status);
+        if (status[7:4] !== 4'h0)
+            fail($sformatf("lanes locked again on the first marker after a missing one, STATUS %08h", status));
+
+        wait_all_slots(gap + 2 * MARKER_GAP + 20);
+        apb_read(ADDR_STATUS, status);
+        if (status[7:4] !== 4'hF)
+            fail($sformatf("lanes not locked on the second marker after a missing one, STATUS %08h", status));
+
+        for (int lane = 0; lane < 4; lane++) begin
+            corrupt_code[lane] = CODE_BAD;
+            corrupt_slot[lane] = -1;
+        end
+    endtask
+
     task automatic test_errors();
         bit lanes [4];
         logic [31:0] status;
@@ -1541,7 +1717,11 @@ module pvd_tb;
         pulse_reset(lanes, 1'b0, 1'b0);
         run_case("short_literal");
         $display("  START error during HUNT, lanes reset, then a new pattern");
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT");
+
+        check_missing_marker();
+        run_case("short_literal");
+        $display("  missing marker on every lane: lock lost, back at the second marker after it");
+        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker");
     endtask
 
     task automatic test_long();
@@ -1584,6 +1764,57 @@ module pvd_tb;
                 fail("stream_hold never held the source back");
         end
         $display("covered: long_2to1 at +200 and -200 ppm with markers, stream_hold with 300 ns reaction");
+    endtask
+
+    // Shift mode with scan_en low and pclk stopped. The APB domain then runs
+    // on core_clk at the scan period with its reset synchronizer bypassed,
+    // and accesses must behave as they do on pclk.
+    task automatic check_test_mode();
+        real functional_half;
+        logic [31:0] value;
+        functional_half = core_half;
+        core_rst_n = 1'b0;
+        presetn = 1'b0;
+        lane_rst_n = '{1'b0, 1'b0, 1'b0, 1'b0};
+        repeat (4) @(posedge core_clk);
+        pclk_on = 1'b0;
+        core_half = 25.0;
+        @(negedge core_clk);
+        test_mode = 1'b1;
+        repeat (4) @(posedge core_clk);
+        #(APB_DRIVE_NS);
+        core_rst_n = 1'b1;
+        presetn = 1'b1;
+        forget_tables();
+
+        wait_bridge_ready();
+        read_expect(ADDR_PREFILL, 32'd64);
+        apb_write(ADDR_PREFILL, 32'h0A5);
+        read_expect(ADDR_PREFILL, 32'h0A5);
+        write_desc(3, 32'h2345_6789);
+        read_expect(ADDR_DESC + 12'(4 * 3), 32'h2345_6789);
+        write_wt(1, 32'h7E81_C33C);
+        read_expect(ADDR_WT + 12'h4, 32'h7E81_C33C);
+        apb_read(12'h024, value, 1'b1);
+        if (apb_cycles != 2)
+            fail($sformatf("unmapped read in test mode took %0d core_clk cycles, 2 expected", apb_cycles));
+        apb_write(12'hA00, 32'hFFFF_FFFF, 1'b1);
+        if (apb_cycles != 2)
+            fail($sformatf("unmapped write in test mode took %0d core_clk cycles, 2 expected", apb_cycles));
+        read_expect(ADDR_PREFILL, 32'h0A5);
+
+        // back to functional mode
+        core_rst_n = 1'b0;
+        presetn = 1'b0;
+        repeat (2) @(posedge core_clk);
+        @(negedge core_clk);
+        test_mode = 1'b0;
+        core_half = functional_half;
+        pclk_on = 1'b1;
+        repeat (4) @(posedge pclk);
+        reset_everything();
+        wait_bridge_ready();
+        read_expect(ADDR_PREFILL, 32'd64);
     endtask
 
     task automatic test_apb();
@@ -1758,7 +1989,10 @@ module pvd_tb;
         forget_tables();
         wait_bridge_ready();
         read_expect(ADDR_DESC + 12'(4 * 7), 32'h0012_3456);
-        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset", 64);
+
+        check_test_mode();
+        $display("  test mode with pclk stopped: accesses clocked by core_clk at 50 ns");
+        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, APB in test mode", 64);
     endtask
 
     task automatic test_symbols();
@@ -1776,6 +2010,13 @@ module pvd_tb;
         end
         wait_end();
         check_end(case_error, 32'h0, 0);
+
+        if (depth < 16) begin
+            run_pin_range(depth);
+            $display("  an out-of-range symbol on each pin alone sets ERROR bit 8");
+        end else begin
+            $display("  no symbol lies at or above a table depth of 16, per-pin symbol check skipped");
+        end
 
         load_case("symbol_range");
         if (case_wt_depth < 16 && case_wt_depth == depth) begin
