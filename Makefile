@@ -81,7 +81,7 @@ check-floorplan-fails:
 		--outline $(WORK)/floorplan/outline.mk --expect-utilization 40
 
 ci:
-	signoff run signoff/pvd.toml --only lock,design,bench
+	signoff run signoff/pvd.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) gpl
 	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb

@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/pvd.toml --only lock,design,bench`, the flow
+It runs `signoff run signoff/pvd.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement, `signoff run --early` on the placed database and
 the floorplan check (with its seen-to-fail variant).
 
