@@ -320,9 +320,11 @@ streamed and replayed vectors.
 
 A pattern is armed over APB (``CTRL.ARM``). The block is primed when the
 deskew has found START, the first vector waits in E2 with its leading pushes
-ready, and the FIFO level is at least ``PREFILL`` (default 64 words). Let edge
-t be the first core clock edge at which ``sync_strobe`` is sampled high while
-the block is armed. If it is primed at that edge, the engine takes the first
+ready, and the FIFO level is at least ``PREFILL`` (default 64 words). These
+conditions are registered, so the primed flag seen at an edge reflects the
+cycle before it, and ``STATUS.PRIMED`` reads the same flag. Let edge t be the
+first core clock edge at which ``sync_strobe`` is sampled high while the block
+is armed. If the primed flag is set at that edge, the engine takes the first
 vector at edge t+1 and the first vector is on ``pin_out``, with
 ``vec_strobe`` high, from edge t+4 on. From then on one vector is driven per
 cycle until the pattern ends. If the block is not primed at edge t, it sets

@@ -68,17 +68,27 @@ module pvd_run_control (
     end
 
     // start decision
+    // Primed is registered beside the strobe, so both are sampled at the same
+    // edge and the start decision and run come from flops. An arm clears it
+    // because the engine and FIFO still show the old pattern in that cycle.
     logic armed;
     logic in_pattern;
-    logic primed;
+    logic primed_q;
     logic start_check;
     logic start;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            primed_q <= 1'b0;
+        end else begin
+            primed_q <= !arm && deskew_started && engine_primed && (fifo_level >= prefill);
+        end
+    end
+
     assign armed       = (state_q == StateArmed);
     assign in_pattern  = armed || (state_q == StateRunning);
-    assign primed      = deskew_started && engine_primed && (fifo_level >= prefill);
     assign start_check = armed && strobe_q && !arm;
-    assign start       = start_check && primed;
+    assign start       = start_check && primed_q;
 
     // A decoder fault seen while running is held until the engine runs dry
     // at the faulting group, so the vectors before it still reach the pins.
@@ -129,7 +139,7 @@ module pvd_run_control (
     logic       hard_error;
     logic       pattern_error;
 
-    assign event_bits[0] = start_check && !primed && !decoder_report;
+    assign event_bits[0] = start_check && !primed_q && !decoder_report;
     assign event_bits[1] = underrun_report;
     assign event_bits[2] = ((locked_q & ~lane_locked) != 4'h0);
     assign event_bits[3] = (eb_partner_reset != 4'h0);
@@ -239,7 +249,7 @@ module pvd_run_control (
 
     // status
     assign status[0]   = armed;
-    assign status[1]   = armed && primed;
+    assign status[1]   = armed && primed_q;
     assign status[2]   = (state_q == StateRunning);
     assign status[3]   = (state_q == StateDone);
     assign status[7:4] = lane_locked;

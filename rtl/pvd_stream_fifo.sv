@@ -97,9 +97,16 @@ module pvd_stream_fifo (
 
     // window shift and refill
     // Words at or beyond window_words are don't-care, so every one of them
-    // takes the landing word and only the last mux level sees window_pop.
+    // takes the landing word. The candidates for every pop are ready from
+    // registered state and window_pop picks one of them through a one-hot
+    // AND-OR, because it arrives late from the decoder.
     logic [WINDOW_WORDS+4:0][63:0] extended;
+    logic [5:0]                    pop_select;
     logic [WINDOW_WORDS-1:0][63:0] window_next;
+
+    for (genvar p = 0; p < 6; p++) begin : g_pop_select
+        assign pop_select[p] = (window_pop == 3'(p));
+    end
 
     always_comb begin
         for (int j = 0; j < WINDOW_WORDS + 5; j++) begin
@@ -110,14 +117,10 @@ module pvd_stream_fifo (
             end
         end
         for (int i = 0; i < WINDOW_WORDS; i++) begin
-            case (window_pop)
-                3'd1:    window_next[i] = extended[i + 1];
-                3'd2:    window_next[i] = extended[i + 2];
-                3'd3:    window_next[i] = extended[i + 3];
-                3'd4:    window_next[i] = extended[i + 4];
-                3'd5:    window_next[i] = extended[i + 5];
-                default: window_next[i] = extended[i];
-            endcase
+            window_next[i] = '0;
+            for (int p = 0; p < 6; p++) begin
+                window_next[i] = window_next[i] | ({64{pop_select[p]}} & extended[i + p]);
+            end
         end
     end
 

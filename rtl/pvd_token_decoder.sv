@@ -2,10 +2,11 @@
 // read-ahead window (E0), holds parsed groups in a two-entry parse register
 // (E1) and issues vectors from the issue register (E2) until they are taken.
 // Only the group length, window_pop and the next unit offset must settle in
-// E0, so every unit is classified in place and prefix scans find the first
-// vector token. The loop-begin order check and the token counts are finished
-// at the head of E1 from registered data, and a bad group raises the error
-// there only once E2 is empty, after every vector before it has been taken.
+// E0, so every unit is classified in place and the first vector token is
+// found word by word. The loop-begin order check and the token counts are
+// finished at the head of E1 from registered data, and a bad group raises the
+// error there only once E2 is empty, after every vector before it has been
+// taken.
 module pvd_token_decoder (
     input  logic         clk,
     input  logic         rst_n,
@@ -42,28 +43,6 @@ module pvd_token_decoder (
         logic [11:0]      repeats;
         logic [127:0]     vector;
     } group_t;
-
-    // end unit of a group whose vector token sits at unit k
-    function automatic logic [UNITS-1:0] end_mask(input int length, input int bit_index);
-        logic [UNITS-1:0] mask;
-        int               end_unit;
-        for (int k = 0; k < UNITS; k++) begin
-            end_unit = k + length;
-            mask[k] = end_unit[bit_index];
-        end
-        return mask;
-    endfunction
-
-    localparam logic [UNITS-1:0] LITERAL_END0 = end_mask(9, 0);
-    localparam logic [UNITS-1:0] LITERAL_END1 = end_mask(9, 1);
-    localparam logic [UNITS-1:0] LITERAL_END2 = end_mask(9, 2);
-    localparam logic [UNITS-1:0] LITERAL_END3 = end_mask(9, 3);
-    localparam logic [UNITS-1:0] LITERAL_END4 = end_mask(9, 4);
-    localparam logic [UNITS-1:0] SINGLE_END0  = end_mask(1, 0);
-    localparam logic [UNITS-1:0] SINGLE_END1  = end_mask(1, 1);
-    localparam logic [UNITS-1:0] SINGLE_END2  = end_mask(1, 2);
-    localparam logic [UNITS-1:0] SINGLE_END3  = end_mask(1, 3);
-    localparam logic [UNITS-1:0] SINGLE_END4  = end_mask(1, 4);
 
     logic [1:0] offset;
     logic       seen_literal;
@@ -127,7 +106,6 @@ module pvd_token_decoder (
     logic [6:1]       words_at_least;
     logic [UNITS-1:0] literal_ready;
     logic [UNITS-1:0] single_ready;
-    logic [UNITS-1:0] complete;
     logic             group_ready;
     logic             group_none;
     logic             group_far_literal;
@@ -153,28 +131,69 @@ module pvd_token_decoder (
         assign single_ready[k] = words_at_least[SINGLE_WORDS];
     end
 
-    assign complete = first & ((is_literal & literal_ready) | (~is_literal & single_ready));
-
-    assign group_ready       = |complete;
     assign group_none        = ~|stop;
     assign group_far_literal = |(first & is_literal & ~literal_ready);
     assign group_too_long    = words_at_least[6] & (group_none | group_far_literal);
 
     // window feedback
-    logic       parse_enable;
-    logic       group_take;
-    logic [4:0] group_end;
+    // The first vector token is found inside each word and then among the
+    // words, and each word's pop and next offset are small constants. This
+    // keeps window_pop, which selects the whole window shift, a few gates
+    // shorter than a scan over all 24 units.
+    logic [WORDS-1:0]      word_stop;
+    logic [WORDS-1:0]      word_first;
+    logic [WORDS-1:0]      word_ready;
+    logic [WORDS-1:0][2:0] word_pop;
+    logic [WORDS-1:0][1:0] word_offset;
+    logic [2:0]            group_pop;
+    logic [1:0]            group_offset;
+    logic                  parse_enable;
+    logic                  group_take;
 
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+        logic [3:0] local_stop;
+        logic [3:0] local_first;
+        logic [3:0] local_ready;
+        logic       literal_hit;
+
+        assign local_stop     = stop[4*w +: 4];
+        assign local_first[0] = local_stop[0];
+        assign local_first[1] = local_stop[1] & ~local_stop[0];
+        assign local_first[2] = local_stop[2] & ~|local_stop[1:0];
+        assign local_first[3] = local_stop[3] & ~|local_stop[2:0];
+
+        for (genvar j = 0; j < 4; j++) begin : g_unit
+            assign local_ready[j] = local_first[j] &
+                                    (is_literal[4*w+j] ? literal_ready[4*w+j] : single_ready[4*w+j]);
+        end
+
+        // a literal ends two words further on
+        assign literal_hit    = |(local_ready & is_literal[4*w +: 4]);
+        assign word_stop[w]   = |local_stop;
+        assign word_ready[w]  = |local_ready;
+        assign word_pop[w]    = {3{word_ready[w]}} & (3'(w) + {1'b0, literal_hit, local_ready[3]});
+        assign word_offset[w] = {local_first[1] | local_first[2], local_first[0] | local_first[2]};
+
+        if (w == 0) begin : g_lead
+            assign word_first[w] = word_stop[w];
+        end else begin : g_follow
+            assign word_first[w] = word_stop[w] & ~|word_stop[w-1:0];
+        end
+    end
+
+    always_comb begin
+        group_pop    = 3'd0;
+        group_offset = 2'd0;
+        for (int w = 0; w < WORDS; w++) begin
+            group_pop    = group_pop | ({3{word_first[w]}} & word_pop[w]);
+            group_offset = group_offset | ({2{word_first[w]}} & word_offset[w]);
+        end
+    end
+
+    assign group_ready  = |(word_first & word_ready);
     assign parse_enable = ~flush & ~parse_stopped & ~slot_full;
     assign group_take   = parse_enable & (group_ready | group_too_long);
-
-    assign group_end[0] = |(complete & ((is_literal & LITERAL_END0) | (~is_literal & SINGLE_END0)));
-    assign group_end[1] = |(complete & ((is_literal & LITERAL_END1) | (~is_literal & SINGLE_END1)));
-    assign group_end[2] = |(complete & ((is_literal & LITERAL_END2) | (~is_literal & SINGLE_END2)));
-    assign group_end[3] = |(complete & ((is_literal & LITERAL_END3) | (~is_literal & SINGLE_END3)));
-    assign group_end[4] = |(complete & ((is_literal & LITERAL_END4) | (~is_literal & SINGLE_END4)));
-
-    assign window_pop = parse_enable ? group_end[4:2] : 3'd0;
+    assign window_pop   = {3{parse_enable}} & group_pop;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -182,7 +201,7 @@ module pvd_token_decoder (
         end else if (flush) begin
             offset <= 2'd0;
         end else if (parse_enable & group_ready) begin
-            offset <= group_end[1:0];
+            offset <= group_offset;
         end
     end
 
