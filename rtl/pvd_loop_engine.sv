@@ -4,7 +4,9 @@
 // registered, so the decision is a priority pick over flags and one mux into
 // the cache address. Loops that begin on the next line are pushed from a queue
 // of prefetched descriptors, and a level that jumps back restores the copy of
-// the queue that it saved at its own push.
+// the queue that it saved at its own push. The table is read from registered
+// requests, and the saved copies are loaded two cycles after the push from
+// registered enables, so that neither hangs on the decision.
 module pvd_loop_engine (
     input  logic         clk,
     input  logic         rst_n,
@@ -72,8 +74,8 @@ module pvd_loop_engine (
     endfunction
 
     // descriptor table
-    logic        fetch_cs;
-    logic [7:0]  fetch_addr;
+    logic        fetch_req_q;
+    logic [8:0]  fetch_number_q;
     logic [31:0] fetch_data;
 
     pvd_sram_256x32 u_table (
@@ -83,21 +85,26 @@ module pvd_loop_engine (
         .addr0 (desc_addr),
         .din0  (desc_wdata),
         .dout0 (desc_rdata),
-        .cs1   (fetch_cs),
-        .addr1 (fetch_addr),
+        .cs1   (fetch_req_q),
+        .addr1 (fetch_number_q[7:0]),
         .dout1 (fetch_data)
     );
 
     // Descriptor n lives in queue slot n mod 8 while it is in the window
     // [queue_head, queue_head + 8). Slots [queue_head, fill_end) are valid.
+    // Every read carries its descriptor number and is kept only when it is
+    // the next one to fill, so a read that a jump has made useless just
+    // falls out.
     logic [7:0][29:0] slot_q;
     logic [8:0]       queue_head_q;
     logic [8:0]       fill_end_q;
-    logic             fetch_pending_q;
+    logic [8:0]       request_q;
+    logic             arrive_q;
+    logic [8:0]       arrive_number_q;
     logic [8:0]       stream_next_q;
 
-    // Stack levels, level 0 outermost. The saved copy of a level holds
-    // saved_count entries after its own descriptor.
+    // Stack levels, level 0 outermost. A level's saved copy holds the
+    // entries from its own descriptor + 1 up to saved_end.
     logic [7:0]            open_q;
     logic [7:0]            at_end_q;
     logic [7:0]            last_q;
@@ -107,7 +114,10 @@ module pvd_loop_engine (
     logic [7:0][11:0]      left_q;
     logic [7:0][8:0]       number_q;
     logic [7:0][2:0]       rearm_q;
-    logic [7:0][2:0]       saved_count_q;
+    logic [7:0]            push_q;
+    logic [7:0]            capture_q;
+    logic [7:0][8:0]       top_q;
+    logic [7:0][8:0]       saved_end_q;
     logic [7:0][7:0]       saved_mask_q;
     logic [7:0][7:0][29:0] saved_q;
 
@@ -155,41 +165,36 @@ module pvd_loop_engine (
         end
     end
 
-    // Restore candidates, formed for every level in parallel so that a jump
-    // only selects among them. The live entries after the saved copy are
-    // kept when they join on, so a jump every cycle does not starve the
-    // refill.
+    // Restore candidates, formed for every level in parallel from registered
+    // state so that a jump only selects among them. The live queue is kept
+    // when it continues the saved copy, so a jump every cycle does not
+    // starve the refill. Until its copy is loaded, a level that was pushed
+    // in the last two cycles restores from the live queue, which then still
+    // holds every entry after its own descriptor.
+    logic [7:0]      recent;
     logic [7:0][8:0] level_anchor;
     logic [7:0][8:0] restore_head;
-    logic [7:0][8:0] restore_fill;
-    logic [7:0]      restore_accept;
+    logic [7:0]      restore_join;
+    logic [7:0]      restore_live;
+    logic [7:0]      restore_live_room;
+    logic [7:0][8:0] restore_end;
     logic [7:0]      restore_room;
+
+    assign recent = push_q | capture_q;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            logic [8:0] saved_end;
-            logic [9:0] window_top;
-            logic       joins;
             logic       below;
-            logic [8:0] keep_end;
-            logic [8:0] room;
-            level_anchor[i]   = number_q[i] - 9'(i);
-            restore_head[i]   = number_q[i] + 9'd1 + {6'd0, rearm_q[i]};
-            saved_end         = number_q[i] + 9'd1 + {6'd0, saved_count_q[i]};
-            window_top        = {1'b0, number_q[i]} + 10'd9;
-            joins             = (queue_head_q <= saved_end) & (fill_end_q >= saved_end);
-            below             = ({1'b0, fill_end_q} < window_top);
-            if (joins & below) begin
-                keep_end = fill_end_q;
-            end else if (joins) begin
-                keep_end = window_top[8:0];
-            end else begin
-                keep_end = saved_end;
-            end
-            restore_accept[i] = joins & below & fetch_pending_q;
-            restore_fill[i]   = keep_end + {8'd0, restore_accept[i]};
-            room              = restore_fill[i] - restore_head[i];
-            restore_room[i]   = (room < 9'd8);
+            logic [4:0] ahead;
+            level_anchor[i]      = number_q[i] - 9'(i);
+            restore_head[i]      = number_q[i] + 9'd1 + {6'd0, rearm_q[i]};
+            restore_join[i]      = recent[i] | ((queue_head_q <= saved_end_q[i]) & (saved_end_q[i] <= fill_end_q));
+            below                = push_q[i] | (fill_end_q < top_q[i]);
+            restore_live[i]      = restore_join[i] & below;
+            ahead                = request_q[4:0] - number_q[i][4:0];
+            restore_live_room[i] = (ahead < (5'd9 + {2'd0, rearm_q[i]}));
+            restore_end[i]       = restore_join[i] ? top_q[i] : saved_end_q[i];
+            restore_room[i]      = ~restore_join[i] | (rearm_q[i] != 3'd0);
         end
     end
 
@@ -197,34 +202,42 @@ module pvd_loop_engine (
     logic [8:0]       jump_start;
     logic [8:0]       jump_anchor;
     logic [8:0]       jump_head;
-    logic [8:0]       jump_fill;
-    logic [2:0]       jump_count;
     logic [2:0]       jump_rearm;
+    logic             jump_live;
+    logic             jump_live_room;
+    logic [8:0]       jump_end;
     logic             jump_room;
     logic [7:0]       jump_mask;
     logic [7:0][29:0] restored;
 
     always_comb begin
-        jump_start  = 9'd0;
-        jump_anchor = 9'd0;
-        jump_head   = 9'd0;
-        jump_fill   = 9'd0;
-        jump_count  = 3'd0;
-        jump_rearm  = 3'd0;
-        jump_room   = 1'b0;
-        jump_mask   = 8'd0;
-        restored    = '0;
+        jump_start     = 9'd0;
+        jump_anchor    = 9'd0;
+        jump_head      = 9'd0;
+        jump_rearm     = 3'd0;
+        jump_live      = 1'b0;
+        jump_live_room = 1'b0;
+        jump_end       = 9'd0;
+        jump_room      = 1'b0;
+        jump_mask      = 8'd0;
+        restored       = '0;
         for (int i = 0; i < 8; i++) begin
             if (jump_sel[i]) begin
-                jump_start  = jump_start | start_q[i];
-                jump_anchor = jump_anchor | level_anchor[i];
-                jump_head   = jump_head | restore_head[i];
-                jump_fill   = jump_fill | restore_fill[i];
-                jump_count  = jump_count | saved_count_q[i];
-                jump_rearm  = jump_rearm | rearm_q[i];
-                jump_room   = jump_room | restore_room[i];
-                jump_mask   = jump_mask | saved_mask_q[i];
-                restored    = restored | saved_q[i];
+                jump_start     = jump_start | start_q[i];
+                jump_anchor    = jump_anchor | level_anchor[i];
+                jump_head      = jump_head | restore_head[i];
+                jump_rearm     = jump_rearm | rearm_q[i];
+                jump_live      = jump_live | restore_live[i];
+                jump_live_room = jump_live_room | restore_live_room[i];
+                jump_end       = jump_end | restore_end[i];
+                jump_room      = jump_room | restore_room[i];
+                jump_mask      = jump_mask | (saved_mask_q[i] & {8{~recent[i]}});
+                restored       = restored | saved_q[i];
+            end
+        end
+        for (int k = 0; k < 8; k++) begin
+            if (!jump_mask[k]) begin
+                restored[k] = slot_q[k];
             end
         end
     end
@@ -300,12 +313,15 @@ module pvd_loop_engine (
     assign cache_addr  = next_line;
     assign cache_wdata = issue_vector;
 
-    // queue room
-    logic [8:0] fill_avail;
+    // Queue room. The fill runs at most eight and the reads at most sixteen
+    // ahead of the head, so the low bits give the exact distance.
+    logic [3:0] fill_avail;
     logic [8:0] stream_avail;
+    logic [4:0] request_avail;
 
-    assign fill_avail   = fill_end_q - queue_head_q;
-    assign stream_avail = stream_next_q - queue_head_q;
+    assign fill_avail    = fill_end_q[3:0] - queue_head_q[3:0];
+    assign stream_avail  = stream_next_q - queue_head_q;
+    assign request_avail = request_q[4:0] - queue_head_q[4:0];
 
     // Replay pushes: the leading queue entries that start on the next line
     // and that the stream has already pushed.
@@ -320,7 +336,7 @@ module pvd_loop_engine (
         end
         for (int p = 0; p < 8; p++) begin
             replay_match[p] = slot_on_next[3'(queue_head_q[2:0] + 3'(p))]
-                              & (fill_avail > 9'(p))
+                              & (fill_avail > 4'(p))
                               & (stream_avail > 9'(p));
         end
         replay_run[0] = replay_match[0];
@@ -334,7 +350,6 @@ module pvd_loop_engine (
     logic [3:0]       push_count;
     logic [4:0]       push_limit;
     logic [8:0]       push_anchor;
-    logic [3:0]       avail_next;
     logic [7:0][8:0]  push_number;
     logic [8:0]       queue_next;
     logic [7:0]       push_en;
@@ -348,15 +363,13 @@ module pvd_loop_engine (
             push_count = issue_pushes;
         end
         push_limit = {1'b0, base} + {1'b0, push_count};
-        // Loops pushed again at a jump keep the saved counts of their first
-        // push, which the jumping level's own count gives.
+        // Loops pushed again at a jump keep the numbers of their first push,
+        // which follow the jumping level's own.
         if (jump) begin
             push_anchor = jump_anchor;
-            avail_next  = {1'b0, jump_count};
             queue_next  = jump_head;
         end else begin
             push_anchor = queue_head_q - {5'd0, base};
-            avail_next  = fill_avail[3:0] + {3'd0, fetch_pending_q};
             queue_next  = queue_head_q + {5'd0, push_count};
         end
         for (int i = 0; i < 8; i++) begin
@@ -365,22 +378,35 @@ module pvd_loop_engine (
         end
     end
 
-    // prefetch
+    // Queue fill. A read is kept when it is the next descriptor to fill and
+    // its slot is free. At a jump that keeps the live queue, the read joins
+    // the restored copy. Otherwise the fill restarts at the end of the copy.
+    logic             arrive_next;
+    logic             arrive_keep;
+    logic             restart;
+    logic             jump_now;
     logic [8:0]       fill_next;
+    logic             slot_write;
     logic [7:0][29:0] slot_next;
 
+    assign jump_now    = decide & jump;
+    assign arrive_next = arrive_q & (arrive_number_q == fill_end_q);
+    assign arrive_keep = arrive_next & ~fill_avail[3];
+    assign restart     = jump_now & ~jump_live;
+    assign slot_write  = jump_now ? (jump_live & arrive_next) : arrive_keep;
+
     always_comb begin
-        if (decide & jump) begin
-            fill_next = jump_fill;
+        if (restart) begin
+            fill_next = jump_end;
+        end else if (jump_now) begin
+            fill_next = fill_end_q + {8'd0, arrive_next};
         end else begin
-            fill_next = fill_end_q + {8'd0, fetch_pending_q};
+            fill_next = fill_end_q + {8'd0, arrive_keep};
         end
-        // The arriving word is written even when a jump drops it. Its slot is
-        // then outside the valid range or covered by the restored copy.
         for (int k = 0; k < 8; k++) begin
-            if (decide & jump & jump_mask[k]) begin
+            if (jump_now & jump_mask[k]) begin
                 slot_next[k] = restored[k];
-            end else if (fetch_pending_q & (fill_end_q[2:0] == 3'(k))) begin
+            end else if (slot_write & (fill_end_q[2:0] == 3'(k))) begin
                 slot_next[k] = fetch_data[29:0];
             end else begin
                 slot_next[k] = slot_q[k];
@@ -388,34 +414,63 @@ module pvd_loop_engine (
         end
     end
 
-    assign fetch_cs   = ~flush & ~fill_next[8] & ((decide & jump) ? jump_room : ((fill_avail[3:0] + {3'd0, fetch_pending_q}) < 4'd8));
-    assign fetch_addr = fill_next[7:0];
+    // Next read. Room is judged against the head after this cycle's pushes,
+    // so a read is issued only when its slot will be free when it arrives.
+    // A read refused for room is issued again at once.
+    logic       refused;
+    logic [4:0] room_limit;
+    logic [8:0] request_number;
+    logic       request_room;
+    logic       request_go;
 
-    // Each pushed level saves the entries after its own descriptor, seven at
-    // most. The numbers are relative to the queue head, so they stay narrow.
+    assign refused    = ~jump_now & arrive_next & ~arrive_keep;
+    assign room_limit = 5'd8 + (decide ? {1'b0, push_count} : 5'd0);
+
+    always_comb begin
+        if (restart) begin
+            request_number = jump_end;
+            request_room   = jump_room;
+        end else if (jump_now) begin
+            request_number = request_q;
+            request_room   = jump_live_room;
+        end else if (refused) begin
+            request_number = fill_end_q;
+            request_room   = ({1'b0, fill_avail} < room_limit);
+        end else begin
+            request_number = request_q;
+            request_room   = (request_avail < room_limit);
+        end
+        request_go = ~flush & request_room & ~request_number[8];
+    end
+
+    // Each pushed level records the numbers of its restore. Its saved copy
+    // is taken two cycles later, so that it holds every read that was on its
+    // way at the push.
     logic [7:0][29:0] push_word;
-    logic [7:0][2:0]  push_saved_count;
-    logic [7:0][7:0]  push_saved_mask;
     logic [7:0][2:0]  push_rearm;
+    logic [7:0][8:0]  capture_end;
+    logic [7:0][7:0]  capture_mask;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
             logic [2:0] low;
-            logic [4:0] ahead;
-            low   = 3'(push_anchor[2:0] + 3'(i));
-            ahead = {1'b0, avail_next} + {1'b0, base} - 5'(i) - 5'd1;
-            push_word[i] = jump ? restored[low] : slot_q[low];
-            if (ahead[4]) begin
-                push_saved_count[i] = 3'd0;
-            end else if (ahead > 5'd7) begin
-                push_saved_count[i] = 3'd7;
+            logic [3:0] after;
+            logic [2:0] count;
+            low           = 3'(push_anchor[2:0] + 3'(i));
+            push_word[i]  = jump ? restored[low] : slot_q[low];
+            push_rearm[i] = 3'(push_limit - 5'(i) - 5'd1);
+            // at the capture the fill lies 1 to 9 past the level's own number
+            after         = fill_end_q[3:0] - number_q[i][3:0] - 4'd1;
+            if (after[3]) begin
+                count          = 3'd7;
+                capture_end[i] = number_q[i] + 9'd8;
             end else begin
-                push_saved_count[i] = ahead[2:0];
+                count          = after[2:0];
+                capture_end[i] = fill_end_q;
             end
             for (int k = 0; k < 8; k++) begin
-                push_saved_mask[i][k] = (3'(3'(k) - low - 3'd1) < push_saved_count[i]);
+                capture_mask[i][k] = (3'(3'(k) - number_q[i][2:0] - 3'd1) < count);
             end
-            push_rearm[i] = 3'(push_limit - 5'(i) - 5'd1);
         end
     end
 
@@ -440,7 +495,7 @@ module pvd_loop_engine (
         end
         bad_pops  = (take | halt_seen) & (issue_pops != pops_due);
         bad_halt  = halt_seen & ((base != 4'd0) | (issue_pushes != 4'd0));
-        bad_queue = take & ({5'd0, issue_pushes} > fill_avail);
+        bad_queue = take & (issue_pushes > fill_avail);
         bad_depth = take & (push_limit > 5'd8);
         fault     = ~stopped_q & (late_start | late_end | bad_pops | bad_halt | bad_queue | bad_depth);
         if (late_start) begin
@@ -464,17 +519,27 @@ module pvd_loop_engine (
             slot_q          <= '0;
             queue_head_q    <= 9'd0;
             fill_end_q      <= 9'd0;
-            fetch_pending_q <= 1'b0;
+            request_q       <= 9'd0;
+            fetch_req_q     <= 1'b0;
+            fetch_number_q  <= 9'd0;
+            arrive_q        <= 1'b0;
+            arrive_number_q <= 9'd0;
             stream_next_q   <= 9'd0;
         end else if (flush) begin
             queue_head_q    <= 9'd0;
             fill_end_q      <= 9'd0;
-            fetch_pending_q <= 1'b0;
+            request_q       <= 9'd0;
+            fetch_req_q     <= 1'b0;
+            arrive_q        <= 1'b0;
             stream_next_q   <= 9'd0;
         end else begin
             slot_q          <= slot_next;
             fill_end_q      <= fill_next;
-            fetch_pending_q <= fetch_cs;
+            request_q       <= request_number + {8'd0, request_go};
+            fetch_req_q     <= request_go;
+            fetch_number_q  <= request_number;
+            arrive_q        <= fetch_req_q;
+            arrive_number_q <= fetch_number_q;
             if (decide) begin
                 queue_head_q <= queue_next;
             end
@@ -487,38 +552,38 @@ module pvd_loop_engine (
     // stack registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open_q        <= 8'd0;
-            at_end_q      <= 8'd0;
-            last_q        <= 8'd0;
-            fresh_q       <= 8'd0;
-            start_q       <= '0;
-            length_q      <= '0;
-            left_q        <= '0;
-            number_q      <= '0;
-            rearm_q       <= '0;
-            saved_count_q <= '0;
-            saved_mask_q  <= '0;
-            saved_q       <= '0;
+            open_q    <= 8'd0;
+            at_end_q  <= 8'd0;
+            last_q    <= 8'd0;
+            fresh_q   <= 8'd0;
+            push_q    <= 8'd0;
+            capture_q <= 8'd0;
+            start_q   <= '0;
+            length_q  <= '0;
+            left_q    <= '0;
+            number_q  <= '0;
+            rearm_q   <= '0;
         end else if (flush) begin
-            open_q   <= 8'd0;
-            at_end_q <= 8'd0;
-            last_q   <= 8'd0;
-            fresh_q  <= 8'd0;
+            open_q    <= 8'd0;
+            at_end_q  <= 8'd0;
+            last_q    <= 8'd0;
+            fresh_q   <= 8'd0;
+            push_q    <= 8'd0;
+            capture_q <= 8'd0;
         end else begin
-            fresh_q <= push_en;
+            fresh_q   <= push_en;
+            push_q    <= push_en;
+            capture_q <= push_q;
             for (int i = 0; i < 8; i++) begin
                 if (push_en[i]) begin
-                    open_q[i]        <= 1'b1;
-                    start_q[i]       <= field_start(push_word[i]);
-                    length_q[i]      <= field_length(push_word[i]);
-                    left_q[i]        <= field_count(push_word[i]);
-                    last_q[i]        <= (field_count(push_word[i]) == 12'd0);
-                    at_end_q[i]      <= (field_length(push_word[i]) == 9'd0);
-                    number_q[i]      <= push_number[i];
-                    rearm_q[i]       <= push_rearm[i];
-                    saved_count_q[i] <= push_saved_count[i];
-                    saved_mask_q[i]  <= push_saved_mask[i];
-                    saved_q[i]       <= slot_next;
+                    open_q[i]   <= 1'b1;
+                    start_q[i]  <= field_start(push_word[i]);
+                    length_q[i] <= field_length(push_word[i]);
+                    left_q[i]   <= field_count(push_word[i]);
+                    last_q[i]   <= (field_count(push_word[i]) == 12'd0);
+                    at_end_q[i] <= (field_length(push_word[i]) == 9'd0);
+                    number_q[i] <= push_number[i];
+                    rearm_q[i]  <= push_rearm[i];
                 end else if (decide & keep[i]) begin
                     at_end_q[i] <= (end_line[i] == {1'b0, next_line});
                     if (jump_sel[i]) begin
@@ -528,6 +593,27 @@ module pvd_loop_engine (
                 end else if (decide) begin
                     open_q[i]   <= 1'b0;
                     at_end_q[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // saved copies, loaded from registered enables
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            top_q        <= '0;
+            saved_end_q  <= '0;
+            saved_mask_q <= '0;
+            saved_q      <= '0;
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                if (push_q[i]) begin
+                    top_q[i] <= number_q[i] + 9'd9;
+                end
+                if (capture_q[i]) begin
+                    saved_end_q[i]  <= capture_end[i];
+                    saved_mask_q[i] <= capture_mask[i];
+                    saved_q[i]      <= slot_q;
                 end
             end
         end
@@ -587,7 +673,7 @@ module pvd_loop_engine (
             end
             // A full queue covers the leading pushes and any pushes on the
             // vectors right after the start.
-            primed   <= ~flush & ~stopped_q & issue_valid & ((fill_avail == 9'd8) | fill_end_q[8]);
+            primed   <= ~flush & ~stopped_q & issue_valid & ((fill_avail == 4'd8) | fill_end_q[8]);
             done     <= halt_seen & ~fault;
             underrun <= starve;
             error    <= fault;
