@@ -1,3 +1,4 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 place-1,3_5_place_dp,-4.913,-4594.06,0.108,0.193,not routed,2423274
 place-2,3_5_place_dp,-6.190,-4499.34,0.144,0.194,not routed,2410997
+place-3,3_5_place_dp,-4.817,-1179.98,0.136,0.194,not routed,2454395
