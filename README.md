@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![placed layout, run place-1](runs/place-1.png)
+![placed layout, run place-3](runs/place-3.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
@@ -19,27 +19,29 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The block is **not signed off**. The RTL is complete and passes its
 testbench. The flow runs through detailed placement, where the core clock
-still misses its period by far (run place-1). Scan stitching, clock trees,
+still misses its period (run place-3). Scan stitching, clock trees,
 routing, GDS and the hand-off views are not built yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, commit 25bd822 |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, commit 25bd822 |
-| bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench`, commit 25bd822 |
-| line and branch coverage | 90% | 98.4% and 97.2% | `signoff --only coverage`, commit 25bd822 |
-| mutants caught, all modules | 26 of 30 | 23 of 30 (open) | `signoff --only mutants`, commit 25bd822 |
-| mutants caught, control logic | 14 of 20 | passed | `signoff --only mutants`, commit 25bd822 |
+| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run so-final |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run so-final |
+| bench runs | all pass | 11 of 11 | run so-final |
+| line and branch coverage | 90% | 98.5% and 97.6% | run so-final |
+| mutants caught, all modules | 26 of 30 | 28 of 30 | run so-final |
+| mutants caught, control logic | 14 of 20 | 17 of 20 | run so-final |
 | size | about 35,000 cells | 42,146 logic cells at `WT_DEPTH` 8 | first synthesis, run place-1 |
 | utilization at the floorplan | 46% | 45.6% (core 2813 x 1757 um) | run place-1 |
-| setup at ss_100C_1v60, core_clk | -0.625 ns at placement | -4.913 ns (open) | run place-1 |
-| setup at ss, lane clocks and pclk | within 5% | +2.07 ns and +5.61 ns | run place-1 |
-| lane to core crossings | 8 ns | 1.58 ns over (open) | run place-1 |
-| hold at ff_n40C_1v95, ideal clocks | met | +0.108 ns | run place-1 |
+| setup at ss_100C_1v60, core_clk | -0.625 ns at placement | -4.817 ns, 799 endpoints (open) | run place-3 |
+| setup at ss, lane clocks and pclk | within 5% | +3.34 ns and +5.82 ns | run place-3 |
+| lane to core crossings | 8 ns | met, +3.12 ns | run place-3 |
+| hold at ff_n40C_1v95, ideal clocks | met | +0.136 ns | run place-3 |
 | clock skew, insertion delay, Gray bus skew, IR drop | see the specification | not measured (no clock tree yet) | |
 
-Figures through the SRAMs rest on their typical-only Liberty and are
-estimates.
+Run so-final is `signoff run signoff/pvd.toml --only
+lock,design,bench,coverage,mutants` on the RTL of run place-3, the commit
+that adds the registered descriptor fetch. Figures through the SRAMs rest on
+their typical-only Liberty and are estimates.
 
 ## Building and testing
 
