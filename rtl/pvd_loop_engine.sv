@@ -307,6 +307,22 @@ module pvd_loop_engine (
         end
     end
 
+    // End compares against each candidate line, made in parallel so that
+    // only the jump compare follows the pick.
+    logic [7:0] at_end_next;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            if (jump) begin
+                at_end_next[i] = (end_line[i] == {1'b0, jump_start});
+            end else if (keep_pop[0]) begin
+                at_end_next[i] = (end_line[i] == {1'b0, line_plus_q});
+            end else begin
+                at_end_next[i] = (end_line[i] == {1'b0, head_start});
+            end
+        end
+    end
+
     assign issue_take  = take;
     assign cache_cs    = ready & ~stopped_q & (jump | replay_go_on | (stream_item & next_in_loop));
     assign cache_we    = stream_mode;
@@ -339,9 +355,11 @@ module pvd_loop_engine (
                               & (fill_avail > 4'(p))
                               & (stream_avail > 9'(p));
         end
-        replay_run[0] = replay_match[0];
-        for (int p = 1; p < 8; p++) begin
-            replay_run[p] = replay_run[p - 1] & replay_match[p];
+        for (int p = 0; p < 8; p++) begin
+            replay_run[p] = 1'b1;
+            for (int q = 0; q <= p; q++) begin
+                replay_run[p] = replay_run[p] & replay_match[q];
+            end
         end
         replay_pushes = run_length(replay_run);
     end
@@ -373,8 +391,37 @@ module pvd_loop_engine (
             queue_next  = queue_head_q + {5'd0, push_count};
         end
         for (int i = 0; i < 8; i++) begin
-            push_en[i]     = decide & ~keep[i] & (5'(i) < push_limit);
             push_number[i] = push_anchor + 9'(i);
+        end
+    end
+
+    // Push enables from thermometer codes. The kept levels are a run from
+    // level 0, so the pushed ones are the push count's thermometer shifted up
+    // to the run's end. This keeps the count and the add of push_limit off
+    // the enables of every stack register.
+    logic [7:0] push_therm;
+    logic [7:0] keep_edge;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            if (jump) begin
+                push_therm[p] = (3'(p) < jump_rearm);
+            end else if (replay_go_on) begin
+                push_therm[p] = replay_run[p];
+            end else begin
+                push_therm[p] = (4'(p) < issue_pushes);
+            end
+        end
+        keep_edge[0] = ~keep[0];
+        for (int b = 1; b < 8; b++) begin
+            keep_edge[b] = keep[b - 1] & ~keep[b];
+        end
+        for (int i = 0; i < 8; i++) begin
+            push_en[i] = 1'b0;
+            for (int b = 0; b <= i; b++) begin
+                push_en[i] = push_en[i] | (keep_edge[b] & push_therm[i - b]);
+            end
+            push_en[i] = decide & push_en[i];
         end
     end
 
@@ -585,7 +632,7 @@ module pvd_loop_engine (
                     number_q[i] <= push_number[i];
                     rearm_q[i]  <= push_rearm[i];
                 end else if (decide & keep[i]) begin
-                    at_end_q[i] <= (end_line[i] == {1'b0, next_line});
+                    at_end_q[i] <= at_end_next[i];
                     if (jump_sel[i]) begin
                         left_q[i] <= left_q[i] - 12'd1;
                         last_q[i] <= (left_q[i] == 12'd1);
@@ -668,7 +715,9 @@ module pvd_loop_engine (
         end else begin
             e3_valid  <= decide & ~fault;
             e3_replay <= ~stream_mode;
-            if (take) begin
+            // Loaded without run to keep issue_take light. The register is
+            // only read with e3_valid.
+            if (stream_item) begin
                 e3_vector <= issue_vector;
             end
             // A full queue covers the leading pushes and any pushes on the
