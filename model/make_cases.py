@@ -357,6 +357,52 @@ def dr1_queue(vectors):
     ]
 
 
+def stair(vectors, depth, inner):
+    # every level opens on a line of its own, so each push finds a full queue
+    body = inner
+    for _ in range(depth):
+        body = [("loop", 1, [vectors.one(), ("repeat", 2), *body])]
+    return body
+
+
+def dr1_early_jumps(vectors):
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    for level in range(model.STACK_DEPTH):
+        # a first loop at this level leaves a full saved copy behind
+        program += stair(vectors, level, [("loop", 2, [v(), ("repeat", 1)]), v(), ("repeat", 2)])
+        program += [v(), ("repeat", 2)]
+        # loops in between, so that copy holds none of the later descriptors
+        for _ in range(max(0, 6 - level)):
+            program += [("loop", 2, [v()]), v(), ("repeat", 3)]
+        # A one-line loop at the same level jumps before its own copy is
+        # loaded, and the loops after it read the queue that the jump restored.
+        siblings = [item for _ in range(3) for item in (v(), ("repeat", 3), ("loop", 2, [v()]))]
+        program += stair(vectors, level, [("loop", 2, [v()]), *siblings, v(), ("repeat", 2)])
+        program += [v(), ("repeat", 2)]
+    return program
+
+
+def dr1_passed_copies(vectors):
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    # Nine inner loops move the queue past the saved copy of the level
+    # around them before it jumps back. Two blocks per level put every queue
+    # slot into some copy.
+    for level in range(model.STACK_DEPTH - 1):
+        for _ in range(2):
+            siblings = [("loop", 2, [v()]) for _ in range(9)]
+            program += stair(vectors, level, [("loop", 2, [v(), ("repeat", 2), *siblings, v(), ("repeat", 2)])])
+            program += [v(), ("repeat", 2)]
+    # Eight loop-begins on one line empty the queue, so the jumping level
+    # saves a short copy, and two more loops move the head past its end.
+    for level in range(1, model.STACK_DEPTH - 1):
+        inner = nest([1] * (6 - level) + [2], [v()])
+        body = [inner, v(), ("repeat", 1), ("loop", 2, [v()]), v(), ("loop", 2, [v()]), v(), ("repeat", 8)]
+        program += [nest([1] * level + [2], body), v(), ("repeat", 3)]
+    return program
+
+
 def dr3_loop_tokens(vectors):
     v = vectors.one
     return [
@@ -506,6 +552,8 @@ def build_cases(depth):
         legal("dr1_counts", dr1_counts(vectors("dr1_counts")), depth),
         legal("dr1_stale", dr1_stale(vectors("dr1_stale")), depth),
         legal("dr1_queue", dr1_queue(vectors("dr1_queue")), depth),
+        legal("dr1_early_jumps", dr1_early_jumps(vectors("dr1_early_jumps")), depth),
+        legal("dr1_passed_copies", dr1_passed_copies(vectors("dr1_passed_copies")), depth),
         legal("dr3_loop_tokens", dr3_loop_tokens(vectors("dr3_loop_tokens")), depth, start_line=64),
         legal("dr8_body_511", dr8_body(vectors("dr8_body_511"), 509), depth),
         legal("dr8_body_512", dr8_body(vectors("dr8_body_512"), 510), depth),

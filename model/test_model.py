@@ -189,7 +189,7 @@ def test_all_cases_written():
             problems = model.check_case(Path(folder) / case.name)[0]
             assert problems == [], (case.name, problems)
             names.add(case.name)
-    assert len(names) == 24
+    assert len(names) == 26
 
 
 def main():
