@@ -465,13 +465,29 @@ module pvd_loop_engine (
     // so a read is issued only when its slot will be free when it arrives.
     // A read refused for room is issued again at once.
     logic       refused;
-    logic [4:0] room_limit;
     logic [8:0] request_number;
     logic       request_room;
     logic       request_go;
 
     assign refused    = ~jump_now & arrive_next & ~arrive_keep;
-    assign room_limit = 5'd8 + (decide ? {1'b0, push_count} : 5'd0);
+    // Room is distance < 8 + push count, taken from the push thermometer so
+    // that the count's add stays off the read request path.
+    logic wide_room_request;
+    logic fill_room;
+    logic request_room_fast;
+
+    assign wide_room_request = ({1'b0, issue_pushes} + 5'd8) > request_avail;
+    assign fill_room         = ~fill_avail[3] | (decide & push_therm[fill_avail[2:0]]);
+
+    always_comb begin
+        if (request_avail[4]) begin
+            request_room_fast = decide & ~jump & ~replay_go_on & wide_room_request;
+        end else if (request_avail[3]) begin
+            request_room_fast = decide & push_therm[request_avail[2:0]];
+        end else begin
+            request_room_fast = 1'b1;
+        end
+    end
 
     always_comb begin
         if (restart) begin
@@ -482,10 +498,10 @@ module pvd_loop_engine (
             request_room   = jump_live_room;
         end else if (refused) begin
             request_number = fill_end_q;
-            request_room   = ({1'b0, fill_avail} < room_limit);
+            request_room   = fill_room;
         end else begin
             request_number = request_q;
-            request_room   = (request_avail < room_limit);
+            request_room   = request_room_fast;
         end
         request_go = ~flush & request_room & ~request_number[8];
     end
@@ -543,7 +559,8 @@ module pvd_loop_engine (
         bad_pops  = (take | halt_seen) & (issue_pops != pops_due);
         bad_halt  = halt_seen & ((base != 4'd0) | (issue_pushes != 4'd0));
         bad_queue = take & (issue_pushes > fill_avail);
-        bad_depth = take & (push_limit > 5'd8);
+        // take streams, so the push count is the token's own
+        bad_depth = take & (({1'b0, base} + {1'b0, issue_pushes}) > 5'd8);
         fault     = ~stopped_q & (late_start | late_end | bad_pops | bad_halt | bad_queue | bad_depth);
         if (late_start) begin
             fault_cause = CauseStartLine;
