@@ -87,7 +87,8 @@ set loads [lsort -dictionary -index 0 $loads]
 
 proc scan_en_inverter { block master name input } {
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  # Verilog readers refuse an instance named like a net
+  set output [odb::dbNet_create $block ${name}_n]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   return $output

@@ -227,6 +227,61 @@ def check_scan(block):
     (ok if not open_enable else miss)(f"{len(open_enable)} scan flops with SCE or SCD open")
 
 
+def chain_driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def check_chains(block):
+    # Each chain is traced back from its scan_out port through scan flops,
+    # lockup latches and any repair buffers to its own scan_in port.
+    scan = {inst.getName() for inst in block.getInsts()
+            if re.match(r"sky130_fd_sc_hd__s(e?)df", inst.getMaster().getName())}
+    seen = set()
+    for index in range(8):
+        port = block.findBTerm(f"scan_out[{index}]")
+        net = port.getNet() if port else None
+        length = 0
+        last = None
+        reached = None
+        steps = 0
+        while net is not None and steps < 100000:
+            steps += 1
+            ports = [bterm.getName() for bterm in net.getBTerms()]
+            if f"scan_in[{index}]" in ports:
+                reached = "scan_in"
+                break
+            driver = chain_driver(net)
+            if driver is None:
+                reached = f"net {net.getName()} without a driver"
+                break
+            inst = driver.getInst()
+            master = inst.getMaster().getName()
+            if inst.getName() in scan:
+                if inst.getName() in seen:
+                    reached = f"{inst.getName()} a second time"
+                    break
+                seen.add(inst.getName())
+                length += 1
+                last = last or inst.getName()
+                net = inst.findITerm("SCD").getNet()
+            elif re.match(r"sky130_fd_sc_hd__dlxtn", master):
+                net = inst.findITerm("D").getNet()
+            elif re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)", master):
+                net = inst.findITerm("A").getNet()
+            else:
+                reached = f"{inst.getName()} ({master})"
+                break
+        good = reached == "scan_in" and length > 0
+        (ok if good else miss)(f"chain {index}: {length} scan flops, reaches {reached}")
+        if last and "stage1_q" in last:
+            miss(f"chain {index} ends on the synchronizer stage {last}")
+    rest = scan - seen
+    (ok if not rest else miss)(f"{len(rest)} scan flops on no chain{' e.g. ' + next(iter(rest)) if rest else ''}")
+
+
 def check_layers(block, flow):
     top = flow.get("MAX_ROUTING_LAYER")
     (ok if top == "met4" else miss)(f"MAX_ROUTING_LAYER = {top}, met4 expected")
@@ -282,6 +337,7 @@ def main():
     check_channels(block, macro_boxes(block))
     check_pins(block)
     check_scan(block)
+    check_chains(block)
     check_layers(block, flow)
 
     if misses:
