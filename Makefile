@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	PVD_EXTRA_VERILOG="$(PVD_EXTRA_VERILOG)"
 
-.PHONY: views synth outline floorplan gpl place check-constraints place-report early check-floorplan check-floorplan-fails ci
+.PHONY: views synth outline floorplan gpl place cts grt route finish check-constraints place-report early check-floorplan check-floorplan-fails ci
 
 # Run-time SRAM views
 VIEWS := $(foreach m,$(SRAMS),$(WORK)/views/$(m).lef $(WORK)/views/$(m).lib)
@@ -43,6 +43,18 @@ gpl: floorplan check-constraints
 
 place: floorplan check-constraints
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # Each mode's SDC against the floorplan database
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -86,3 +98,50 @@ ci:
 	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan-fails PLACED=$(RESULTS)/3_3_place_gp.odb
+
+# Sign-off: the whole flow to GDS, the sign-off command in both modes and the
+# project's own checks. The sign-off verdict is its last line, and each own
+# check stops make on a miss.
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff/pvd
+CORNERS_SIGNOFF := ss_100C_1v60 ff_n40C_1v95
+CORNER_ENV = PVD_SRAM_LIBS="$(SRAM_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+
+.PHONY: signoff signoff-run own-checks scan-flush xcheck xcheck-final clock-report gray-report utilization
+
+signoff: finish
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
+
+signoff-run:
+	signoff run signoff/pvd.toml | tee $(WORK)/signoff.log
+
+own-checks: scan-flush xcheck-final clock-report gray-report utilization
+
+scan-flush:
+	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v \
+		--chains $(RESULTS)/scan_chains.json --work $(WORK)/scan_flush
+
+xcheck:
+	python3 scripts/xcheck.py --netlist synth --results $(RESULTS) --work $(WORK)/xcheck
+
+xcheck-final:
+	python3 scripts/xcheck.py --netlist final --results $(RESULTS) --work $(WORK)/xcheck_final
+
+
+clock-report:
+	for corner in $(CORNERS_SIGNOFF); do \
+		spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+		$(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb $${spef:+PVD_SPEF=$$spef} \
+		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl || exit 1; \
+	done
+
+gray-report:
+	for corner in $(CORNERS_SIGNOFF); do \
+		spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+		$(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb $${spef:+PVD_SPEF=$$spef} \
+		openroad -no_splash -threads 4 -exit scripts/gray_report.tcl || exit 1; \
+	done
+
+utilization:
+	openroad -python -exit scripts/utilization.py --odb $(RESULTS)/2_floorplan.odb --expect 46
+	openroad -python -exit scripts/utilization.py --odb $(RESULTS)/6_final.odb --max 68

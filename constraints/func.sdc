@@ -19,6 +19,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # test_mode low selects the functional clock in every clock mux and puts
 # the reset synchronizers in the reset path.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low gives every scan flop its functional input. The enable is
+# static outside shift, so its tree is not timed in this mode.
+set_case_analysis 0 [get_ports scan_en]
 # The clock tree checks do not follow the constant on the mux select, so the
 # core clock would reach the lane and APB registers through the test input.
 set_disable_timing -from A1 -to X [get_cells {g_lane[*].u_clock_mux/u_mux u_pclk_mux/u_mux}]
@@ -68,8 +71,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {pin_out[*] vec_strobe}]
 # South: sync strobe and scan
 set_input_delay {*}$core_outside -max 6.0 [get_ports sync_strobe]
 set_input_delay {*}$core_outside -min 0.0 [get_ports sync_strobe]
-# scan_en reaches every flop of every domain, through a tree of some 10,000
-# loads, so it gets most of the cycle.
+# scan_en is held by case analysis above; its budget stands for the
+# interface table.
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 6.0 [get_ports {scan_in[*]}]

@@ -56,6 +56,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(PVD_FLOW)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PVD_FLOW)/post_detail_place.tcl
+# Scan chains, stitched by location after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PVD_FLOW)/scan_stitch.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(PVD_FLOW)/cell_padding.tcl
@@ -63,11 +66,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/cell_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
+# Antenna repair runs once, with a margin, in the hook after global
+# routing; each repair after detailed routing costs another detailed route.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# GDS
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export ADDITIONAL_GDS = $(foreach m,$(PVD_MACROS),$(SRAM_KIT)/gds/$(m).gds)
 
 # Stages also redo when their own scripts change
 PVD_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(PVD_RESULTS)/2_1_floorplan.odb: $(PVD_PLAN)/outline.mk $(POST_FLOORPLAN_TCL) $(PVD_FLOW)/scan_swap.tcl
 $(PVD_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(PVD_FLOW)/floorplan_procs.tcl
 $(PVD_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
+$(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
+$(PVD_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(PVD_SDC)
+$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
