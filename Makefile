@@ -106,7 +106,7 @@ SIGNOFF_OUT := $(abspath $(BUILD))/signoff/pvd
 CORNERS_SIGNOFF := ss_100C_1v60 ff_n40C_1v95
 CORNER_ENV = PVD_SRAM_LIBS="$(SRAM_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: signoff signoff-run own-checks scan-flush xcheck xcheck-final clock-report gray-report utilization
+.PHONY: signoff signoff-run own-checks own-checks-fail scan-flush scan-flush-fails xcheck xcheck-final xcheck-fails clock-report gray-report utilization
 
 signoff: finish
 	$(MAKE) signoff-run
@@ -117,9 +117,25 @@ signoff-run:
 
 own-checks: scan-flush xcheck-final clock-report gray-report utilization
 
+# Each own check seen to fail on a bad input
+own-checks-fail: scan-flush-fails xcheck-fails
+	for corner in $(CORNERS_SIGNOFF); do \
+		! $(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb PVD_SKEW_LIMIT=0.01 \
+		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl || exit 1; \
+		! $(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb PVD_GRAY_BITS=7 \
+		openroad -no_splash -threads 4 -exit scripts/gray_report.tcl || exit 1; \
+	done
+	! openroad -python -exit scripts/utilization.py --odb $(RESULTS)/2_floorplan.odb --expect 40
+
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v \
 		--chains $(RESULTS)/scan_chains.json --work $(WORK)/scan_flush
+
+# A broken chain must fail the flush.
+scan-flush-fails:
+	! python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
+		--work $(WORK)/scan_flush_broken --break-chain 2 > $(WORK)/scan_flush_broken.log
+	grep -q '^FAIL scan flush: [0-9]* errors' $(WORK)/scan_flush_broken.log
 
 xcheck:
 	python3 scripts/xcheck.py --netlist synth --results $(RESULTS) --work $(WORK)/xcheck
@@ -127,6 +143,11 @@ xcheck:
 xcheck-final:
 	python3 scripts/xcheck.py --netlist final --results $(RESULTS) --work $(WORK)/xcheck_final
 
+
+# The same check with presetn released to X must find an unknown output.
+xcheck-fails:
+	python3 scripts/xcheck.py --netlist final --results $(RESULTS) --work $(WORK)/xcheck_fails \
+		--reset-x presetn; test $$? -eq 1
 
 clock-report:
 	for corner in $(CORNERS_SIGNOFF); do \
