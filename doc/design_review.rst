@@ -190,3 +190,14 @@ passing).
        SRAM read data into the push would lift the limit.
      - Engine Murphi model
      - specification fixed
+   * - R11
+     - The reference model refills the descriptor queue one entry a cycle
+       with no fetch delay, while the RTL's fetch takes two cycles. Of about
+       500 random nests that the model accepts, the RTL rejected 2 with cause
+       6 (not fetched), for example 4, 2 and 3 loop-begins on consecutive
+       lines.
+     - low
+     - None yet. The specification's compiler rule covers eight begins
+       followed by one (R10), but not every such run of lines.
+     - Random nests against the engine, outside the bench
+     - open

@@ -422,6 +422,36 @@ each reset, and its partner-side copies          reset synchronizer, 8 ns
 ``stream_hold``, to the source                   asynchronous at the source
 ===============================================  ===================================
 
+Scan
+----
+
+Every flop is a mux-D scan flop (``sdfrtp`` and its kin), swapped in after
+the floorplan, and ``scan_en`` reaches them through a two-level inverter
+tree. The flow stitches eight chains by location after the first global
+placement. Each lane and the APB domain fill most of one chain, and the core
+domain fills the rest, so five chains change domain twice and three stay in
+the core. A ``dlxtn`` lockup latch, clocked by the launching domain, sits at
+each change of domain. Each chain starts and ends on a core flop, so that the
+scan ports meet only core registers, and a synchronizer's first stage is
+always followed by its own second stage, so no chain ends on a first stage.
+The flow writes the order of every chain, and the scan flush simulation
+shifts a pattern through all eight chains of the final netlist.
+
+=====  =====  =======  ========================================
+chain  flops  lockups  domains, in shift order
+=====  =====  =======  ========================================
+0      1264   2        core, lane 0 (653), core
+1      1263   2        core, lane 1 (653), core
+2      1264   2        core, lane 2 (653), core
+3      1264   2        core, lane 3 (653), core
+4      1263   2        core, pclk (91), core
+5-7    1264   0        core
+=====  =====  =======  ========================================
+
+In ``shift`` mode ``test_mode`` selects the core clock pin into every domain
+and bypasses the reset synchronizers. In functional mode ``scan_en`` and
+``test_mode`` are held low.
+
 Floorplan
 ---------
 

@@ -67,6 +67,11 @@ export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
+# Overflow left after global routing is carried into detailed routing, so a
+# run still reaches GDS and sign-off and every later failure shows. The
+# router's iterations are capped for the same reason.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 30
 # Antenna repair runs once, with a margin, in the hook after global
 # routing; each repair after detailed routing costs another detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -31,6 +31,10 @@ CACHE_CHANNEL = 120.0
 FIFO_READ_CHANNEL = 100.0
 FIFO_WRITE_CHANNEL = 100.0
 STRIP_DENSITY = 0.5
+# The pin slices take the 128-bit vector and the table writes as well as
+# their own pins, and at half density their strip overflowed global routing
+# (run route-1), so they get twice the room.
+SLICE_DENSITY = 0.25
 
 FIFO_SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CACHE_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -155,7 +159,7 @@ def main():
 
     # East: pin slices, then the 2 x 2 cache block west of them
     slice_area = by_unit.get("u_expander", 0.0)
-    slice_w = max(150.0, ceil_to(slice_area / (STRIP_DENSITY * core_h), 10.0))
+    slice_w = max(150.0, ceil_to(slice_area / (SLICE_DENSITY * core_h), 10.0))
     block_w = 2 * cache_w + CHANNEL
     cache_x = snap(core_w - slice_w - block_w, SITE_W)
     cache_x1 = snap(cache_x + cache_w + CHANNEL, SITE_W)
