@@ -63,7 +63,9 @@ WT_DEPTH    total    engine    expander     FIFO     decoder lanes
 size is corrected to about 42,000 cells. Most of the difference is the loop
 engine: each of its eight levels keeps a saved copy of seven descriptors
 (1,920 flops), which the one-cycle pushes of loops that share a first line
-need. A symbol of 8 or more drives the safe value on its pin.
+need. A symbol of 8 or more drives the safe value on its pin. The engine's
+later timing changes brought the first synthesis down to 38,974 logic
+cells, 14,547 of them in the engine (run place-4).
 
 Lane protocol
 -------------

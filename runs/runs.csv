@@ -3,3 +3,4 @@ place-1,3_5_place_dp,-4.913,-4594.06,0.108,0.193,not routed,2423274
 place-2,3_5_place_dp,-6.190,-4499.34,0.144,0.194,not routed,2410997
 place-3,3_5_place_dp,-4.817,-1179.98,0.136,0.194,not routed,2454395
 route-1,5_1_grt (not converged),-,-,-,6658 (iteration 25),not routed,2456515
+place-4,3_5_place_dp,-0.037,-0.05,0.115,-,not routed,2407603
