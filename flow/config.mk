@@ -27,7 +27,9 @@ export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONA
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 export NUM_CORES = 8
-export SKIP_REPORT_METRICS ?= 0
+# The stock per-stage reports time every path with propagated clocks and
+# took minutes a stage; the project's own reports and sign-off stand in.
+export SKIP_REPORT_METRICS ?= 1
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
