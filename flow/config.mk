@@ -71,14 +71,16 @@ export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
 # Overflow left after global routing is carried into detailed routing, so a
 # run still reaches GDS and sign-off and every later failure shows. The
-# router's iterations are capped for the same reason.
+# router's iterations are capped for the same reason, and the antenna
+# repair after detailed routing, which reruns the router, is left out while
+# global routing overflows.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair runs once, with a margin, in the hook after global
-# routing; each repair after detailed routing costs another detailed route.
+# routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # GDS
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
