@@ -75,7 +75,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
 # repair after detailed routing, which reruns the router, is left out while
 # global routing overflows.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair runs once, with a margin, in the hook after global
 # routing.
