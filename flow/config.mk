@@ -70,11 +70,13 @@ export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
 # Overflow left after global routing is carried into detailed routing, so a
-# run still reaches GDS and sign-off and every later failure shows. The
+# run still reaches GDS and sign-off and every later failure shows. Rounds
+# of 30 extra iterations left the overflow near 4,700 for half an hour, so
+# five are run. The
 # router's iterations are capped for the same reason, and the antenna
 # repair after detailed routing, which reruns the router, is left out while
 # global routing overflows.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair runs once, with a margin, in the hook after global
