@@ -17,38 +17,69 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The block is **not signed off**. The RTL is complete and passes its
-testbench. The flow runs through detailed placement, where the core clock
-still misses its period (run place-3). Scan stitching, clock trees,
-routing, GDS and the hand-off views are not built yet.
+The block is **not signed off**. The RTL is frozen (see below) and passes
+its testbench, coverage and mutation checks in CI. The flow runs from a
+clean checkout to GDS with eight stitched scan chains (`make signoff`), and
+placed timing at ss is within 5% of every period (run place-4). Global
+routing still overflows around the cache macros, so the first full pass
+(run signoff-1) reaches GDS with routing violations, and the core clock
+tree misses its insertion and skew limits at ss. The misses stand in
+`signoff/pending` with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run so-final |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run so-final |
-| bench runs | all pass | 11 of 11 | run so-final |
-| line and branch coverage | 90% | 98.5% and 97.6% | run so-final |
-| mutants caught, all modules | 26 of 30 | 28 of 30 | run so-final |
-| mutants caught, control logic | 14 of 20 | 17 of 20 | run so-final |
-| size | about 35,000 cells | 42,146 logic cells at `WT_DEPTH` 8 | first synthesis, run place-1 |
-| utilization at the floorplan | 46% | 45.6% (core 2813 x 1757 um) | run place-1 |
-| setup at ss_100C_1v60, core_clk | -0.625 ns at placement | -4.817 ns, 799 endpoints (open) | run place-3 |
-| setup at ss, lane clocks and pclk | within 5% | +3.34 ns and +5.82 ns | run place-3 |
-| lane to core crossings | 8 ns | met, +3.12 ns | run place-3 |
-| hold at ff_n40C_1v95, ideal clocks | met | +0.136 ns | run place-3 |
-| clock skew, insertion delay, Gray bus skew, IR drop | see the specification | not measured (no clock tree yet) | |
+| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run ci-1 |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run ci-1 |
+| bench runs | all pass | 11 of 11 (19 items) | run ci-1 |
+| line and branch coverage | 90% | 98.4% and 97.4% | run ci-1 |
+| mutants caught, all modules | 26 of 30 | 30 of 30 | run ci-1 |
+| mutants caught, control logic | 14 of 20 | 18 of 20 | run ci-1 |
+| size | about 35,000 cells | 38,974 logic cells at `WT_DEPTH` 8 | first synthesis, run place-4 |
+| utilization at the floorplan | 46% | 45.6% (core 2815 x 1760 um) | run place-4 |
+| setup at ss_100C_1v60, core_clk, at placement | -0.625 ns | -0.037 ns, 2 endpoints | run place-4 |
+| setup at ss, lane clocks and pclk, at placement | within 5% | +3.34 ns and +5.69 ns | run place-4 |
+| hold at ff_n40C_1v95, ideal clocks | met | +0.115 ns | run place-4 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.17 ns and 0.39 ns worst (ss) | tree database, run signoff-1 |
+| insertion delay, core_clk at ss | 3.5 ns | 4.91 ns (open) | tree database, run signoff-1 |
+| insertion delay, lane clocks at ss | 3.0 ns | 2.95 ns worst (lane 2) | tree database, run signoff-1 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 2.09 ns at ss, 0.84 ns at ff (open); lanes 0.22 ns worst | tree database, run signoff-1 |
 
-Run so-final is `signoff run signoff/pvd.toml --only
-lock,design,bench,coverage,mutants` on the RTL of run place-3, the commit
-that adds the registered descriptor fetch. Figures through the SRAMs rest on
-their typical-only Liberty and are estimates.
+Run ci-1 is the CI run (`make ci` in a clean clone, empty HOME) on the
+commit that adds the sign-off power feed points. It passed in 33 minutes
+with a flow run beside it on the same machine, over the 20 minutes aimed
+at, mostly in the global placement (19 minutes). The clock and Gray figures come from the
+project's own reports on the tree database with placement parasitics.
+Figures through the SRAMs rest on their typical-only Liberty and are
+estimates. The block is one flat level, so timing across a hierarchy does
+not arise.
+
+### RTL freeze
+
+The RTL is frozen at commit d96f0df (the loop engine's read-room change).
+After it, an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit.
+
+### Open items
+
+- Global routing overflows over and beside the cache macros (run route-1,
+  and run signoff-1 with the wider slice strip). The decoder's nets along
+  the west edge of the cache block and the slices' nets at its east end make
+  most of it. The cache block needs wider channels or a new position.
+- The core clock tree builder puts the SRAM clock pins and the pin slices'
+  clock gates on a tree of their own, which arrives up to 2 ns after the
+  gated slice registers at ss. Root buffers beside the pin took 0.65 ns off
+  the insertion delay (run route-1), not enough for 3.5 ns.
+- Shift-mode hold is not repaired by the flow, which repairs with the
+  functional constraints. The sign-off run times it.
+- Lanes Murphi findings R8 and R9 and the engine's fetch limit R11 stand as
+  software rules or open items in the review table.
 
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, Python 3, and the sky130A kit in
-`$PDK_ROOT`. `make model` also needs the Debian package `rumur`.
+Yosys with `read_slang`, Verilator, Icarus Verilog (`make own-checks`),
+Python 3, and the sky130A kit in `$PDK_ROOT`. `make model` also needs the Debian package `rumur`.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -62,10 +93,13 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages, each database saved under `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` writes the GDS |
+| `make signoff` | the flow to GDS, `signoff run signoff/pvd.toml` in both modes, then `make own-checks` |
+| `make own-checks` | scan flush through all eight chains of the final netlist, four-state reset simulation, clock skew and insertion per domain, Gray pointer buses (ss and ff), utilization at the start and end |
+| `make own-checks-fail` | each own check on a bad input, which must fail |
 | `make place-report` | setup per clock at ss and hold at ff, and the layout picture |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops, routing layers |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers |
 | `make model` | the Murphi models of lane alignment and of the loop engine (outside CI) |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 | `tests/unit/*/run.sh` | unit benches of the front end, decoder and FIFO, loop engine, registers and expander |
