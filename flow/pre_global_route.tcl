@@ -9,3 +9,16 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
+# Clock nets without non-default rules
+# Where a region overflows, the global router drops the rule of one clock
+# net and routes everything again, one net a round. The tree builder gives
+# the rule to every gated root net, so the rounds ran for half an hour.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 942 "Non-default rules taken off $ruled nets."
