@@ -78,6 +78,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
 # global routing overflows.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 5
+# Repair after global routing reroutes incrementally, which ran for over
+# ten minutes on the congested routes without an end in sight; repair after
+# the tree stands until the overflow is gone.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair runs once, with a margin, in the hook after global
 # routing.
