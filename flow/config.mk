@@ -84,9 +84,10 @@ export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair runs once, with a margin, in the hook after global
-# routing.
+# routing. It reroutes incrementally too, so it waits, like the repair
+# above, until global routing ends without overflow.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
+export PVD_POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
 
 # GDS
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -100,4 +101,4 @@ $(PVD_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
 $(PVD_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(PVD_SDC)
-$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
