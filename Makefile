@@ -112,8 +112,9 @@ signoff: finish
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 
+# The main figures go to runs/signoff.csv, to be committed with the run.
 signoff-run:
-	signoff run signoff/pvd.toml | tee $(WORK)/signoff.log
+	signoff run signoff/pvd.toml --record | tee $(WORK)/signoff.log
 
 own-checks: scan-flush xcheck-final clock-report gray-report utilization
 
