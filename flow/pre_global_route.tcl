@@ -22,3 +22,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 942 "Non-default rules taken off $ruled nets."
+
+# Incremental reroutes under overflow
+# The stock stage ends its incremental reroutes without -allow_congestion,
+# which stops a run whose first global route ended with overflow.
+if { [info commands ::pvd_stock_global_route] == "" } {
+  rename ::global_route ::pvd_stock_global_route
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args
+         && [string match "*-allow_congestion*" $::env(GLOBAL_ROUTE_ARGS)] } {
+      lappend args -allow_congestion
+    }
+    return [uplevel 1 [list ::pvd_stock_global_route {*}$args]]
+  }
+}
