@@ -72,8 +72,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
 # Overflow left after global routing is carried into detailed routing, so a
 # run still reaches GDS and sign-off and every later failure shows. Rounds
 # of 30 extra iterations left the overflow near 4,700 for half an hour, so
-# five are run. For the same reason detailed routing runs its first pass
-# only (16 minutes and some 40,000 markers on this floorplan), and the
+# five are run. For the same reason detailed routing stops after its
+# passes 0 and 1 (16 minutes and some 40,000 markers for the first on this
+# floorplan), and the
 # antenna repair after it, which reruns the router, is left out while
 # global routing overflows.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
