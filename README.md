@@ -22,9 +22,9 @@ its testbench, coverage and mutation checks in CI. The flow runs from a
 clean checkout to GDS with eight stitched scan chains (`make signoff`), and
 placed timing at ss is within 5% of every period (run place-4). Global
 routing still overflows around the cache macros, so the first full pass
-(run signoff-1) reaches GDS with routing violations, and the core clock
-tree misses its insertion and skew limits at ss. The misses stand in
-`signoff/pending` with their figures.
+(run signoff-1) reaches GDS with 37,856 routing markers, and its timing,
+clock, slew and antenna checks fail. The misses stand in `signoff/pending`
+with their figures, and run signoff-1's record gives each one's cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,16 +39,25 @@ tree misses its insertion and skew limits at ss. The misses stand in
 | setup at ss_100C_1v60, core_clk, at placement | -0.625 ns | -0.037 ns, 2 endpoints | run place-4 |
 | setup at ss, lane clocks and pclk, at placement | within 5% | +3.34 ns and +5.69 ns | run place-4 |
 | hold at ff_n40C_1v95, ideal clocks | met | +0.115 ns | run place-4 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.17 ns and 0.39 ns worst (ss) | tree database, run signoff-1 |
-| insertion delay, core_clk at ss | 3.5 ns | 4.91 ns (open) | tree database, run signoff-1 |
-| insertion delay, lane clocks at ss | 3.0 ns | 2.95 ns worst (lane 2) | tree database, run signoff-1 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 2.09 ns at ss, 0.84 ns at ff (open); lanes 0.22 ns worst | tree database, run signoff-1 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.18 ns and 0.41 ns worst (ss) | final database, run signoff-1 |
+| insertion delay, core_clk at ss | 3.5 ns | 4.79 ns (open) | final database, run signoff-1 |
+| insertion delay, lane clocks at ss | 3.0 ns | 2.77 ns worst (lane 2) | final database, run signoff-1 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 2.06 ns at ss, 0.74 ns at ff (open); lanes 0.26 ns worst | final database, run signoff-1 |
+| routed setup, func, ss | 0 ns | -1.32 ns, 885 endpoints (open) | run signoff-1 |
+| routed hold, func ff / shift ss | 0 ns | -0.16 ns / -5.35 ns (open) | run signoff-1 |
+| static IR drop | 3% | 0.41% | run signoff-1 |
+| routing markers, antennas | none | 37,856 markers, 823 nets (open) | run signoff-1 |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-1 |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-1 |
 
 Run ci-1 is the CI run (`make ci` in a clean clone, empty HOME) on the
 commit that adds the sign-off power feed points. It passed in 33 minutes
 with a flow run beside it on the same machine, over the 20 minutes aimed
 at, mostly in the global placement (19 minutes). The clock and Gray figures come from the
-project's own reports on the tree database with placement parasitics.
+project's own reports on the final database with the sign-off run's
+extracted parasitics. In run signoff-1 the sign-off command ran as
+separate check groups on the same layout, and its DRC, LVS and routing
+checks had not finished when the run ended.
 Figures through the SRAMs rest on their typical-only Liberty and are
 estimates. The block is one flat level, so timing across a hierarchy does
 not arise.
@@ -70,7 +79,10 @@ failing test, written in its commit.
   gated slice registers at ss. Root buffers beside the pin took 0.65 ns off
   the insertion delay (run route-1), not enough for 3.5 ns.
 - Shift-mode hold is not repaired by the flow, which repairs with the
-  functional constraints. The sign-off run times it.
+  functional constraints; run signoff-1 misses it by up to 5.35 ns on the
+  Gray pointers between lane and core trees.
+- ``test_mode`` reaches every clock mux and reset bypass select without a
+  buffer tree, which gives the slew misses of run signoff-1.
 - Lanes Murphi findings R8 and R9 and the engine's fetch limit R11 stand as
   software rules or open items in the review table.
 
