@@ -96,9 +96,12 @@ Sign-off
 
 The whole command was started by ``make signoff`` but stopped to make room,
 and its groups were run side by side on the same GDS and database instead
-(``--only`` with an ``--out`` each). The decks (DRC and LVS) and the routing
-check had not finished when the run ended, and ``--record`` was not run, so
-``runs/signoff.csv`` is not written yet.
+(``--only`` with an ``--out`` each). The routing check finished last. The
+decks had not finished when the run ended, and ``--record`` was not run, so
+``runs/signoff.csv`` is not written yet. The flow itself was restarted at
+global routing four times in this run, once for each fault found there, and
+every restart used the committed flow of its time; the final flow files
+equal those of the commit that records this run.
 
 =============================  ======  ==============================================================
 check                          result  figure
@@ -107,7 +110,7 @@ size, gatesim                  pass    43,279 cells in the synthesized netlist; 
 equiv, rtl, structure          pass    final netlist proved against the synthesized one and the RTL
 crossings                      pass    12 of 12
 placement, grid, macros        pass
-power, ir                      pass    static drop 0.41% on VDD, 0.40% on VSS (limit 3%)
+power, ir                      pass    141.7 mW; static drop 0.41% on VDD, 0.40% on VSS (limit 3%)
 antenna                        fail    823 nets (no antenna repair while global routing overflows)
 corners, parasitics, sdc       pass
 constrained, exceptions        pass
@@ -115,7 +118,8 @@ slack                          fail    setup func ss -1.32 ns (885 endpoints); h
                                        shift hold ss -5.35 ns; shift removal ss -3.69 ns
 clocks                         fail    port skew core_clk ss 0.81 ns (0.5); scan_clk ss 4.23 ns
 electrical                     fail    11,258 slew misses at ss, worst 8.7 ns on test_mode selects
-routing, drc, lvs              open    not finished
+routing                        fail    4 of 20 items; 15,490 met1 shorts, 7,047 met1 spacing
+drc, lvs                       open    not finished
 =============================  ======  ==============================================================
 
 Worst paths by class, with their causes as read from the reports:

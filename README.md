@@ -56,8 +56,8 @@ with a flow run beside it on the same machine, over the 20 minutes aimed
 at, mostly in the global placement (19 minutes). The clock and Gray figures come from the
 project's own reports on the final database with the sign-off run's
 extracted parasitics. In run signoff-1 the sign-off command ran as
-separate check groups on the same layout, and its DRC, LVS and routing
-checks had not finished when the run ended.
+separate check groups on the same layout, and its DRC and LVS checks had
+not finished when the run ended. Its power figure is 141.7 mW.
 Figures through the SRAMs rest on their typical-only Liberty and are
 estimates. The block is one flat level, so timing across a hierarchy does
 not arise.
