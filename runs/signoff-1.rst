@@ -153,6 +153,10 @@ sign-off run's extracted parasitics:
    ff_n40C_1v95  core_clk  first 0.995  insert 1.733        skew 0.738        MISS
    Gray buses    ss worst delay 1.183 ns, skew 0.412 ns; ff 0.374 ns, 0.134 ns; all within limits
 
+``make own-checks-fail`` on the same database passed: a broken chain, an
+unknown reset, a tightened skew limit, a wrong bus width and a wrong
+utilization target each made its check fail.
+
 Next
 ----
 
