@@ -98,10 +98,19 @@ passing).
      - 142 nets cross a 60 um channel of 88 met3 tracks, and the soft
        blockage keeps the capture flops away from ``dout0``.
      - low to medium
-     - A 120 um cache channel with a placement region for the capture and
-       bypass registers.
-     - Floorplan check and global-route overflow map of the placed run
-     - open: placement only, no global route yet
+     - A 120 um cache channel; the plan's placement region for the capture
+       and bypass registers was not built, and the placer put them freely.
+       Global routing then overflowed at the channel's
+       mouths, where all four macros' data pins and the west macros' address
+       pins meet (945 in run signoff-1; 2,030 and 2,269 in two trials with
+       the slices moved off and the placement density at 0.40 and 0.35). The
+       rows now face their port-0 edges outwards, the upper row north and
+       the lower south, into the wide strips that carry the engine's and the
+       slices' traffic; the channel between the rows holds only the tied pins
+       of the unused port 1.
+     - Floorplan check and global-route overflow map (scripts/layout_image.py
+       --congestion)
+     - see the run records
    * - R1
      - A 2:1 pattern from a source whose clock is 200 ppm fast overflows a
        half-full FIFO after about 8 ms, and a replay with the source still

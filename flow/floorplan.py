@@ -27,7 +27,17 @@ GCELL = 6.9
 TOP_EDGE_OFFSET = (0.8, 1.5)
 
 CHANNEL = 60.0
-CACHE_CHANNEL = 120.0
+# The cache rows face their port-0 pins outwards, the upper row north and the
+# lower south, into the strips that carry the engine's and the slices' traffic.
+# With the two rows facing one 120 um channel, all four macros' data and
+# address pins met at its mouths, and global routing overflowed there (runs
+# signoff-1 and two floorplan trials at lower placement density). The channel
+# between the rows now holds only the tied pins of the unused port 1.
+CACHE_CHANNEL = 60.0
+# Between the cache block and the pin slices: the cache read data fans out
+# there to 32 slices, and with the slices against the macros global routing
+# overflowed at the mouth of the cache channel (run signoff-1).
+SLICE_CHANNEL = 60.0
 FIFO_READ_CHANNEL = 100.0
 FIFO_WRITE_CHANNEL = 100.0
 STRIP_DENSITY = 0.5
@@ -157,11 +167,11 @@ def main():
     fifo1_y = macro_y(fifo0_y - FIFO_READ_CHANNEL - fifo_h, fifo_h, y0)
     desc_y = macro_y(fifo1_y - FIFO_WRITE_CHANNEL - fifo_h, fifo_h, y0)
 
-    # East: pin slices, then the 2 x 2 cache block west of them
+    # East: pin slices, then the 2 x 2 cache block west of them, port 0 facing out
     slice_area = by_unit.get("u_expander", 0.0)
     slice_w = max(150.0, ceil_to(slice_area / (SLICE_DENSITY * core_h), 10.0))
     block_w = 2 * cache_w + CHANNEL
-    cache_x = snap(core_w - slice_w - block_w, SITE_W)
+    cache_x = snap(core_w - slice_w - SLICE_CHANNEL - block_w, SITE_W)
     cache_x1 = snap(cache_x + cache_w + CHANNEL, SITE_W)
     engine_w = cache_x - (fifo_x + fifo_w)
     if engine_w < 2 * CHANNEL:
@@ -170,15 +180,15 @@ def main():
     low_near = (core_h - block_h) / 2
     pairs = [(low, high) for low in macro_rows(low_near, cache_h, y0)
              for high in macro_rows(low + cache_h + CACHE_CHANNEL, cache_h, y0)
-             if high - low - cache_h >= CACHE_CHANNEL - 5.0]
+             if high - low - cache_h >= CACHE_CHANNEL]
     cache_low_y, cache_high_y = min(
         pairs, key=lambda p: abs(p[1] - p[0] - cache_h - CACHE_CHANNEL) + abs(p[0] - low_near) / 10)
 
     place = [
         ("fifo", FIFO_SRAM, "u_stream_fifo", [(fifo_x, fifo0_y, "MX"), (fifo_x, fifo1_y, "R0")]),
         ("desc", FIFO_SRAM, "u_engine", [(fifo_x, desc_y, "R0")]),
-        ("cache", CACHE_SRAM, "u_cache", [(cache_x, cache_high_y, "R0"), (cache_x1, cache_high_y, "R0"),
-                                          (cache_x, cache_low_y, "MX"), (cache_x1, cache_low_y, "MX")]),
+        ("cache", CACHE_SRAM, "u_cache", [(cache_x, cache_high_y, "MX"), (cache_x1, cache_high_y, "MX"),
+                                          (cache_x, cache_low_y, "R0"), (cache_x1, cache_low_y, "R0")]),
     ]
 
     # outline.mk
@@ -211,8 +221,10 @@ def main():
         ("west of the FIFO column", lane_w, desc_y, fifo_x, fifo0_y + fifo_h),
         ("FIFO read channel", fifo_x, fifo1_y + fifo_h, fifo_x + fifo_w, fifo0_y),
         ("FIFO write channel", fifo_x, desc_y + fifo_h, fifo_x + fifo_w, fifo1_y),
-        ("cache north gap", cache_x + cache_w, cache_high_y, cache_x1, cache_high_y + cache_h),
-        ("cache south gap", cache_x + cache_w, cache_low_y, cache_x1, cache_low_y + cache_h),
+        ("cache gap", cache_x + cache_w, cache_low_y, cache_x1, cache_high_y + cache_h),
+        ("cache port-1 channel", cache_x, cache_low_y + cache_h, cache_x1 + cache_w, cache_high_y),
+        ("slice channel", cache_x1 + cache_w, cache_low_y, cache_x1 + cache_w + SLICE_CHANNEL,
+         cache_high_y + cache_h),
     ]
     for label, *corners in channels:
         width = min(corners[2] - corners[0], corners[3] - corners[1])

@@ -2,9 +2,9 @@
 source $::env(PVD_FLOW)/cell_padding.tcl
 
 # Routing resources
-# The channels beside the cache macros are full, so global routing gets
-# most of met1 and met2 as well as met3 and met4. Higher reductions on met1
-# and met2 left the overflow near 4,700, most of it over the macros.
+# Global routing gets most of met1 and met2 as well as met3 and met4. On the
+# floorplan of run signoff-1, higher reductions on met1 and met2 left the
+# overflow near 4,700, most of it over the cache macros.
 set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10

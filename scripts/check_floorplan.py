@@ -13,7 +13,6 @@ import odb
 GCELL = 6.9
 TOP_EDGE_OFFSET = (0.8, 1.5)
 CHANNEL = 60.0
-CACHE_CHANNEL = (110.0, 140.0)
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 
 APB = {"pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"}
@@ -138,21 +137,29 @@ def check_channels(block, boxes):
     found = channels(boxes)
     if not found:
         miss("no channel between macros found")
-    cache_channel = 0
     for first, second, gap, width in found:
         label = f"channel {width:.0f} um between {first} and {second}"
         if width < CHANNEL - 0.5:
             miss(f"{label}, under {CHANNEL:.0f} um")
             continue
-        both_cache = "u_cache" in first and "u_cache" in second
-        if both_cache and gap[2] - gap[0] > gap[3] - gap[1]:
-            cache_channel += 1
-            (ok if CACHE_CHANNEL[0] <= width <= CACHE_CHANNEL[1] else miss)(
-                f"cache {label}, {CACHE_CHANNEL[0]:.0f} to {CACHE_CHANNEL[1]:.0f} um, left open for the capture registers")
-            continue
         covered = sum(overlap(gap, box) for box in soft) / ((gap[2] - gap[0]) * (gap[3] - gap[1]))
         (ok if covered >= 0.95 else miss)(f"{label}, {100 * covered:.0f}% under soft blockage")
-    (ok if cache_channel == 2 else miss)(f"{cache_channel} cache macros face the central channel, 2 pairs expected")
+
+
+def check_cache_faces(block):
+    """The upper cache row faces its port-0 pins north (MX), the lower row south (R0)."""
+    cache = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and "u_cache" in inst.getName()]
+    if len(cache) != 4:
+        miss(f"{len(cache)} cache macros, 4 expected")
+        return
+    rows = sorted({inst.getLocation()[1] for inst in cache})
+    if len(rows) != 2:
+        miss(f"cache macros in {len(rows)} rows, 2 expected")
+        return
+    for inst in cache:
+        want = "MX" if inst.getLocation()[1] == rows[1] else "R0"
+        (ok if inst.getOrient() == want else miss)(
+            f"{inst.getName()} {inst.getOrient()}, port 0 facing {'north' if want == 'MX' else 'south'} needs {want}")
 
 
 def bus_index(name):
@@ -335,6 +342,7 @@ def main():
     _, block = load(args.odb)
     check_macros(block)
     check_channels(block, macro_boxes(block))
+    check_cache_faces(block)
     check_pins(block)
     check_scan(block)
     check_chains(block)

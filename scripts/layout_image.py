@@ -1,10 +1,13 @@
 """PNG of a placed database: macros, cells, blockages, regions and pins.
 
 Run as: openroad -python -exit scripts/layout_image.py --odb 3_place.odb --png place.png
+With --congestion, the global router's congestion report (congestion.rpt)
+is drawn on top: each overflowing routing cell in red.
 The OpenROAD GUI writes no image under Xvfb here, so KLayout draws it.
 """
 
 import argparse
+import re
 
 import klayout.db as kdb
 import klayout.lay as klay
@@ -18,6 +21,7 @@ LAYERS = {
     "regions": (5, "#d62728", 1),
     "pins": (6, "#000000", 0),
     "core": (7, "#999999", 1),
+    "overflow": (8, "#ff0000", 0),
 }
 
 
@@ -26,6 +30,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--congestion", help="global-route congestion report to draw")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -63,6 +68,17 @@ def main():
             for box in pin.getBoxes():
                 grown = odb.Rect(box.xMin() - 4000, box.yMin() - 4000, box.xMax() + 4000, box.yMax() + 4000)
                 add("pins", grown)
+
+    if args.congestion:
+        dbu = block.getDbUnitsPerMicron()
+        text = open(args.congestion).read()
+        boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+        if text.count("violation type:") != len(boxes):
+            raise SystemExit(f"layout_image: {args.congestion}: unparsed entries")
+        for box in boxes:
+            x0, y0, x1, y1 = (round(float(v) * dbu) for v in box)
+            add("overflow", odb.Rect(x0, y0, x1, y1))
+        print(f"{len(boxes)} congested routing cells drawn")
 
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
