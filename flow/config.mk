@@ -63,32 +63,30 @@ export POST_DETAIL_PLACE_TCL = $(PVD_FLOW)/post_detail_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PVD_FLOW)/scan_stitch.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(PVD_FLOW)/cell_padding.tcl
+export PRE_CTS_TCL = $(PVD_FLOW)/pre_cts.tcl
+# Without -no_insertion_delay the tree builder delayed the lane clock muxes'
+# test inputs by 22 delay buffers, to balance them against the lane trees
+# behind them, and scan_clk then reached the lane registers 5 ns after the
+# core registers in shift (run signoff-1: hold -5.35 ns).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
-# Overflow left after global routing is carried into detailed routing, so a
-# run still reaches GDS and sign-off and every later failure shows. Rounds
-# of 30 extra iterations left the overflow near 4,700 for half an hour, so
-# five are run. For the same reason detailed routing stops after its
-# passes 0 and 1 (16 minutes and some 40,000 markers for the first on this
-# floorplan), and the
-# antenna repair after it, which reruns the router, is left out while
-# global routing overflows.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 1
-# Repair after global routing reroutes incrementally, which ran for over
-# ten minutes on the congested routes without an end in sight; repair after
-# the tree stands until the overflow is gone.
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Antenna repair runs once, with a margin, in the hook after global
-# routing. It reroutes incrementally too, so it waits, like the repair
-# above, until global routing ends without overflow.
+# Global routing may still end with overflow, so that a run reaches GDS and
+# sign-off shows every later failure; the reroutes after repair then allow
+# congestion too (pre_global_route.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
+# Antenna repair runs in the hook after global routing, with a margin, and
+# not in the stock step without one.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export PVD_POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
+# Detailed routing: a cap on its passes keeps a run that does not converge
+# within the time of a sign-off run; the routing check shows what is left.
+# Antenna repair after it reruns the router for the nets it changes.
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # GDS
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -101,5 +99,5 @@ $(PVD_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(PVD_FLOW)/floo
 $(PVD_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
-$(PVD_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(PVD_SDC)
-$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC)
+$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
