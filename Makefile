@@ -100,8 +100,8 @@ ci:
 	$(MAKE) check-floorplan-fails PLACED=$(RESULTS)/3_3_place_gp.odb
 
 # Sign-off: the whole flow to GDS, the sign-off command in both modes and the
-# project's own checks. The sign-off verdict is its last line, and each own
-# check stops make on a miss.
+# project's own checks. The own checks run whatever the verdict, and make
+# fails if sign-off or any own check does.
 SIGNOFF_OUT := $(abspath $(BUILD))/signoff/pvd
 CORNERS_SIGNOFF := ss_100C_1v60 ff_n40C_1v95
 CORNER_ENV = PVD_SRAM_LIBS="$(SRAM_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
@@ -109,12 +109,15 @@ CORNER_ENV = PVD_SRAM_LIBS="$(SRAM_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sk
 .PHONY: signoff signoff-run own-checks own-checks-fail scan-flush scan-flush-fails xcheck xcheck-final xcheck-fails clock-report gray-report utilization
 
 signoff: finish
-	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	status=0; $(MAKE) signoff-run || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
 
 # The main figures go to runs/signoff.csv, to be committed with the run.
+SIGNOFF_JOBS ?= 8
 signoff-run:
-	signoff run signoff/pvd.toml --record | tee $(WORK)/signoff.log
+	{ signoff run signoff/pvd.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $(WORK)/signoff.status; } \
+		| tee $(WORK)/signoff.log
+	exit $$(cat $(WORK)/signoff.status)
 
 own-checks: scan-flush xcheck-final clock-report gray-report utilization
 
@@ -151,18 +154,20 @@ xcheck-fails:
 		--reset-x presetn; test $$? -eq 1
 
 clock-report:
-	for corner in $(CORNERS_SIGNOFF); do \
+	status=0; for corner in $(CORNERS_SIGNOFF); do \
 		spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
-		$(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb $${spef:+PVD_SPEF=$$spef} \
-		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl || exit 1; \
-	done
+		if [ -z "$$spef" ]; then echo "FAIL no extracted parasitics for $$corner"; status=1; continue; fi; \
+		$(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb PVD_SPEF=$$spef \
+		openroad -no_splash -threads 4 -exit scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 gray-report:
-	for corner in $(CORNERS_SIGNOFF); do \
+	status=0; for corner in $(CORNERS_SIGNOFF); do \
 		spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
-		$(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb $${spef:+PVD_SPEF=$$spef} \
-		openroad -no_splash -threads 4 -exit scripts/gray_report.tcl || exit 1; \
-	done
+		if [ -z "$$spef" ]; then echo "FAIL no extracted parasitics for $$corner"; status=1; continue; fi; \
+		$(CORNER_ENV) PVD_CORNER=$$corner PVD_ODB=$(RESULTS)/6_final.odb PVD_SPEF=$$spef \
+		openroad -no_splash -threads 4 -exit scripts/gray_report.tcl || status=1; \
+	done; exit $$status
 
 utilization:
 	openroad -python -exit scripts/utilization.py --odb $(RESULTS)/2_floorplan.odb --expect 46
