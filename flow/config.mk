@@ -87,6 +87,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Antenna repair after it reruns the router for the nets it changes.
 export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export PRE_DETAIL_ROUTE_TCL = $(PVD_FLOW)/pre_detail_route.tcl
 
 # GDS
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -101,3 +102,4 @@ $(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
 $(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC)
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
