@@ -460,12 +460,12 @@ Floorplan
 .. code-block:: text
 
     north: APB, pclk, presetn
-    +--------+------------+-----------+--------------------------------+---------+
-    | lane 0 | fifo0 (MX) |           |  cache0 (R0)     cache1 (R0)   |  pin    |
-    | lane 1 |  read ports|  decoder  | ==== cache channel: din, dout, | slices  |
-    | lane 2 | fifo1 (R0) |  loop     |      capture registers ======= |  0..31  |
-    | lane 3 |   desc     |  engine   |  cache2 (MX)     cache3 (MX)   | + output|
-    +--------+------------+-----------+--------------------------------+---------+
+    +--------+------------+-----------+ - - north strip: capture, write data - - +---------+
+    | lane 0 | fifo0 (MX) |           |  cache0 (MX)  :  cache1 (MX)   port 0 ^  |  pin    |
+    | lane 1 |  read ports|  decoder  |  ....... port-1 channel (tied) .......  |  slices |
+    | lane 2 | fifo1 (R0) |  loop     |  cache2 (R0)  :  cache3 (R0)   port 0 v  |  0..31  |
+    | lane 3 |   desc     |  engine   | - - south strip: capture, write data - - | + output|
+    +--------+------------+-----------+------------------------------------------+---------+
     south: core_clk, sync_strobe, core_rst_n, test and scan
 
 Utilization is standard cells plus SRAMs over the core area, 46% at the
@@ -474,13 +474,17 @@ from the synthesized area at an aspect of 1.6:1. The SRAMs take about
 1.71 mm2 (three of 479.8 x 397.5 um and four of 683.1 x 416.5 um). Each lane's
 receiver, buffer and pointer synchronizers sit in a region beside its pins on
 the west edge, lane 0 northmost. The FIFO macros face their read ports into
-the channel between them. The cache macros form a 2 x 2 block whose port-0
-edges face a central channel of about 120 um, which carries the 128-bit write
-data in and the read data out. At least 142 nets cross that channel, which
-needs more than the 88 met3 tracks of a 60 um gap. The capture and bypass
-registers sit in it in a placement region. Other channels are at least 60 um
-wide with soft blockages. The ``core_clk`` pin is in the middle of the south
-edge.
+the channel between them. The cache macros form a 2 x 2 block whose rows face
+their port-0 edges outwards: the upper row (MX) north and the lower row (R0)
+south, each into a strip of about 400 um that carries the write data in, the
+read data to the capture registers and on to the slices. The plan had the
+port-0 edges face one central channel of about 120 um; global routing
+overflowed at that channel's mouths, where all four macros' data pins and
+the west macros' address pins met (run signoff-1; see the design review,
+DR10). The channel between the rows, 60 um or more, holds only the tied pins
+of the unused port 1. A 60 um channel separates the block from the slices.
+All channels between macros carry soft blockages. The ``core_clk`` pin is in
+the middle of the south edge.
 
 Power
 -----

@@ -17,6 +17,16 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
+
+Work in progress after run signoff-1: the cache rows now face their port-0
+pins outwards, the SRAM clock pins hang on the register tree, the tree is
+built without insertion-delay balancing, test_mode gets a buffer tree and
+routing runs with its full settings. A trial of that flow (placement
+density 0.60) ended global routing with an overflow of 41, against 945 in
+run signoff-1, and its detailed routing fell from 2,365 to 215 markers in
+its first eight passes; core clock skew at ss on its tree database was
+1.43 ns and insertion 4.40 ns (placement parasitics). No sign-off run has
+been made on it yet; the figures below are those of the runs they name.
 The block is **not signed off**. The RTL is frozen (see below) and passes
 its testbench, coverage and mutation checks in CI. The flow runs from a
 clean checkout to GDS with eight stitched scan chains (`make signoff`), and
