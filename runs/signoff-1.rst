@@ -119,8 +119,24 @@ slack                          fail    setup func ss -1.32 ns (885 endpoints); h
 clocks                         fail    port skew core_clk ss 0.81 ns (0.5); scan_clk ss 4.23 ns
 electrical                     fail    11,258 slew misses at ss, worst 8.7 ns on test_mode selects
 routing                        fail    4 of 20 items; 15,490 met1 shorts, 7,047 met1 spacing
-drc, lvs                       open    not finished
+drc, lvs                       fail    run afterwards on the same GDS: see below
 =============================  ======  ==============================================================
+
+The decks were run afterwards on the same GDS and database, alone
+(``signoff run signoff/pvd.toml --only drc,lvs -j 4`` in a checkout of the
+run's commit, 46 minutes; DRC 2,742 s, LVS 1,563 s):
+
+.. code-block:: text
+
+   FAIL  lvs   9 of 11 items passed
+         fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 52 faults at the macro's edge:
+              a wire touches its inner met1 at (2432.25, 977.60) and 51 more
+         fail shorts: 1536 shorts, the first VDD with VSS at a tie cell in the cache
+   FAIL  drc   3 of 15 items passed
+         m1.2 5,912  m2.2 1,257  m3.2 510  m1.7 208  ct.2 166  m4.2 76  m1.1 39
+         m2.7 9  m3.1 4  m3.7 2  via2.2 2  via.2 1
+
+Both follow the routing markers of the overflowing global route.
 
 Worst paths by class, with their causes as read from the reports:
 
