@@ -64,11 +64,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PVD_FLOW)/scan_stitch.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(PVD_FLOW)/pre_cts.tcl
-# Without -no_insertion_delay the tree builder delayed the lane clock muxes'
-# test inputs by 22 delay buffers, to balance them against the lane trees
-# behind them, and scan_clk then reached the lane registers 5 ns after the
-# core registers in shift (run signoff-1: hold -5.35 ns).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# The tree builder balances each clock gate by the delay of the tree behind
+# it. It did the same to the clock muxes' test inputs on the core_clk net,
+# with 22 delay buffers (run signoff-1: shift hold -5.35 ns), so those inputs
+# are taken off the net before the tree and driven after it by a branch of
+# their own (pre_cts.tcl, post_cts.tcl). Against the tree of run signoff-2
+# (-no_insertion_delay), core_clk skew at ss fell from 1.43 to 0.80 ns and
+# shift hold from -0.96 to +0.17 ns at ss (run cts-1, placement parasitics).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 

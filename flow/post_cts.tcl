@@ -35,39 +35,6 @@ foreach entry $::pvd_sram_clocks {
     [expr { $best_distance / 1000.0 }] um away"
 }
 
-# Clock gates one level up the tree
-# Built with -no_insertion_delay, the tree clocks each slice clock gate with
-# the registers, and the gate and its own two-level tree then put the gated
-# registers some 1.1 ns after them (ss, placement parasitics). Each gate's
-# clock pin moves to the input net of the buffer that drove it, which took
-# 0.35 ns off that; two levels up loaded the upper nets and slowed other
-# registers instead.
-set lifted 0
-foreach inst [$block getInsts] {
-  if { ![string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]] } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set driver ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    }
-  }
-  if { $driver == "" || ![string match "sky130_fd_sc_hd__clkbuf_*" [[$driver getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$driver getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      set upper [$iterm getNet]
-      $clock_pin disconnect
-      $clock_pin connect $upper
-      incr lifted
-    }
-  }
-}
-utl::info FLW 948 "$lifted clock gates moved one level up the tree."
-
 # Root buffers at the core_clk pin
 # The tree builder puts its root buffers at the centre of the sinks, so the
 # pin's own driver charges the whole wire from the south edge. Beside the
@@ -92,6 +59,36 @@ detailed_placement
 # Port budgets from the built tree, then repair
 set ::clock_tree_built 1
 source $::env(PVD_SDC)
+estimate_parasitics -placement
+
+# Clock mux test inputs on a branch of their own (taken off in pre_cts.tcl)
+# A clkbuf_16 beside the core_clk pin drives the five test inputs, and
+# repair_clock_nets buffers the branch where its wire is too long. The
+# inputs then see core_clk about 1.5 ns after the pin at ss, and each
+# domain's tree adds its own 1.5 to 2.5 ns behind the mux, which puts the
+# lane and APB registers within some 0.4 ns of the core registers' mean in
+# shift. Joined to the core tree itself instead, the inputs came 0.7 to
+# 1.2 ns too late (the tree's west nets arrive late and the wire to the
+# mux adds to that), and their wires slowed the trunk nets.
+set port [$block findBTerm core_clk]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] pvd_test_clkbuf]
+set test_net [odb::dbNet_create $block pvd_test_clk]
+$test_net setSigType CLOCK
+[$buffer findITerm A] connect [$port getNet]
+[$buffer findITerm X] connect $test_net
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+$buffer setLocation [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - 8000 }] [expr { [$pin_box yMax] + 15000 }]
+$buffer setPlacementStatus PLACED
+foreach name $::pvd_test_clock_pins {
+  [[$block findInst $name] findITerm A1] connect $test_net
+}
+estimate_parasitics -placement
+repair_clock_nets
+foreach name $::pvd_test_clock_pins {
+  utl::info FLW 939 "$name/A1: core_clk at [format %.3f [get_property [get_pins $name/A1] arrival_max_rise]] ns"
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

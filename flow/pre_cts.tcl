@@ -40,3 +40,25 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 945 "[llength $::pvd_sram_clocks] SRAM clock pins taken off the tree."
+
+# Clock mux test inputs off the tree
+# In shift, core_clk reaches the lane and APB domains through each clock
+# mux's A1 input. As a sink of the core_clk net, that input is balanced by
+# the tree builder against the whole lane tree behind the mux, with a chain
+# of delay buffers. It is taken off the net here and joined after the tree
+# to a branch of its own from the core_clk pin (post_cts.tcl).
+set ::pvd_test_clock_pins {}
+set core_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if { [[$iterm getMTerm] getName] == "A1"
+       && ([string match "*_clock_mux/u_mux" [$inst getName]]
+           || [$inst getName] == "u_pclk_mux/u_mux") } {
+    lappend ::pvd_test_clock_pins [$inst getName]
+    $iterm disconnect
+  }
+}
+if { [llength $::pvd_test_clock_pins] != 5 } {
+  utl::error FLW 932 "[llength $::pvd_test_clock_pins] clock mux test inputs found on core_clk, expected 5"
+}
+utl::info FLW 949 "[llength $::pvd_test_clock_pins] clock mux test inputs taken off the tree."
