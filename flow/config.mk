@@ -87,9 +87,13 @@ export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing: a cap on its passes keeps a run that does not converge
 # within the time of a sign-off run; the routing check shows what is left.
-# Antenna repair after it reruns the router for the nets it changes.
+# Antenna repair after it reruns the router for the nets it changes, and
+# each round costs a detailed route: in run signoff-2 the first took 2 h
+# 44 min and the one after 388 diodes over an hour. One round only; nets
+# left after it show in sign-off's antenna check, for a scripted repair on
+# the routed database.
 export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(PVD_FLOW)/pre_detail_route.tcl
 
 # GDS

@@ -61,6 +61,13 @@ Blank cells were not measured.
 * The adopted variant adds 111 hold buffers in the post-tree repair, where
   signoff-2's tree took 94.
 
+The adopted variant was taken through global routing (4 threads, the flow
+of commit c3f35e3 otherwise unchanged): overflow 95 after 30 iterations
+(signoff-2: 41); repair after global routing found 377 setup endpoints at
+-1.35 ns (signoff-2: 314 at -1.77 ns) and ended at -0.125 ns with 3 left
+after 578 s (signoff-2: +0.012 ns in its log). Antenna repair needed about
+as many diodes as in signoff-2. It was not routed further.
+
 Global routing layer trials
 ---------------------------
 

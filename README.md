@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![placed layout, run place-3](runs/place-3.png)
+![global-routed layout with its overflow cells in red, run signoff-2](runs/signoff-2.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
@@ -18,23 +18,25 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 
-Work in progress after run signoff-1: the cache rows now face their port-0
-pins outwards, the SRAM clock pins hang on the register tree, the tree is
-built without insertion-delay balancing, test_mode gets a buffer tree and
-routing runs with its full settings. A trial of that flow (placement
-density 0.60) ended global routing with an overflow of 41, against 945 in
-run signoff-1, and its detailed routing fell from 2,365 to 215 markers in
-its first eight passes; core clock skew at ss on its tree database was
-1.43 ns and insertion 4.40 ns (placement parasitics). No sign-off run has
-been made on it yet; the figures below are those of the runs they name.
-The block is **not signed off**. The RTL is frozen (see below) and passes
-its testbench, coverage and mutation checks in CI. The flow runs from a
-clean checkout to GDS with eight stitched scan chains (`make signoff`), and
-placed timing at ss is within 5% of every period (run place-4). Global
-routing still overflows around the cache macros, so the first full pass
-(run signoff-1) reaches GDS with 37,856 routing markers, and its timing,
-clock, slew and antenna checks fail. The misses stand in `signoff/pending`
-with their figures, and run signoff-1's record gives each one's cause.
+The block is **not signed off**, and no sign-off run has ended on a clean
+route yet. The RTL is frozen (see below) and passes its testbench, coverage
+and mutation checks in CI. The flow runs from a clean checkout to GDS with
+eight stitched scan chains (`make signoff`). The first full pass (run
+signoff-1) reached GDS over an overflowing global route, and its timing,
+clock, slew, antenna, DRC and LVS checks fail; the misses stand in
+`signoff/pending` with their figures, and its record gives each cause.
+
+The second pass (run signoff-2), on the floorplan with the cache rows facing
+outwards, ended global routing with an overflow of 41 (945 in signoff-1) and
+repaired setup there to +0.012 ns in the flow's own estimate. Its first
+detailed route took 2 h 44 min to 5 markers; antenna repair then found 137
+nets, added 388 diodes and routed again, which had not ended when the run
+was stopped, so neither its GDS nor its sign-off run exists. Detailed
+routing is now most of a pass, and the flow allows one antenna round after
+it. Run cts-1 then rebuilt the clock tree on the same placement with the
+clock muxes' test inputs on a branch of their own: core_clk skew at ss
+0.80 ns (1.43 ns in signoff-2's tree) and shift hold at ss +0.17 ns
+(-0.96 ns), with placement parasitics; insertion delay stays at 4.1 ns.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,13 +52,14 @@ with their figures, and run signoff-1's record gives each one's cause.
 | setup at ss, lane clocks and pclk, at placement | within 5% | +3.34 ns and +5.69 ns | run place-4 |
 | hold at ff_n40C_1v95, ideal clocks | met | +0.115 ns | run place-4 |
 | Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.18 ns and 0.41 ns worst (ss) | final database, run signoff-1 |
-| insertion delay, core_clk at ss | 3.5 ns | 4.79 ns (open) | final database, run signoff-1 |
+| insertion delay, core_clk at ss | 3.5 ns | 4.79 ns (open); 4.40 ns on signoff-2's tree and 4.10 ns on the adopted one, placement parasitics | final database, run signoff-1; tree databases, runs signoff-2 and cts-1 |
 | insertion delay, lane clocks at ss | 3.0 ns | 2.77 ns worst (lane 2) | final database, run signoff-1 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 2.06 ns at ss, 0.74 ns at ff (open); lanes 0.26 ns worst | final database, run signoff-1 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 2.06 ns at ss, 0.74 ns at ff (open); lanes 0.26 ns worst. Tree databases, placement parasitics: core_clk 1.43 / 0.51 ns (signoff-2), 0.80 / 0.33 ns (cts-1, adopted) | final database, run signoff-1; runs signoff-2 and cts-1 |
 | routed setup, func, ss | 0 ns | -1.32 ns, 885 endpoints (open) | run signoff-1 |
-| routed hold, func ff / shift ss | 0 ns | -0.16 ns / -5.35 ns (open) | run signoff-1 |
+| routed hold, func ff / shift ss | 0 ns | -0.16 ns / -5.35 ns (open); shift on the tree database, placement parasitics: -0.96 ns at ss (signoff-2), +0.17 ns at ss and -0.17 ns at ff (cts-1, adopted) | run signoff-1; runs signoff-2 and cts-1 |
 | static IR drop | 3% | 0.41% | run signoff-1 |
-| routing markers, antennas | none | 37,856 markers, 823 nets (open) | run signoff-1 |
+| global routing overflow | none | 41 | run signoff-2 |
+| routing markers, antennas | none | 37,856 markers, 823 nets (open); 5 markers after the first detailed route, then 137 antenna nets | run signoff-1 (sign-off); run signoff-2 (flow log) |
 | scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-1 |
 | equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-1 |
 
@@ -66,8 +69,8 @@ with a flow run beside it on the same machine, over the 20 minutes aimed
 at, mostly in the global placement (19 minutes). The clock and Gray figures come from the
 project's own reports on the final database with the sign-off run's
 extracted parasitics. In run signoff-1 the sign-off command ran as
-separate check groups on the same layout, and its DRC and LVS checks had
-not finished when the run ended. Its power figure is 141.7 mW.
+separate check groups on the same layout, and its DRC and LVS checks ran
+afterwards on its GDS. Its power figure is 141.7 mW.
 Figures through the SRAMs rest on their typical-only Liberty and are
 estimates. The block is one flat level, so timing across a hierarchy does
 not arise.
@@ -80,19 +83,27 @@ failing test, written in its commit.
 
 ### Open items
 
-- Global routing overflows over and beside the cache macros (run route-1,
-  and run signoff-1 with the wider slice strip). The decoder's nets along
-  the west edge of the cache block and the slices' nets at its east end make
-  most of it. The cache block needs wider channels or a new position.
-- The core clock tree builder puts the SRAM clock pins and the pin slices'
-  clock gates on a tree of their own, which arrives up to 2 ns after the
-  gated slice registers at ss. Root buffers beside the pin took 0.65 ns off
-  the insertion delay (run route-1), not enough for 3.5 ns.
+- No sign-off run has ended on a routed layout without overflow. Run
+  signoff-2 was stopped in its second detailed route; the next pass runs
+  the flow of the current commit from a clean checkout.
+- Detailed routing takes most of a pass (2 h 44 min for the first route of
+  run signoff-2 at 8 threads, then over an hour again after antenna
+  repair), most of it in passes 0 to 2 and in single-threaded late passes.
+  Taking more of met1 and met2 from global routing cost setup (run cts-1).
+- Antenna repair after global routing needed 6,777 diodes and still left
+  137 nets for detailed routing (run signoff-2).
+- Global routing leaves an overflow of 41 at the top (pin) edges of the
+  MX-oriented cache macros; their offset to the routing grid needs a rule.
+- core_clk insertion delay at ss is 4.1 ns against 3.5 ns on every tree
+  built so far: eight clkbuf_16 stages, one leaf buffer 1.1 mm from its
+  driver and 865 um from the pin to the tree's centre (run cts-1). Skew at
+  ss is 0.80 ns against 0.6 ns.
 - Shift-mode hold is not repaired by the flow, which repairs with the
-  functional constraints; run signoff-1 misses it by up to 5.35 ns on the
-  Gray pointers between lane and core trees.
-- ``test_mode`` reaches every clock mux and reset bypass select without a
-  buffer tree, which gives the slew misses of run signoff-1.
+  functional constraints. With the test inputs on their own branch it is
+  -0.17 ns at ff on the tree database (run cts-1); routed figures are not
+  known yet.
+- DR10's placement region for the capture registers was never built (see
+  the review table).
 - Lanes Murphi findings R8 and R9 and the engine's fetch limit R11 stand as
   software rules or open items in the review table.
 
