@@ -89,7 +89,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # within the time of a sign-off run; the routing check shows what is left.
 # Antenna repair after it reruns the router for the nets it changes, and
 # each round costs a detailed route: in run signoff-2 the first took 2 h
-# 44 min and the one after 388 diodes over an hour. One round only; nets
+# 44 min, the one after 388 diodes 1 h 02 min, and a second round of 120
+# diodes began a third. One round only; nets
 # left after it show in sign-off's antenna check, for a scripted repair on
 # the routed database.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -28,7 +28,8 @@ global routing           overflow 41 after 30 extra iterations (run signoff-1: 9
 repair at global route   314 setup endpoints in, +0.012 ns in its log, 361 s
 antenna repair (global)  1,448 nets in; 6,777 diodes in five rounds; 9 nets left
 detailed routing         2 h 44 min to 5 met4 spacing markers (passes 0 to 20)
-antenna repair (detail)  137 nets; 388 diodes; detailed routing again
+antenna repair (detail)  137 nets, 388 diodes, 2nd route 1 h 02 min to 6 markers;
+                         then 23 nets, 120 diodes, a 3rd route (stopped)
 =======================  ==========================================================
 
 Global routing
@@ -76,9 +77,21 @@ Passes 0 to 2 took most of the first hour; from pass 9 on, each pass ran
 for five to ten minutes on one thread for a few regions. The antenna check
 after it found 137 nets, the flow added 388 diodes and routed again.
 
-The second detailed route, after the diodes, started from 8,291 markers
-and was at 15 markers in its twelfth pass an hour later (the flow's log,
-``5_2_route``); the run was stopped before it ended (see Status below).
+The second detailed route, after the diodes, took 1 h 02 min:
+
+.. code-block:: text
+
+   pass    0      1      2      3    4    5    6    7    8    9    10
+   marks   8,291  2,365  1,995  711  449  370  312  219  215  162  102
+   pass    11   12   13   14   15   16   17   18   19   20
+   marks   57   19   15   15   15   6    6    6    6    6
+
+   Viol/Layer        met4
+   Metal Spacing        6
+
+The antenna check after it found 23 nets; the flow added 120 diodes and
+began a third detailed route (543 markers after its pass 0), which was
+still running when the run was stopped (see Status below).
 
 Clock tree
 ----------
@@ -107,7 +120,7 @@ takes both up.
 Status
 ------
 
-The run reached the second detailed route; there is no ``5_2_route.odb``,
+The run reached its third detailed route; there is no ``5_2_route.odb``,
 no GDS and no sign-off run, so ``runs/signoff.csv`` is not written and the
 pending list keeps run signoff-1's figures. The layout picture shows the
 global-route database with its overflow cells in red (six cells drawn at

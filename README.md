@@ -30,8 +30,10 @@ The second pass (run signoff-2), on the floorplan with the cache rows facing
 outwards, ended global routing with an overflow of 41 (945 in signoff-1) and
 repaired setup there to +0.012 ns in the flow's own estimate. Its first
 detailed route took 2 h 44 min to 5 markers; antenna repair then found 137
-nets, added 388 diodes and routed again, which had not ended when the run
-was stopped, so neither its GDS nor its sign-off run exists. Detailed
+nets and added 388 diodes, and the route after them took 1 h 02 min to 6
+markers. A second round (23 nets, 120 diodes) began a third route, which
+had not ended when the run was stopped, so neither its GDS nor its sign-off
+run exists. Detailed
 routing is now most of a pass, and the flow allows one antenna round after
 it. Run cts-1 then rebuilt the clock tree on the same placement with the
 clock muxes' test inputs on a branch of their own: core_clk skew at ss
@@ -87,7 +89,7 @@ failing test, written in its commit.
   signoff-2 was stopped in its second detailed route; the next pass runs
   the flow of the current commit from a clean checkout.
 - Detailed routing takes most of a pass (2 h 44 min for the first route of
-  run signoff-2 at 8 threads, then over an hour again after antenna
+  run signoff-2 at 8 threads, then 1 h 02 min again after antenna
   repair), most of it in passes 0 to 2 and in single-threaded late passes.
   Taking more of met1 and met2 from global routing cost setup (run cts-1).
 - Antenna repair after global routing needed 6,777 diodes and still left
