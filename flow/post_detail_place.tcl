@@ -2,15 +2,16 @@
 # Clocks are still ideal, so hold waits for the tree. Buffering is left to
 # the later stages, because at this point it strings buffers along the
 # estimated wires of the engine's control paths.
-# test_mode buffer tree
-# The functional SDC holds test_mode by case analysis, so the placement
-# repair left its 75 loads (clock muxes, reset bypass muxes, the slices'
-# clock gates) on the port's own driver: 8.7 ns of slew at ss in run
-# signoff-1. Repair runs once more with the port free.
-unset_case_analysis [get_ports test_mode]
+# test_mode and scan_en buffer trees
+# The functional SDC holds test_mode and scan_en by case analysis, so the
+# placement repair left their loads on the ports' own drivers: test_mode's
+# 75 (clock muxes, reset bypass muxes, the slices' clock gates) gave 8.7 ns
+# of slew at ss in run signoff-1, and scan_en's scan flops 6.8 ns in run
+# signoff-2. Repair runs once more with both ports free.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_buffering
