@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![global-routed layout with its overflow cells in red, run signoff-2](runs/signoff-2.png)
+![final layout with fill, run signoff-2](runs/signoff-2.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
@@ -18,8 +18,7 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 
-The block is **not signed off**, and no sign-off run has ended on a clean
-route yet. The RTL is frozen (see below) and passes its testbench, coverage
+The block is **not signed off**. The RTL is frozen (see below) and passes its testbench, coverage
 and mutation checks in CI. The flow runs from a clean checkout to GDS with
 eight stitched scan chains (`make signoff`). The first full pass (run
 signoff-1) reached GDS over an overflowing global route, and its timing,
@@ -27,18 +26,18 @@ clock, slew, antenna, DRC and LVS checks fail; the misses stand in
 `signoff/pending` with their figures, and its record gives each cause.
 
 The second pass (run signoff-2), on the floorplan with the cache rows facing
-outwards, ended global routing with an overflow of 41 (945 in signoff-1) and
-repaired setup there to +0.012 ns in the flow's own estimate. Its first
-detailed route took 2 h 44 min to 5 markers; antenna repair then found 137
-nets and added 388 diodes, and the route after them took 1 h 02 min to 6
-markers. A second round (23 nets, 120 diodes) began a third route, which
-had not ended when the run was stopped, so neither its GDS nor its sign-off
-run exists. Detailed
-routing is now most of a pass, and the flow allows one antenna round after
-it. Run cts-1 then rebuilt the clock tree on the same placement with the
-clock muxes' test inputs on a branch of their own: core_clk skew at ss
-0.80 ns (1.43 ns in signoff-2's tree) and shift hold at ss +0.17 ns
-(-0.96 ns), with placement parasitics; insertion delay stays at 4.1 ns.
+outwards, ran `make signoff` to its end: global routing overflow 41 (945 in
+signoff-1), and a layout clean for sign-off's routing, DRC and LVS
+checks. Its verdict was FAIL only on pending rows left from run signoff-1,
+since removed, so the layout stands OPEN. Its misses are timing (setup -1.55 ns on the
+APB table readback, shift hold -1.03 ns), core_clk port skew, slew on the
+unbuffered scan_en and 7 antenna nets; they stand in `signoff/pending`.
+Routing took about 4 h 15 min of the run (three detailed routes, two after
+antenna repair); the flow now allows one antenna round after detailed
+routing. Since the run, the flow builds the clock tree of run cts-1
+(core_clk skew at ss 0.80 ns against 1.43 ns, shift hold +0.17 ns against
+-0.96 ns on the tree database, placement parasitics; insertion delay
+still 4.1 ns) and buffers scan_en; neither has been routed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,21 +48,22 @@ clock muxes' test inputs on a branch of their own: core_clk skew at ss
 | mutants caught, all modules | 26 of 30 | 30 of 30 | run ci-1 |
 | mutants caught, control logic | 14 of 20 | 18 of 20 | run ci-1 |
 | size | about 35,000 cells | 38,974 logic cells at `WT_DEPTH` 8 | first synthesis, run place-4 |
-| utilization at the floorplan | 46% | 45.6% (core 2815 x 1760 um) | run place-4 |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.7%, 50.0% (core 2815 x 1760 um) | run signoff-2 |
 | setup at ss_100C_1v60, core_clk, at placement | -0.625 ns | -0.037 ns, 2 endpoints | run place-4 |
 | setup at ss, lane clocks and pclk, at placement | within 5% | +3.34 ns and +5.69 ns | run place-4 |
 | hold at ff_n40C_1v95, ideal clocks | met | +0.115 ns | run place-4 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.18 ns and 0.41 ns worst (ss) | final database, run signoff-1 |
-| insertion delay, core_clk at ss | 3.5 ns | 4.79 ns (open); 4.40 ns on signoff-2's tree and 4.10 ns on the adopted one, placement parasitics | final database, run signoff-1; tree databases, runs signoff-2 and cts-1 |
-| insertion delay, lane clocks at ss | 3.0 ns | 2.77 ns worst (lane 2) | final database, run signoff-1 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 2.06 ns at ss, 0.74 ns at ff (open); lanes 0.26 ns worst. Tree databases, placement parasitics: core_clk 1.43 / 0.51 ns (signoff-2), 0.80 / 0.33 ns (cts-1, adopted) | final database, run signoff-1; runs signoff-2 and cts-1 |
-| routed setup, func, ss | 0 ns | -1.32 ns, 885 endpoints (open) | run signoff-1 |
-| routed hold, func ff / shift ss | 0 ns | -0.16 ns / -5.35 ns (open); shift on the tree database, placement parasitics: -0.96 ns at ss (signoff-2), +0.17 ns at ss and -0.17 ns at ff (cts-1, adopted) | run signoff-1; runs signoff-2 and cts-1 |
-| static IR drop | 3% | 0.41% | run signoff-1 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss) | final database, run signoff-2 |
+| insertion delay, core_clk at ss | 3.5 ns | 4.27 ns (open); 4.10 ns on the adopted tree's database, placement parasitics | final database, run signoff-2; run cts-1 |
+| insertion delay, lane clocks at ss | 3.0 ns | 2.53 ns worst (lane 2) | final database, run signoff-2 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 1.36 ns at ss (open), 0.47 ns at ff; lanes 0.11 ns worst. Adopted tree's database, placement parasitics: core_clk 0.80 / 0.33 ns | final database, run signoff-2; run cts-1 |
+| routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (open; APB table readback) | run signoff-2 |
+| routed hold, func / shift | 0 ns | func met at every corner; shift -1.03 ns at ss, -0.48 ns at ff (open). On the tree database, placement parasitics: shift +0.17 ns at ss and -0.17 ns at ff with the adopted tree | run signoff-2; run cts-1 |
+| static IR drop | 3% | 0.36% on VDD and VSS (power 138.3 mW) | run signoff-2 |
 | global routing overflow | none | 41 | run signoff-2 |
-| routing markers, antennas | none | 37,856 markers, 823 nets (open); 5 markers after the first detailed route, then 137 antenna nets | run signoff-1 (sign-off); run signoff-2 (flow log) |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-1 |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-1 |
+| routing, antennas | clean | every routing item passes; 7 antenna nets (open) | run signoff-2 |
+| DRC, LVS | clean | clean | run signoff-2 |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-2 |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-2 |
 
 Run ci-1 is the CI run (`make ci` in a clean clone, empty HOME) on the
 commit that adds the sign-off power feed points. It passed in 33 minutes
@@ -145,4 +145,6 @@ is committed.
 ## Records
 
 `runs/runs.csv` lists every run, and each run that decided something has a
-record in `runs/`.
+record in `runs/`. `runs/signoff.csv` holds the main figures of run
+signoff-2; it is generated by `signoff run signoff/pvd.toml --record`
+(`make signoff`), not edited by hand.
