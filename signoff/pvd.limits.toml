@@ -74,3 +74,8 @@ input_ns = [0.0, 6.0]
 [[goal]]
 figure = "bench_mvectors_per_s"
 min = 80.0
+
+# Outline at RTL freeze: standard cells and SRAMs at 46% of the core, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 5.10e6
