@@ -14,12 +14,17 @@ import sys
 
 import odb
 
-UTILIZATION = 0.46
-ASPECT = 1.6
 SITE_W = 0.46
 ROW_H = 2.72
 MARGIN_X = 22 * SITE_W
 MARGIN_Y = 4 * ROW_H
+
+# Outline frozen with the RTL (46% of the core at the freeze, 1.6:1). Later
+# RTL changes fill the same core, and the floorplan fails if they push the
+# utilization past MAX_UTILIZATION instead of growing the die.
+CORE_W = 6120 * SITE_W
+CORE_H = 647 * ROW_H
+MAX_UTILIZATION = 0.48
 
 # Global-route cells are 15 met2 tracks (6.9 um). SRAM top edges a little
 # above a cell boundary routed; 2.5 and 3.6 um above overflowed.
@@ -140,9 +145,10 @@ def main():
     by_unit, macros = areas(db, block)
     cell_area = sum(by_unit.values())
     macro_area = sum(m.getMaster().getWidth() * m.getMaster().getHeight() for m in macros) / dbu / dbu
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_w = snap(math.sqrt(core_area * ASPECT), SITE_W)
-    core_h = snap(core_w / ASPECT, ROW_H)
+    core_w, core_h = CORE_W, CORE_H
+    utilization = (cell_area + macro_area) / (core_w * core_h)
+    if utilization > MAX_UTILIZATION:
+        sys.exit(f"floorplan: cells and SRAMs take {utilization:.1%} of the core, over {MAX_UTILIZATION:.0%}")
     die_w = snap(core_w + 2 * MARGIN_X, 0.01)
     die_h = snap(core_h + 2 * MARGIN_Y, 0.01)
     x0, y0 = MARGIN_X, MARGIN_Y
@@ -195,10 +201,10 @@ def main():
     outline = (
         "# Written by flow/floorplan.py from the synthesized area\n"
         f"# cells {cell_area:.0f} um2 with scan flops, SRAMs {macro_area:.0f} um2, "
-        f"{UTILIZATION:.0%} of the core\n"
+        f"{utilization:.1%} of the core\n"
         f"export DIE_AREA = 0 0 {die_w:.2f} {die_h:.2f}\n"
         f"export CORE_AREA = {x0:.2f} {y0:.2f} {x0 + core_w:.2f} {y0 + core_h:.2f}\n"
-        f"export PVD_UTILIZATION = {UTILIZATION}\n"
+        f"export PVD_UTILIZATION = {utilization:.3f}\n"
     )
 
     # macros.tcl

@@ -39,6 +39,10 @@ def settings(path):
     return found
 
 
+# The specification's utilization at the floorplan, in percent
+UTILIZATION_TARGET = 46.0
+
+
 def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
@@ -334,7 +338,8 @@ def main():
     outline = settings(args.outline)
     expected = args.expect_utilization
     if expected is None:
-        expected = 100.0 * float(outline["PVD_UTILIZATION"])
+        expected = UTILIZATION_TARGET
+    print(f"outline utilization {100.0 * float(outline['PVD_UTILIZATION']):.1f}% (flow/floorplan.py)")
 
     _, floorplan = load(args.floorplan_odb)
     check_utilization(floorplan, expected, 2.0)
