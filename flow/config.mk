@@ -54,6 +54,11 @@ export MAX_ROUTING_LAYER = met4
 export REMOVE_ABC_BUFFERS = 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance repair keeps a margin for routed wires: run signoff-2
+# met both in the flow and missed them after extraction (decoder cells at
+# 283 fF against 227 fF, SRAM dout0 loads at 34 fF against 27.6 fF).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Placement
 export PLACE_DENSITY = 0.60

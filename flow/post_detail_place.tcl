@@ -8,9 +8,12 @@
 # 75 (clock muxes, reset bypass muxes, the slices' clock gates) gave 8.7 ns
 # of slew at ss in run signoff-1, and scan_en's scan flops 6.8 ns in run
 # signoff-2. Repair runs once more with both ports free.
+# The wire length limit puts a driver near the far pins of long nets: in run
+# signoff-2 the descriptor SRAM's din0 nets ran over a millimetre on met4
+# into pins with little gate and broke the antenna rule after every repair.
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 1000 -cap_margin 20 -slew_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 estimate_parasitics -placement
