@@ -27,9 +27,11 @@ CORE_H = 647 * ROW_H
 MAX_UTILIZATION = 0.48
 
 # Global-route cells are 15 met2 tracks (6.9 um). SRAM top edges a little
-# above a cell boundary routed; 2.5 and 3.6 um above overflowed.
+# above a cell boundary routed; 2.5 and 3.6 um above overflowed, and in run
+# signoff-2 the last overflow sat at the descriptor SRAM's top edge, 1.4 um
+# above one (the others stood 0.8 to 1.3 um above).
 GCELL = 6.9
-TOP_EDGE_OFFSET = (0.8, 1.5)
+TOP_EDGE_OFFSET = (0.6, 1.1)
 
 CHANNEL = 60.0
 # The cache rows face their port-0 pins outwards, the upper row north and the
