@@ -1,0 +1,276 @@
+// Loop engine testbench for random nests read from a file
+`timescale 1ns/1ps
+
+module tb_nests;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #6.25 clk = ~clk;
+
+    // engine ports
+    logic         flush = 1'b0;
+    logic         run = 1'b0;
+    logic         issue_valid;
+    logic [127:0] issue_vector;
+    logic [3:0]   issue_pushes;
+    logic [3:0]   issue_pops;
+    logic         issue_halt;
+    logic         issue_take;
+    logic         desc_cs = 1'b0;
+    logic         desc_we = 1'b0;
+    logic [7:0]   desc_addr = 8'd0;
+    logic [31:0]  desc_wdata = 32'd0;
+    logic [31:0]  desc_rdata;
+    logic         cache_cs;
+    logic         cache_we;
+    logic [8:0]   cache_addr;
+    logic [127:0] cache_wdata;
+    logic         e3_valid;
+    logic         e3_replay;
+    logic [127:0] e3_vector;
+    logic         primed;
+    logic         done;
+    logic         underrun;
+    logic         error;
+    logic [3:0]   cause;
+
+    pvd_loop_engine dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .flush        (flush),
+        .run          (run),
+        .issue_valid  (issue_valid),
+        .issue_vector (issue_vector),
+        .issue_pushes (issue_pushes),
+        .issue_pops   (issue_pops),
+        .issue_halt   (issue_halt),
+        .issue_take   (issue_take),
+        .desc_cs      (desc_cs),
+        .desc_we      (desc_we),
+        .desc_addr    (desc_addr),
+        .desc_wdata   (desc_wdata),
+        .desc_rdata   (desc_rdata),
+        .cache_cs     (cache_cs),
+        .cache_we     (cache_we),
+        .cache_addr   (cache_addr),
+        .cache_wdata  (cache_wdata),
+        .e3_valid     (e3_valid),
+        .e3_replay    (e3_replay),
+        .e3_vector    (e3_vector),
+        .primed       (primed),
+        .done         (done),
+        .underrun     (underrun),
+        .error        (error),
+        .cause        (cause)
+    );
+
+    // The nest file holds, for each nest, the table length, the item count,
+    // the table words and one word per issued stream vector
+    // ({halt, 3'b0, pushes, pops, 20-bit vector id}). A table length of
+    // all ones ends the file.
+    localparam int FileWords = 1 << 20;
+    localparam int MaxItems = 4096;
+    localparam int MaxVectors = 8192;
+
+    logic [31:0] nest_file [FileWords];
+
+    function automatic logic [127:0] vec(input logic [19:0] id);
+        vec = {~{12'd0, id}, {12'd0, id} * 32'h0100_0193, {12'd0, id} ^ 32'h5A5A_0000, {12'd0, id}};
+    endfunction
+
+    // decoder stand-in
+    logic [31:0] item [MaxItems];
+    int          item_count;
+    int          item_head;
+
+    assign issue_valid  = (item_head < item_count);
+    assign issue_vector = issue_valid ? vec(item[item_head][19:0]) : 128'd0;
+    assign issue_pushes = issue_valid ? item[item_head][27:24] : 4'd0;
+    assign issue_pops   = issue_valid ? item[item_head][23:20] : 4'd0;
+    assign issue_halt   = issue_valid ? item[item_head][31] : 1'b0;
+
+    int take_empty;
+
+    always @(posedge clk) begin
+        if (issue_take) begin
+            if (!issue_valid) begin
+                take_empty++;
+            end
+            item_head <= item_head + 1;
+        end
+    end
+
+    // vector cache and E4
+    logic [127:0] cache_mem [512];
+    logic [127:0] cache_read;
+    logic         e4_valid = 1'b0;
+    logic [127:0] e4_vector;
+
+    always @(posedge clk) begin
+        if (cache_cs && cache_we) begin
+            cache_mem[cache_addr] <= cache_wdata;
+        end
+        if (cache_cs && !cache_we) begin
+            cache_read <= cache_mem[cache_addr];
+        end
+        e4_valid  <= e3_valid;
+        e4_vector <= e3_replay ? cache_read : e3_vector;
+    end
+
+    // observation
+    logic [19:0] seen [MaxVectors];
+    int          seen_count;
+    int          garbled;
+    int          holes;
+    int          done_count;
+    int          underrun_count;
+    int          error_count;
+    logic [3:0]  error_cause;
+    logic        e3_started;
+    logic        e3_ended;
+    logic        tracking = 1'b0;
+
+    always @(posedge clk) begin
+        if (tracking) begin
+            if (e4_valid) begin
+                if (seen_count < MaxVectors) begin
+                    seen[seen_count] = e4_vector[19:0];
+                end
+                if (e4_vector !== vec(e4_vector[19:0])) begin
+                    garbled++;
+                end
+                seen_count++;
+            end
+            if (e3_valid) begin
+                if (e3_ended) begin
+                    holes++;
+                end
+                e3_started = 1'b1;
+            end else if (e3_started) begin
+                e3_ended = 1'b1;
+            end
+            if (done) begin
+                done_count++;
+            end
+            if (underrun) begin
+                underrun_count++;
+            end
+            if (error) begin
+                if (error_count == 0) begin
+                    error_cause = cause;
+                end
+                error_count++;
+            end
+        end
+    end
+
+    // one nest
+    task automatic run_nest(input int index, input int position, input int table_length);
+        int wait_cycles;
+        int limit;
+        logic primed_seen;
+
+        for (int n = 0; n < 256; n++) begin
+            @(negedge clk);
+            desc_cs    = 1'b1;
+            desc_we    = 1'b1;
+            desc_addr  = 8'(n);
+            desc_wdata = (n < table_length) ? nest_file[position + n] : 32'd0;
+        end
+        @(negedge clk);
+        desc_cs = 1'b0;
+        desc_we = 1'b0;
+        @(negedge clk);
+        flush = 1'b1;
+        @(negedge clk);
+        flush = 1'b0;
+
+        wait_cycles = 0;
+        while (!primed && wait_cycles < 50) begin
+            @(negedge clk);
+            wait_cycles++;
+        end
+        primed_seen = primed;
+
+        seen_count     = 0;
+        garbled        = 0;
+        holes          = 0;
+        done_count     = 0;
+        underrun_count = 0;
+        error_count    = 0;
+        error_cause    = 4'd0;
+        take_empty     = 0;
+        e3_started     = 1'b0;
+        e3_ended       = 1'b0;
+        tracking       = 1'b1;
+        run            = primed_seen;
+
+        limit = 4 * MaxVectors;
+        wait_cycles = 0;
+        while (primed_seen && !(done || underrun || error) && wait_cycles < limit) begin
+            @(negedge clk);
+            wait_cycles++;
+        end
+        @(negedge clk);
+        run = 1'b0;
+        repeat (4) @(negedge clk);
+        tracking = 1'b0;
+
+        $write("NEST %0d primed %0d done %0d underrun %0d error %0d cause %0d taken %0d items %0d",
+               index, primed_seen, done_count, underrun_count, error_count, error_cause,
+               item_head, item_count);
+        $write(" holes %0d garbled %0d empty_takes %0d timeout %0d vectors %0d\n",
+               holes, garbled, take_empty, (wait_cycles >= limit), seen_count);
+        for (int v = 0; v < seen_count && v < MaxVectors; v++) begin
+            if (v % 32 == 0) begin
+                $write("V");
+            end
+            $write(" %0d", seen[v]);
+            if (v % 32 == 31 || v == seen_count - 1) begin
+                $write("\n");
+            end
+        end
+    endtask
+
+    initial begin
+        string path;
+        int    position;
+        int    index;
+        int    table_length;
+
+        if (!$value$plusargs("nests=%s", path)) begin
+            $display("FAIL no +nests=FILE");
+            $finish;
+        end
+        for (int w = 0; w < FileWords; w++) begin
+            nest_file[w] = 32'hFFFF_FFFF;
+        end
+        $readmemh(path, nest_file);
+
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+
+        position = 0;
+        index    = 0;
+        while (nest_file[position] != 32'hFFFF_FFFF) begin
+            table_length = nest_file[position];
+            item_count   = nest_file[position + 1];
+            if (item_count > MaxItems || table_length > 256) begin
+                $display("FAIL nest %0d: %0d items, table of %0d", index, item_count, table_length);
+                $finish;
+            end
+            for (int i = 0; i < item_count; i++) begin
+                item[i] = nest_file[position + 2 + table_length + i];
+            end
+            item_head = 0;
+            run_nest(index, position + 2, table_length);
+            position = position + 2 + table_length + item_count;
+            index++;
+        end
+        $display("END %0d nests", index);
+        $finish;
+    end
+
+endmodule
