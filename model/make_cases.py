@@ -344,6 +344,11 @@ def dr1_stale(vectors):
         v(), ("repeat", 4),
         ("loop", 3, [v(), v(), v(), ("repeat", 1), v(), ("repeat", 2)], 0),
         v(), v(), ("repeat", 4),
+        # the next loop starts on line 12, inside this body's replay
+        ("loop", 2, [v(), ("loop", 2, [v()]), v(), v()], 10),
+        v(), ("repeat", 4),
+        ("loop", 2, [v(), v()], 12),
+        v(), v(), ("repeat", 4),
     ]
     return program
 

@@ -329,6 +329,16 @@ class Decoder:
 
 
 # Loop engine
+#
+# Each step is one core cycle of the engine. The descriptor queue follows the
+# hardware's timing: a read is requested in the cycle in which its slot is
+# free after that cycle's pushes, goes to the table SRAM in the next cycle
+# and fills the queue at the end of the cycle after, so a descriptor can be
+# pushed from the third cycle after the one that freed its slot.
+
+READ_AHEAD = 8
+RESTORE_SPAN = 9
+
 
 @dataclass
 class Level:
@@ -338,7 +348,9 @@ class Level:
     remaining: int
     reload: int
     first_pass: bool
-    saved: tuple
+    rearm: int
+    pushed: int
+    saved_end: int = None
 
 
 @dataclass
@@ -355,15 +367,24 @@ class Engine:
         self.table = list(table) + [0] * (TABLE_SIZE - len(table))
         self.stack = []
         self.cache = [None] * CACHE_LINES
-        self.queue_head = 0
-        self.queue_count = QUEUE_DEPTH
-        self.stream_begins = 0
+        self.cycle = 0
         self.expected_ends = 0
         self.next_line = None
         self.repeat_left = 0
         self.repeat_vector = 0
         self.vectors = []
         self.cycle_units = []
+        self.late_cause = 0
+        self.jumper = None
+
+        # queue: entries [queue_head, queue_fill) are in flops, reads up to
+        # request are on their way, primed with eight entries and no read
+        self.queue_head = 0
+        self.queue_fill = QUEUE_DEPTH
+        self.request = QUEUE_DEPTH
+        self.fetch = None
+        self.arrive = None
+        self.stream_begins = 0
 
     def streaming(self):
         return all(level.first_pass for level in self.stack)
@@ -373,12 +394,18 @@ class Engine:
     def run(self):
         try:
             while True:
-                if self.streaming():
-                    if self.stream_step():
+                if self.late_cause:
+                    raise PatternFault(self.late_cause)
+                self.capture()
+                jumper, self.jumper = self.jumper, None
+                if jumper is None and self.streaming():
+                    pushes = self.stream_step()
+                    if pushes is None:
                         return self.result()
                 else:
-                    self.replay_step()
-                self.refill()
+                    pushes = self.replay_step(jumper)
+                self.queue_cycle(pushes, jumper)
+                self.cycle += 1
         except PatternFault as fault:
             return self.result(ERROR_PATTERN, fault.cause)
         except StreamEnd:
@@ -387,7 +414,9 @@ class Engine:
     def result(self, error=0, cause=0):
         return Result(self.vectors, error, cause, self.cycle_units)
 
-    # one streamed vector, or the end of the pattern
+    # One streamed vector, or the end of the pattern. The group's checks
+    # come in the hardware's order of priority. A start or end line of a
+    # pushed loop is checked one cycle later, after its vector was issued.
     def stream_step(self):
         if self.repeat_left:
             self.repeat_left -= 1
@@ -400,12 +429,27 @@ class Engine:
 
         if group.ends != self.expected_ends:
             raise PatternFault(CAUSE_LOOP_END)
-        for number in group.begins:
-            self.push(number, stream=True)
         if group.kind == "halt":
-            if self.stack:
+            if self.stack or group.begins:
                 raise PatternFault(CAUSE_HALT_OPEN)
-            return True
+            return None
+        if len(group.begins) > self.queue_fill - self.queue_head:
+            raise PatternFault(CAUSE_QUEUE)
+        if len(self.stack) + len(group.begins) > STACK_DEPTH:
+            raise PatternFault(CAUSE_DEPTH)
+
+        late_start = late_end = False
+        for position, number in enumerate(group.begins):
+            if number != self.queue_head + position:
+                raise ModelMismatch(f"loop-begin {number} with descriptor {self.queue_head + position} next in the queue")
+            level = self.push(number, len(group.begins) - 1 - position, first_pass=True)
+            late_start |= level.start != self.next_line
+            late_end |= level.end >= CACHE_LINES
+        self.stream_begins += len(group.begins)
+        if late_start:
+            self.late_cause = CAUSE_START_LINE
+        elif late_end:
+            self.late_cause = CAUSE_END_LINE
 
         line = self.next_line
         if self.stack:
@@ -413,49 +457,50 @@ class Engine:
         self.issue(group.vector, group.units)
         self.expected_ends = sum(level.end == line for level in self.stack)
         self.decide(line)
-        return False
+        return len(group.begins)
 
-    # One vector read back from the cache. The push bound counts the
-    # loop-begins the engine has taken, not those the decoder has parsed ahead.
-    def replay_step(self):
-        while self.queue_head < self.stream_begins:
-            start = descriptor_fields(self.table[self.queue_head])[0]
-            if start != self.next_line:
-                break
-            self.push(self.queue_head, stream=False)
+    # One vector read back from the cache. Outside a jump, the loops that
+    # begin on the line are the leading queue entries that start there,
+    # bounded by the loop-begins the stream has taken.
+    def replay_step(self, jumper=None):
+        if jumper is not None:
+            pushes = jumper.rearm
+        else:
+            numbers = []
+            while self.queue_head + len(numbers) < self.stream_begins:
+                number = self.queue_head + len(numbers)
+                if descriptor_fields(self.table[number])[0] != self.next_line:
+                    break
+                numbers.append(number)
+            if len(numbers) > self.queue_fill - self.queue_head:
+                raise ModelMismatch(f"replay needs descriptor {self.queue_fill}, not yet fetched")
+            for position, number in enumerate(numbers):
+                self.push(number, len(numbers) - 1 - position, first_pass=False)
+            pushes = len(numbers)
         line = self.next_line
         vector = self.cache[line]
         if vector is None:
             raise ModelMismatch(f"replay of cache line {line}, never written")
         self.issue(vector, 0)
         self.decide(line)
+        return pushes
 
     def issue(self, vector, units):
         self.vectors.append(vector)
         self.cycle_units.append(units)
 
-    def push(self, number, stream):
-        if len(self.stack) == STACK_DEPTH:
-            raise PatternFault(CAUSE_DEPTH)
-        if number != self.queue_head or self.queue_count == 0:
-            raise PatternFault(CAUSE_QUEUE)
+    def push(self, number, rearm, first_pass, cycle=None):
         start, length, count = descriptor_fields(self.table[number])
-        end = start + length - 1
-        if end >= CACHE_LINES:
-            raise PatternFault(CAUSE_END_LINE)
-        if stream and self.stack and start != self.next_line:
-            raise PatternFault(CAUSE_START_LINE)
-
-        saved = (self.queue_head + 1, min(QUEUE_DEPTH - 1, self.queue_count - 1))
-        self.queue_head += 1
-        self.queue_count -= 1
         if not self.stack:
             self.next_line = start
-        self.stack.append(Level(number, start, end, count - 1, count - 1, stream, saved))
-        if stream:
-            self.stream_begins += 1
+        level = Level(number, start, start + length - 1, count - 1, count - 1, first_pass, rearm,
+                      self.cycle if cycle is None else cycle)
+        self.stack.append(level)
+        return level
 
-    # end-line compare, jump, re-arm and pop after line was issued
+    # End-line compare, jump and pops after line was issued. A jump takes
+    # the next cycle: the levels inside the jumping one pop, and those that
+    # were pushed with it are pushed again from its restored queue.
     def decide(self, line):
         if not self.stack:
             return
@@ -473,29 +518,60 @@ class Engine:
         jumper = self.stack[max(jumpers)]
         jumper.remaining -= 1
         jumper.first_pass = False
-        keep = max(jumpers) + 1
-        while keep < len(self.stack) and self.stack[keep].start == jumper.start:
-            self.stack[keep].remaining = self.stack[keep].reload
-            self.stack[keep].first_pass = False
-            keep += 1
-        del self.stack[keep:]
-        self.restore(self.stack[-1].saved)
+        del self.stack[max(jumpers) + 1:]
+        for k in range(jumper.rearm):
+            self.push(jumper.number + 1 + k, jumper.rearm - 1 - k, first_pass=False, cycle=self.cycle + 1)
+        self.jumper = jumper
         self.next_line = jumper.start
 
-    # The saved copy is put back at the queue head. Entries fetched since
-    # then are kept when they continue it, so a replay that runs on one line
-    # for many cycles leaves a full queue behind.
-    def restore(self, saved):
-        head, count = saved
-        if self.queue_head <= head + count:
-            fetched = self.queue_head + self.queue_count
-            count = min(QUEUE_DEPTH, max(head + count, fetched) - head)
-        self.queue_head = head
-        self.queue_count = count
+    # The saved copy of a level is taken two cycles after its push. It ends
+    # at the queue's fill end then, or eight past the level's own number.
+    def capture(self):
+        for level in self.stack:
+            if level.pushed == self.cycle - 2:
+                ahead = (self.queue_fill - level.number - 1) % 16
+                level.saved_end = level.number + QUEUE_DEPTH if ahead >= QUEUE_DEPTH else self.queue_fill
 
-    def refill(self):
-        if self.queue_count < QUEUE_DEPTH and self.queue_head + self.queue_count < TABLE_SIZE:
-            self.queue_count += 1
+    # A level pushed in the last two cycles has no saved copy yet, and the
+    # live queue still holds every entry after its descriptor.
+    def restore_join(self, jumper, age):
+        return age <= 2 or self.queue_head <= jumper.saved_end <= self.queue_fill
+
+    # Queue registers at the end of a cycle with the given number of pushes.
+    # At a jump the head goes back behind the re-pushed loops. The live queue
+    # is kept when it continues the saved copy and its slots still hold it;
+    # otherwise the fill restarts at the end of the copy and reads in flight
+    # are dropped.
+    def queue_cycle(self, pushes, jumper=None):
+        arrive_next = self.arrive is not None and self.arrive == self.queue_fill
+        if jumper is not None:
+            age = self.cycle - jumper.pushed
+            join = self.restore_join(jumper, age)
+            below = age == 1 or self.queue_fill < jumper.number + RESTORE_SPAN
+            if join and below:
+                self.queue_fill += arrive_next
+                number = self.request
+                room = (self.request - jumper.number) % 32 < RESTORE_SPAN + jumper.rearm
+            else:
+                self.queue_fill = jumper.number + RESTORE_SPAN if join else jumper.saved_end
+                number = self.queue_fill
+                room = not join or jumper.rearm > 0
+            self.queue_head = jumper.number + 1 + jumper.rearm
+        else:
+            keep = arrive_next and self.queue_fill - self.queue_head < QUEUE_DEPTH
+            if arrive_next and not keep:
+                number = self.queue_fill
+                room = pushes > 0
+            else:
+                number = self.request
+                room = (self.request - self.queue_head) % 32 < READ_AHEAD + pushes
+            self.queue_fill += keep
+            self.queue_head += pushes
+
+        go = room and number < TABLE_SIZE
+        self.request = number + go
+        self.arrive = self.fetch
+        self.fetch = number if go else None
 
 
 def run(words, table):

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import make_cases  # noqa: E402
+import nests  # noqa: E402
 import pvd_model as model  # noqa: E402
 
 A, B, C, D, E, F = (0x1111 * (n + 1) for n in range(6))
@@ -93,13 +94,84 @@ def test_causes():
         9: ([("begin", 0), literal, literal, ("end",), ("halt",)], [(0, 1, 1)]),
         10: ([("begin", 0), literal, literal, ("halt",)], [(0, 3, 2)]),
     }
-    vectors_before = {1: 1, 2: 1, 3: 0, 4: 0, 5: 8, 6: 1, 7: 0, 8: 1, 9: 1, 10: 2}
+    # start and end lines are checked the cycle after the push, so the
+    # vector carrying the loop-begin is still issued
+    vectors_before = {1: 1, 2: 1, 3: 0, 4: 0, 5: 8, 6: 1, 7: 1, 8: 2, 9: 1, 10: 2}
     for cause, (tokens, loops) in cases.items():
         result = outcome(tokens, loops)
         assert (result.error, result.cause) == (model.ERROR_PATTERN, cause), (cause, result.cause)
         assert len(result.vectors) == vectors_before[cause], (cause, len(result.vectors))
     repeat_first = outcome([("repeat", 2), literal, ("halt",)], [])
     assert repeat_first.cause == model.CAUSE_REPEAT and not repeat_first.vectors
+
+
+def one_line_loops(begins):
+    """Each line carries its loop-begins as one-line loops of one pass."""
+    program = [A]
+    previous = 0
+    for line, count in enumerate(begins):
+        vector = ("repeat", 1) if previous + count > 11 else 0x100 + line
+        body = [vector]
+        for _ in range(count):
+            body = [("loop", 1, body)]
+        program += body
+        previous = count
+    return program + [B]
+
+
+def window_rule(begins):
+    # at most w + 5 loop-begins on any w >= 3 consecutive vectors
+    padded = [0, 0] + list(begins)
+    for first in range(len(padded)):
+        for last in range(first + 2, len(padded)):
+            if sum(padded[first:last + 1]) > last - first + 6:
+                return False
+    return True
+
+
+def test_fetch_latency():
+    for begins, accepted in (([4, 2, 3], False), ([4, 2, 2], True), ([8, 1], False), ([8, 0, 1], False),
+                             ([8, 0, 0, 1], True), ([3, 3, 3, 3], False), ([3, 3, 2, 1, 1, 1, 1], True)):
+        program = one_line_loops(begins)
+        result = model.run(model.encode(program).words, model.encode(program).table)
+        assert (result.error == 0) == accepted, (begins, result.cause)
+        if accepted:
+            assert result.vectors == model.expand(program), begins
+        else:
+            assert result.cause == model.CAUSE_QUEUE, (begins, result.cause)
+
+
+def test_window_rule_while_streaming():
+    rng = random.Random(11)
+    for _ in range(400):
+        begins = [rng.choice([0, 1, 2, 3, 4, 5, 8]) for _ in range(rng.randint(1, 8))]
+        encoded = model.encode(one_line_loops(begins))
+        result = model.run(encoded.words, encoded.table)
+        assert (result.cause != model.CAUSE_QUEUE) == window_rule(begins), (begins, result.cause)
+
+
+def test_window_rule_safe_with_replays():
+    checked = 0
+    for nest in nests.generate(5, 300):
+        if nest.kind not in ("tree", "lines"):
+            continue
+        if window_rule(stream_begins(nest.tokens)):
+            checked += 1
+            result = nests.model_result(nest)
+            assert result.cause != model.CAUSE_QUEUE, nests.line_profile(nest)
+    assert checked > 100, checked
+
+
+def stream_begins(tokens):
+    begins = []
+    pushes = 0
+    for token in tokens:
+        if token[0] == "begin":
+            pushes += 1
+        elif token[0] in ("literal", "repeat", "halt"):
+            begins += [pushes] + [0] * ((token[1] if token[0] == "repeat" else 1) - 1)
+            pushes = 0
+    return begins
 
 
 def test_long_body_flagged_after_replays():
@@ -128,21 +200,22 @@ def test_window_holds_eight_literals():
 
 
 class NoBoundEngine(model.Engine):
-    def replay_step(self):
+    def replay_step(self, jumper=None):
         saved = self.stream_begins
         self.stream_begins = model.TABLE_SIZE
-        super().replay_step()
+        pushes = super().replay_step(jumper)
         self.stream_begins = saved
+        return pushes
 
 
 class NoRestoreEngine(model.Engine):
-    def restore(self, saved):
-        pass
+    def queue_cycle(self, pushes, jumper=None):
+        super().queue_cycle(pushes)
 
 
 class SnapshotEngine(model.Engine):
-    def restore(self, saved):
-        self.queue_head, self.queue_count = saved
+    def restore_join(self, jumper, age):
+        return age <= 2
 
 
 def case_outcome(name, engine=model.Engine):
@@ -151,15 +224,20 @@ def case_outcome(name, engine=model.Engine):
     return engine(words, case.table).run(), model.expand(case.program)
 
 
+def goes_wrong(name, engine):
+    try:
+        result, expected = case_outcome(name, engine)
+    except model.ModelMismatch:
+        return True
+    return bool(result.error) or result.vectors != expected
+
+
 def test_cases_catch_engine_faults():
-    result, expected = case_outcome("dr1_stale", NoBoundEngine)
-    assert result.vectors != expected
-    result, expected = case_outcome("dr1_shared_start", NoRestoreEngine)
-    assert result.error or result.vectors != expected
-    result, expected = case_outcome("dr1_queue", SnapshotEngine)
-    assert result.cause == model.CAUSE_QUEUE
-    result, expected = case_outcome("dr1_queue")
-    assert result.vectors == expected and not result.error
+    assert goes_wrong("dr1_stale", NoBoundEngine)
+    assert goes_wrong("dr1_shared_start", NoRestoreEngine)
+    assert goes_wrong("dr1_queue", SnapshotEngine)
+    for name in ("dr1_stale", "dr1_shared_start", "dr1_queue"):
+        assert not goes_wrong(name, model.Engine), name
 
 
 def test_wrong_expectation_caught():

@@ -469,7 +469,7 @@ module tb_loop_engine;
         clear_pattern();
         desc(0, 0, 4, 2);
         desc(1, 2, 1, 3);
-        desc(2, 0, 1, 4);
+        desc(2, 3, 1, 4);
         lit(1, 1);
         lit(2);
         lit(3);
@@ -559,6 +559,24 @@ module tb_loop_engine;
         lit(2, 2, 7);
         halt(2);
         run_pattern("queue outpaced", 6);
+
+        // A descriptor can be pushed from the third cycle after its slot
+        // was freed, so 4, 2 and 3 loop-begins on consecutive lines fail
+        // and 4, 2 and 2 do not.
+        for (int last = 3; last >= 2; last--) begin
+            clear_pattern();
+            for (int n = 0; n < 6 + last; n++) begin
+                desc(n, (n < 4) ? 0 : (n < 6) ? 1 : 2, 1, 1);
+            end
+            lit(1, 4);
+            lit(2, 2, 4);
+            lit(3, last, 2);
+            halt(last);
+            ex(1);
+            ex(2);
+            ex(3);
+            run_pattern((last == 3) ? "4, 2, 3 begins" : "4, 2, 2 begins", (last == 3) ? 6 : 0);
+        end
 
         clear_pattern();
         desc(0, 500, 20, 2);
