@@ -1,4 +1,4 @@
-# Murphi models (make model), run outside CI
+# Murphi models (make model), run outside CI, and the random nest comparison (make nests)
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(if $(BUILD),$(BUILD)/model,/var/cache/pvd-build/model)
@@ -31,3 +31,18 @@ $(MODEL_BUILD)/%.broken: $(MODEL_DIR)/%.m
 	grep -q "error(s) found" $(MODEL_BUILD)/$*_broken.log
 	grep -m 1 -A 2 "error trace for the error" $(MODEL_BUILD)/$*_broken.log | tail -n 1
 	touch $@
+
+# Random loop nests through the engine unit against the model (make nests).
+# The second run gives nest 0 the opposite model verdict and must fail.
+NESTS_SEED ?= 1
+NESTS_COUNT ?= 300
+NESTS_WORK = $(MODEL_BUILD)/nests
+NESTS_RUN = python3 $(MODEL_DIR)/nests.py --seed $(NESTS_SEED) --count $(NESTS_COUNT) --work $(NESTS_WORK)
+
+.PHONY: nests
+nests:
+	python3 $(MODEL_DIR)/test_model.py
+	$(NESTS_RUN)
+	if $(NESTS_RUN) --wrong-verdict 0 > $(NESTS_WORK)/broken.log 2>&1; then cat $(NESTS_WORK)/broken.log; echo "nest comparison passed with a wrong model verdict"; exit 1; fi
+	grep -m 1 "^DISAGREE nest 0 " $(NESTS_WORK)/broken.log
+	grep -q "^FAIL 1 disagreements" $(NESTS_WORK)/broken.log
