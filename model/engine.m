@@ -66,7 +66,8 @@ var
   ended: level_t;
   queue_head: number_t;
   queue_count: 0..QUEUE;
-  queue_read: boolean;
+  queue_sent: boolean;
+  queue_back: boolean;
   next_expected: number_t;
   cache: array [line_t] of vector_t;
 
@@ -240,7 +241,8 @@ begin
   undefine ended;
   undefine queue_head;
   undefine queue_count;
-  undefine queue_read;
+  undefine queue_sent;
+  undefine queue_back;
   undefine next_expected;
   undefine cache;
   undefine issued;
@@ -343,7 +345,8 @@ begin
     if !BROKEN_REARM then
       queue_head := level[jump].saved_head;
       queue_count := level[jump].saved_count;
-      queue_read := false;
+      queue_sent := false;
+      queue_back := false;
     endif;
     return ReplayPushes(next_line);
   endif;
@@ -362,15 +365,18 @@ begin
   return true;
 end;
 
+-- A read sent in one cycle returns in the next and fills the queue at the
+-- end of the cycle after, so its entry can be pushed in the third cycle.
 procedure Refill();
+var ahead: 0..QUEUE+1;
 begin
-  if queue_read then
+  if queue_back then
     queue_count := queue_count + 1;
-    queue_read := false;
   endif;
-  if queue_count < QUEUE & queue_head + queue_count < DESCRIPTORS then
-    queue_read := true;
-  endif;
+  queue_back := queue_sent;
+  ahead := queue_count;
+  if queue_back then ahead := ahead + 1; endif;
+  queue_sent := ahead < QUEUE & queue_head + ahead < DESCRIPTORS;
 end;
 
 rule "cycle"
@@ -467,7 +473,8 @@ ruleset shape: 0..SHAPES-1; c0: 1..3; c1: 1..3; c2: 1..2; n: 1..2; o: 0..1; stal
     -- primed: the queue is full before the first cycle
     queue_head := 0;
     queue_count := QUEUE;
-    queue_read := false;
+    queue_sent := false;
+    queue_back := false;
     next_expected := 0;
     undefine cache;
     issued := 0;
