@@ -195,10 +195,14 @@ passing).
        rejected, because a descriptor fetch takes two cycles from request to
        use (engine Murphi model with a smaller queue).
      - low
-     - The specification's compiler rule was corrected. A bypass of the
-       SRAM read data into the push would lift the limit.
-     - Engine Murphi model
-     - specification fixed
+     - The specification gives the exact rule for a stream (at most w + 5
+       loop-begins on any w of 3 or more consecutive vectors), which also
+       keeps the line after next free. The engine Murphi model now reads
+       the table in two stages, as the RTL does.
+     - Engine Murphi model (``make model``, no error in 7,077 states, broken
+       copy fails); engine unit bench (4, 2, 3 and 4, 2, 2 loop-begins);
+       ``make nests``
+     - specification and models fixed
    * - R11
      - The reference model refills the descriptor queue one entry a cycle
        with no fetch delay, while the RTL's fetch takes two cycles. Of about
@@ -206,7 +210,16 @@ passing).
        6 (not fetched), for example 4, 2 and 3 loop-begins on consecutive
        lines.
      - low
-     - None yet. The specification's compiler rule covers eight begins
-       followed by one (R10), but not every such run of lines.
-     - Random nests against the engine, outside the bench
-     - open
+     - No RTL change. A bypass of the table read into the push would put
+       the SRAM's address setup after the next-line decision and its read
+       data, valid only after the falling edge, in front of the stack
+       registers, on the engine's critical path at ss. The model now follows
+       the engine's queue cycle by cycle, checks a group in the engine's
+       order and issues the vector whose loop-begin fails its start or end
+       line check, as the engine does.
+     - ``make nests`` (300 random nests of seed 1 through the engine unit,
+       compared with the model). Before the model change, 58 disagreements,
+       40 of them nests that the model accepted and the engine rejected with
+       cause 6. After it, none, and none in seeds 2 to 11 (300 each) and in
+       2,000 nests of seed 100 (323 before)
+     - fixed in the model and specification

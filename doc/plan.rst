@@ -272,11 +272,22 @@ loop-begin is never pushed during a replay, so a stale table entry after the
 last loop is never taken.
 
 Descriptors come from the table through a queue of the next eight in program
-order, kept in flops and refilled from SRAM port 1, one per cycle. At a push,
-the level saves the seven queue entries after its own descriptor. At a jump,
-that saved copy is restored, so the loops that share the jumping level's
-first line are pushed in the same cycle, even when later loops in the body
-used the same stack levels in between.
+order, kept in flops and refilled from SRAM port 1. A read is requested in the
+cycle in which a slot becomes free after that cycle's pushes, at most one per
+cycle. The SRAM takes the address at the next edge, and the word is written
+to the queue at the end of the cycle after, so a descriptor can be pushed in
+the third cycle after the one that freed its slot. The queue is full when the
+block is primed.
+
+At a push, the level saves the queue entries after its own descriptor, at
+most seven, as they stand two cycles later. At a jump, the loops that were
+pushed in the same cycle as the jumping level are pushed again, so the loops
+that share its first line start again with their full counts, even when later
+loops in the body used the same stack levels in between. The queue head then
+goes back to the entry after them. The live queue is kept when it continues
+the saved copy and its slots still hold it. Otherwise the saved copy is put
+back, reads in flight are dropped and the refill restarts at the end of the
+copy. The reference model follows this queue cycle by cycle.
 
 The loop-ends of a group must equal the number of levels whose first pass
 ended on the previous streamed vector; a mismatch is a pattern error. HALT
@@ -285,17 +296,25 @@ with open levels is a pattern error.
 Shapes that the engine rejects
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each raises the sticky pattern error at the loop-begin or vector that shows
-it, and the interface document lists the cause codes.
+Each raises the sticky pattern error, and the interface document lists the
+cause codes. The checks of a group are made in this order: loop-end count,
+HALT with open levels, queue, then depth. A faulting group issues no vector.
+The start line and end line of a pushed loop are checked in the cycle after
+the push, ahead of any check of that cycle, so the vector that carries the
+loop-begin is still issued and reaches the pins before the error ends the
+pattern.
 
 * A ninth nested level.
-* A push whose descriptor is not yet in the queue. The queue holds eight and
-  refills one per cycle, and a fetch takes two cycles from request to use,
-  so more than eight loop-begins on one vector, or a run of pushes that
-  outpaces the refill, is rejected. The pattern compiler keeps at most eight
-  loop-begins on any one line, puts none on the line after a line that
-  empties the queue, and at most one more per line after that until the
-  queue has refilled.
+* A push whose descriptor is not yet in the queue. While the engine streams,
+  this allows at most w + 5 loop-begins on any w consecutive vectors, for
+  every w of 3 or more. Each repeated copy counts as a vector, and the
+  vectors before the start count as carrying none. For example, 4, 2 and 3
+  loop-begins on consecutive vectors are rejected, and 4, 2 and 2 are not.
+  Eight on one vector leave the next two without any, and more than eight
+  are always rejected. The pattern compiler keeps this rule over the whole
+  stream. A replay between two streamed vectors gives the refill more
+  cycles, so some streams that break the rule still run, and the reference
+  model decides those exactly.
 * A group that does not fit in 20 units (more than eleven loop tokens before
   a literal).
 
