@@ -271,6 +271,7 @@ def simulate(binary, nest_file, work):
     if status:
         raise SystemExit(f"FAIL bench exited with {status}, see {log}")
     runs = []
+    ended = None
     for line in log.read_text().splitlines():
         if line.startswith("NEST "):
             words = line.split()
@@ -285,7 +286,7 @@ def simulate(binary, nest_file, work):
             ended = int(line.split()[1])
         elif line.strip() and not line.startswith("- "):
             raise SystemExit(f"FAIL unread bench line: {line}")
-    if "ended" not in locals() or ended != len(runs):
+    if ended != len(runs):
         raise SystemExit(f"FAIL bench did not finish its nests, see {log}")
     return runs
 
