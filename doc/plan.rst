@@ -305,16 +305,19 @@ loop-begin is still issued and reaches the pins before the error ends the
 pattern.
 
 * A ninth nested level.
-* A push whose descriptor is not yet in the queue. While the engine streams,
-  this allows at most w + 5 loop-begins on any w consecutive vectors, for
-  every w of 3 or more. Each repeated copy counts as a vector, and the
-  vectors before the start count as carrying none. For example, 4, 2 and 3
-  loop-begins on consecutive vectors are rejected, and 4, 2 and 2 are not.
+* A push whose descriptor is not yet in the queue. Until the first jump of
+  a pattern, this allows at most w + 5 loop-begins on any w consecutive
+  vectors, for every w of 3 or more. Each repeated copy counts as a vector,
+  and the vectors before the start count as carrying none. For example, 4, 2
+  and 3 loop-begins on consecutive vectors are rejected, and 4, 2 and 2 are
+  not.
   Eight on one vector leave the next two without any, and more than eight
   are always rejected. The pattern compiler keeps this rule over the whole
   stream. A replay between two streamed vectors gives the refill more
   cycles, so some streams that break the rule still run, and the reference
-  model decides those exactly.
+  model decides those exactly. That the rule is enough after a replay too
+  has been checked on the random nests of the model tests (``make nests``),
+  not proved.
 * A group that does not fit in 20 units (more than eleven loop tokens before
   a literal).
 
