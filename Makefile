@@ -6,6 +6,7 @@ export TMPDIR ?= /tmp
 
 BUILD ?= build
 include model/model.mk
+include handoff.mk
 WORK := $(abspath $(BUILD))/flow
 RESULTS := $(WORK)/results/sky130hd/pvd/base
 PLACED ?= $(RESULTS)/3_place.odb
