@@ -75,11 +75,17 @@ handoff-check-fails:
 		> $(BROKEN)/check.log
 	grep '^FAIL lane_data0\[3\] setup: missing from the model' $(BROKEN)/check.log
 	grep '^FAIL pin_out\[9\] c2o_max' $(BROKEN)/check.log
+	head -c 200000 $(HANDOFF_DIR)/pvd_ff_n40C_1v95.lib > $(BROKEN)/pvd_cut.lib
+	! python3 scripts/check_timing_model.py --corner ff_n40C_1v95 --lib $(BROKEN)/pvd_cut.lib \
+		--odb $(HANDOFF_ODB) --spef $(HANDOFF_DIR)/pvd_ff_n40C_1v95.spef --sdc $(HANDOFF_SDC) \
+		--sram-libs "$(HANDOFF_SRAM_LIBS)" --work $(BROKEN) --block-table $(HANDOFF_WORK)/check/block_ff_n40C_1v95.tsv \
+		> $(BROKEN)/cut.log
+	grep '^FAIL sta stopped' $(BROKEN)/cut.log
 	! python3 scripts/handoff/check_lef.py --lef $(HANDOFF_DIR)/pvd.lef --ports $(HANDOFF_WORK)/ports.tsv \
 		--macros $(HANDOFF_WORK)/macros.tsv --netlist $(HANDOFF_DIR)/pvd.v --drop-pin 'pin_out[7]' > $(BROKEN)/lef.log
 	grep '^FAIL port pin_out\[7\] has no LEF pin' $(BROKEN)/lef.log
 	! $(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/pvd.gds --macros $(HANDOFF_WORK)/macros.tsv \
 		--empty-cell sky130_sram_2kbyte_1rw1r_32x512_8 > $(BROKEN)/gds.log
 	grep '^FAIL sky130_sram_2kbyte_1rw1r_32x512_8 has no geometry' $(BROKEN)/gds.log
-	! python3 scripts/handoff/views_sdc.py $(HANDOFF_SDC) --out $(BROKEN)/func_views.sdc > $(BROKEN)/sdc.log
+	! python3 scripts/handoff/views_sdc.py $(HANDOFF_SDC) --out $(BROKEN)/func_views.sdc > $(BROKEN)/sdc.log 2>&1
 	grep '^FAIL .*no set_driving_cell to drop' $(BROKEN)/sdc.log

@@ -29,19 +29,19 @@ foreach path_end [concat \
 set sram_ports [lsort -unique $sram_ports]
 
 # Header comment
-set header "/* Timing model of pvd at $corner, func mode.\n"
-append header "   Written by scripts/handoff/write_timing_model.tcl from [file tail $::env(HANDOFF_ODB)],\n"
-append header "   [file tail $::env(HANDOFF_SPEF)] and [file tail $::env(HANDOFF_SDC)]\n"
-append header "   (constraints/func.sdc without set_driving_cell).\n"
-append header "   The arcs carry no derate and no clock uncertainty: the integrator applies\n"
-append header "   its own. Reset pins get their recovery as a setup arc, although the block's\n"
-append header "   SDC bounds them with set_max_delay instead.\n"
+set header "/* Timing model of pvd at $corner in functional mode, written by\n"
+append header "   scripts/handoff/write_timing_model.tcl from [file tail $::env(HANDOFF_ODB)],\n"
+append header "   [file tail $::env(HANDOFF_SPEF)] and constraints/func.sdc without set_driving_cell.\n"
+append header "   The arcs carry no derate and no clock uncertainty, which the top adds.\n"
+append header "   Each reset pin has its recovery time as a setup arc. The block's SDC\n"
+append header "   bounds these pins with set_max_delay instead, and the top should too.\n"
 if { [llength $sram_ports] == 0 } {
-  append header "   No port arc reaches an SRAM in one cycle.\n"
+  append header "   No port arc starts or ends at an SRAM, so no arc rests on the SRAMs'\n"
+  append header "   typical-only Liberty. Their clock pins load the clock tree arcs.\n"
 } else {
-  append header "   Estimates: the arcs of these ports reach an SRAM, whose Liberty is a\n"
-  append header "   typical view used at every corner (derated by 10% in the block's SDC,\n"
-  append header "   not in this model):\n"
+  append header "   The arcs of these ports start or end at an SRAM and are estimates,\n"
+  append header "   because the SRAMs have a typical Liberty view only. The block's SDC\n"
+  append header "   derates them by 10%, and this model does not:\n"
   foreach port $sram_ports {
     append header "     $port\n"
   }
