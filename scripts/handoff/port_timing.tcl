@@ -1,7 +1,4 @@
-# Port timing against each port's own clock, from the routed block or from
-# its timing model in a wrapper. Both sides are measured the same way, with
-# zero port delays, no derates and no clock uncertainty, because the model
-# carries none of them.
+# Port timing against each port's own clock, in the block or in its model
 
 set side $::env(HANDOFF_SIDE)
 if { $side eq "block" } {
@@ -44,6 +41,8 @@ foreach clock [all_clocks] {
 }
 
 # Zero port delays and no margins
+# The model is written without derates and clock uncertainty, so the block
+# is measured without them too.
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 set inputs {}
