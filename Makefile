@@ -92,12 +92,85 @@ check-floorplan-fails:
 		--floorplan-odb $(RESULTS)/2_floorplan.odb --config flow/config.mk \
 		--outline $(WORK)/floorplan/outline.mk --expect-utilization 40
 
+# CI
+# The sign-off checks, the flow to global placement and the random-nest
+# comparison start together, and the checks of the placed database start
+# together once it is written. Each part writes build/ci/PART.log, printed
+# whole when the part ends. make -k lets every part finish, and ci fails if
+# any part fails or leaves no result.
+CI_LOGS := $(abspath $(BUILD))/ci
+CI_PLACED := $(RESULTS)/3_3_place_gp.odb
+CI_PARTS := checks gpl nests early floorplan
+
+.PHONY: $(CI_PARTS:%=ci-%) pin-table pin-table-fails
+
 ci:
-	signoff run signoff/pvd.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) gpl
-	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan-fails PLACED=$(RESULTS)/3_3_place_gp.odb
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS:%=ci-%) || status=1; \
+	echo "ci parts:"; \
+	for part in $(CI_PARTS); do \
+		result=$$(cat $(CI_LOGS)/$$part.result 2>/dev/null) || { result="FAIL, not run"; status=1; }; \
+		echo "  $$part: $$result"; \
+	done; \
+	exit $$status
+
+# Recipe of part ci-PART: the command $(1) into build/ci/PART.log. The lock
+# keeps the logs of parts that end together apart.
+define ci_part
+@echo "ci: $(@:ci-%=%) started"
+@start=$$(date +%s); \
+{ $(1); } > $(CI_LOGS)/$(@:ci-%=%).log 2>&1; status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ]; then result="pass in $$seconds s"; else result="FAIL (exit $$status) after $$seconds s"; fi; \
+echo "$$result" > $(CI_LOGS)/$(@:ci-%=%).result; \
+flock $(CI_LOGS)/print.lock sh -c 'echo "==== ci: $$0 log"; cat $$1; echo "==== ci: $$0 $$2"' \
+	$(@:ci-%=%) $(CI_LOGS)/$(@:ci-%=%).log "$$result"; \
+exit $$status
+endef
+
+# A run of the sign-off command empties its folder, so this one has its own.
+CI_CHECKS = signoff run signoff/pvd.toml -j 6 --only lock,design,bench,coverage,mutants \
+	--out $(abspath $(BUILD))/signoff/pvd.ci
+# The flow stages run one after another: check-constraints reads the
+# floorplan database without depending on it. Threads are the flow's own.
+CI_GPL = $(MAKE) --no-print-directory -j1 gpl
+# Random-nest comparison of the loop engine. Its target belongs in
+# model/model.mk, and while it is missing this part fails.
+CI_NESTS = $(MAKE) --no-print-directory -j1 nests
+CI_EARLY = $(MAKE) --no-print-directory -j1 early PLACED=$(CI_PLACED)
+CI_FLOORPLAN = $(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-fails pin-table pin-table-fails \
+	PLACED=$(CI_PLACED)
+
+ci-checks:
+	$(call ci_part,$(CI_CHECKS))
+
+ci-gpl:
+	$(call ci_part,$(CI_GPL))
+
+ci-nests:
+	$(call ci_part,$(CI_NESTS))
+
+ci-early: ci-gpl
+	$(call ci_part,$(CI_EARLY))
+
+ci-floorplan: ci-gpl
+	$(call ci_part,$(CI_FLOORPLAN))
+
+# The pin tables of doc/integration.rst against the floorplan's pins
+pin-table:
+	python3 scripts/pin_table.py --floorplan $(WORK)/floorplan --check doc/integration.rst
+
+# The same comparison with two scan inputs swapped must fail.
+pin-table-fails:
+	rm -rf $(WORK)/pin_table_swapped
+	mkdir -p $(WORK)/pin_table_swapped
+	cp $(WORK)/floorplan/outline.mk $(WORK)/pin_table_swapped/
+	sed -e 's/{scan_in\[0\]}/{swap}/' -e 's/{scan_in\[1\]}/{scan_in[0]}/' -e 's/{swap}/{scan_in[1]}/' \
+		$(WORK)/floorplan/pins.tcl > $(WORK)/pin_table_swapped/pins.tcl
+	! python3 scripts/pin_table.py --floorplan $(WORK)/pin_table_swapped --check doc/integration.rst \
+		> $(WORK)/pin_table_swapped/check.log
+	grep -q '^FAIL pin tables' $(WORK)/pin_table_swapped/check.log
 
 # Sign-off: the whole flow to GDS, the sign-off command in both modes and the
 # project's own checks. The own checks run whatever the verdict, and make
