@@ -11,6 +11,9 @@
 # The wire length limit puts a driver near the far pins of long nets: in run
 # signoff-2 the descriptor SRAM's din0 nets ran over a millimetre on met4
 # into pins with little gate and broke the antenna rule after every repair.
+# The stock detailed placement step sets no dont_use list, and without it
+# this repair took probe_p_8 cells, whose pins global routing cannot reach.
+set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design -max_wire_length 1000 -cap_margin 20 -slew_margin 20
