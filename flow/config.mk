@@ -25,6 +25,9 @@ KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+# Estimated wire RC, fitted to sign-off extraction (run rc-1). The stock
+# scripts read this name; SET_RC_TCL is read by none of them.
+export LAYER_PARASITICS_FILE = $(PVD_FLOW)/set_rc.tcl
 
 export NUM_CORES = 8
 # The stock per-stage reports time every path with propagated clocks and
