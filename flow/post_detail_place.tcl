@@ -1,3 +1,8 @@
+# Fitted wire RC
+# The stock step reads the platform's wire RC again after loading the
+# design; the repair below should see the fitted values (run rc-1).
+source $::env(LAYER_PARASITICS_FILE)
+
 # After detailed placement: setup repair
 # Clocks are still ideal, so hold waits for the tree. Buffering is left to
 # the later stages, because at this point it strings buffers along the
