@@ -114,8 +114,12 @@ def macro_rows(y_core, height, core_y0, span=60.0):
     return sorted(found, key=lambda y: abs(y - y_core))
 
 
-def macro_y(y_core, height, core_y0):
-    return macro_rows(y_core, height, core_y0)[0]
+def macro_y(y_core, height, core_y0, at_most=False):
+    rows = macro_rows(y_core, height, core_y0)
+    if at_most:
+        rows = [y for y in rows if y <= y_core + 1e-6] or sys.exit(
+            f"floorplan: no row at or below {y_core:.1f} gives the SRAM top edge offset")
+    return rows[0]
 
 
 def write_if_changed(path, text):
@@ -172,8 +176,12 @@ def main():
     column_h = 3 * fifo_h + FIFO_READ_CHANNEL + FIFO_WRITE_CHANNEL
     column_top = core_h - (core_h - column_h) / 2
     fifo0_y = macro_y(column_top - fifo_h, fifo_h, y0)
-    fifo1_y = macro_y(fifo0_y - FIFO_READ_CHANNEL - fifo_h, fifo_h, y0)
-    desc_y = macro_y(fifo1_y - FIFO_WRITE_CHANNEL - fifo_h, fifo_h, y0)
+    # Each lower macro takes the nearest row at or below its place, so that
+    # the channels keep their width: rounded either way, the FIFO write
+    # channel came out at 65 um in trial T1 and 78 um in run signoff-2, and
+    # global routing overflowed along the descriptor SRAM's read-port edge.
+    fifo1_y = macro_y(fifo0_y - FIFO_READ_CHANNEL - fifo_h, fifo_h, y0, at_most=True)
+    desc_y = macro_y(fifo1_y - FIFO_WRITE_CHANNEL - fifo_h, fifo_h, y0, at_most=True)
 
     # East: pin slices, then the 2 x 2 cache block west of them, port 0 facing out
     slice_area = by_unit.get("u_expander", 0.0)
