@@ -233,7 +233,7 @@ module pvd_apb_regs (
     typedef enum logic [1:0] {
         CoreIdle     = 2'd0,
         CoreAccess   = 2'd1,
-        CoreDescWait = 2'd2
+        CoreReadWait = 2'd2
     } core_state_t;
 
     core_state_t core_state_q;
@@ -295,13 +295,13 @@ module pvd_apb_regs (
     end
 
     // read data for the pclk side, held without reset like the request
+    // Descriptor and table words arrive one cycle after the access cycle,
+    // from the SRAM and from the expander's group registers.
     always_ff @(posedge clk) begin
         if (access_register) begin
             core_rdata_q <= register_rdata;
-        end else if (access_table) begin
-            core_rdata_q <= wt_rdata;
-        end else if (core_state_q == CoreDescWait) begin
-            core_rdata_q <= desc_rdata;
+        end else if (core_state_q == CoreReadWait) begin
+            core_rdata_q <= is_table(command_addr_q) ? wt_rdata : desc_rdata;
         end
     end
 
@@ -323,8 +323,8 @@ module pvd_apb_regs (
                     end
                 end
                 CoreAccess: begin
-                    if (access_descriptor && !command_write_q) begin
-                        core_state_q <= CoreDescWait;
+                    if ((access_descriptor || access_table) && !command_write_q) begin
+                        core_state_q <= CoreReadWait;
                     end else begin
                         core_ack_q   <= request_seen_q;
                         core_state_q <= CoreIdle;

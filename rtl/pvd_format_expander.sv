@@ -1,7 +1,8 @@
 // Format expander: 32 pin slices, each mapping its 4-bit symbol through its
 // own waveform table into the east output register. The table write port
-// decodes pin and word from the table address, and the read port is a plain
-// mux that the register bridge samples in its access cycle.
+// decodes pin and word from the table address. The read port is registered
+// once per group of eight slices, beside them, and the register bridge takes
+// the group word one cycle after its access cycle.
 module pvd_format_expander #(
     parameter int WT_DEPTH = 16
 ) (
@@ -60,19 +61,35 @@ module pvd_format_expander #(
         assign slice_words[pin] = (Words*32)'(slice_entries[pin]);
     end
 
-    // table read mux
-    logic [Words*32-1:0] read_pin;
+    // table read, one register per group of eight slices
+    // The table readback crosses the die from the bridge to the slices and
+    // back. Registering it here splits that into two core cycles.
+    localparam int Groups    = 4;
+    localparam int GroupPins = 8;
 
-    assign read_pin = slice_words[wt_addr[6:2]];
+    logic [Groups-1:0][31:0] group_rdata_q;
 
-    always_comb begin
-        wt_rdata = 32'd0;
-        for (int word = 0; word < Words; word++) begin
-            if (wt_addr[1:0] == 2'(word)) begin
-                wt_rdata = read_pin[32*word +: 32];
+    for (genvar group = 0; group < Groups; group++) begin : g_group
+        logic [Words*32-1:0] read_pin;
+        logic [31:0]         read_word;
+
+        assign read_pin = slice_words[GroupPins * group + int'(wt_addr[4:2])];
+
+        always_comb begin
+            read_word = 32'd0;
+            for (int word = 0; word < Words; word++) begin
+                if (wt_addr[1:0] == 2'(word)) begin
+                    read_word = read_pin[32*word +: 32];
+                end
             end
         end
+
+        always_ff @(posedge clk) begin
+            group_rdata_q[group] <= read_word;
+        end
     end
+
+    assign wt_rdata = group_rdata_q[wt_addr[6:5]];
 
     // strobe and symbol error
     logic valid_q;

@@ -1826,6 +1826,7 @@ module pvd_tb;
         logic [11:0] unmapped [$];
         logic        flag;
         int depth;
+        int order [128];
 
         // reset values
         read_expect(ADDR_ID, ID_VALUE);
@@ -1900,6 +1901,26 @@ module pvd_tb;
             fail($sformatf("waveform table depth %0d now, %0d at the start", depth, design_depth));
         if (depth < 8)
             fail($sformatf("waveform table depth %0d below 8", depth));
+
+        // every table word again in a random order, back to back
+        for (int word = 0; word < 128; word++)
+            order[word] = word;
+        for (int word = 127; word > 0; word--) begin
+            int other;
+            int swap;
+            other = rnd_range(0, word);
+            swap = order[word];
+            order[word] = order[other];
+            order[other] = swap;
+        end
+        for (int n = 0; n < 128; n++) begin
+            logic [31:0] wanted;
+            for (int lane = 0; lane < 4; lane++)
+                wanted[8 * lane +: 8] = (4 * (order[n] % 4) + lane < design_depth) ? wt_mem[4 * order[n] + lane] : 8'h00;
+            apb_read(ADDR_WT + 12'(4 * order[n]), value);
+            if (value !== wanted)
+                fail($sformatf("waveform table word %0d reads %08h in random order, %08h expected", order[n], value, wanted));
+        end
 
         // unmapped addresses: refused at once with pslverr, zero, nothing written
         unmapped = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h3FC, 12'hA00, 12'hA04, 12'hC00, 12'hFFC};

@@ -530,6 +530,7 @@ module tb_regs_expander;
     task automatic test_tables();
         logic [31:0] word_data;
         logic [31:0] expected;
+        int          order [];
         for (int pin = 0; pin < 32; pin++) begin
             for (int word = 0; word < 4; word++) begin
                 word_data = $urandom;
@@ -549,6 +550,20 @@ module tb_regs_expander;
                 end
                 apb_expect(12'h800 + 12'(16 * pin + 4 * word), expected, $sformatf("WT pin %0d word %0d", pin, word));
             end
+        end
+
+        // every word again in a random order, so each read changes group
+        // and slice against the one before it
+        order = new[128];
+        foreach (order[index]) begin
+            order[index] = index;
+        end
+        order.shuffle();
+        foreach (order[index]) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                expected[8*lane +: 8] = (4 * (order[index] % 4) + lane < 8) ? system_table[order[index] / 4][4 * (order[index] % 4) + lane] : 8'd0;
+            end
+            apb_expect(12'h800 + 12'(4 * order[index]), expected, $sformatf("WT word %0d in random order", order[index]));
         end
     endtask
 
@@ -589,9 +604,10 @@ module tb_regs_expander;
         end
         x_we = 1'b0;
         @(negedge core_clk);
+        // the read word comes from the group registers one edge later
         for (int address = 0; address < 128; address++) begin
             x_addr = 7'(address);
-            #1;
+            @(negedge core_clk);
             for (int index = 0; index < 3; index++) begin
                 for (int lane = 0; lane < 4; lane++) begin
                     int entry;
