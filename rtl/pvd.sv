@@ -318,10 +318,12 @@ module pvd #(
     logic        abort;
     logic [8:0]  prefill;
     logic [8:0]  hold_level;
-    logic [8:0]  error_clear;
-    logic [8:0]  error_bits;
+    logic [9:0]  error_clear;
+    logic [9:0]  error_bits;
     logic [3:0]  error_cause;
     logic [9:0]  status;
+    logic [4:0]  lanes_clear;
+    logic [4:0]  lane_flags;
 
     pvd_run_control u_run_control (
         .clk              (core_clk),
@@ -332,6 +334,7 @@ module pvd #(
         .prefill          (prefill),
         .hold_level       (hold_level),
         .error_clear      (error_clear),
+        .lanes_clear      (lanes_clear),
         .fifo_level       (fifo_level),
         .eb_level         (eb_level),
         .lane_locked      (eb_locked),
@@ -357,7 +360,8 @@ module pvd #(
         .stream_hold      (stream_hold),
         .status           (status),
         .error_bits       (error_bits),
-        .error_cause      (error_cause)
+        .error_cause      (error_cause),
+        .lane_flags       (lane_flags)
     );
 
     pvd_apb_regs u_regs (
@@ -378,9 +382,11 @@ module pvd #(
         .prefill       (prefill),
         .hold_level    (hold_level),
         .error_clear   (error_clear),
+        .lanes_clear   (lanes_clear),
         .status        (status),
         .error_bits    (error_bits),
         .error_cause   (error_cause),
+        .lane_flags    (lane_flags),
         .fifo_level    (fifo_level),
         .eb_hwm        (eb_hwm),
         .desc_cs       (desc_cs),

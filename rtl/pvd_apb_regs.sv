@@ -22,10 +22,12 @@ module pvd_apb_regs (
     output logic            abort,
     output logic [8:0]      prefill,
     output logic [8:0]      hold_level,
-    output logic [8:0]      error_clear,
+    output logic [9:0]      error_clear,
+    output logic [4:0]      lanes_clear,
     input  logic [9:0]      status,
-    input  logic [8:0]      error_bits,
+    input  logic [9:0]      error_bits,
     input  logic [3:0]      error_cause,
+    input  logic [4:0]      lane_flags,
     input  logic [8:0]      fifo_level,
     input  logic [3:0][5:0] eb_hwm,
     output logic            desc_cs,
@@ -45,7 +47,7 @@ module pvd_apb_regs (
 
     // word address map
     function automatic logic is_register(input logic [9:0] word);
-        return (word <= 10'd8);
+        return (word <= 10'd9);
     endfunction
 
     function automatic logic is_descriptor(input logic [9:0] word);
@@ -284,12 +286,13 @@ module pvd_apb_regs (
         case (command_addr_q[3:0])
             4'd0: register_rdata = IdValue;
             4'd2: register_rdata = {22'd0, status};
-            4'd3: register_rdata = {23'd0, error_bits};
+            4'd3: register_rdata = {22'd0, error_bits};
             4'd4: register_rdata = {23'd0, prefill};
             4'd5: register_rdata = {23'd0, hold_level};
             4'd6: register_rdata = {23'd0, fifo_level};
             4'd7: register_rdata = {2'd0, eb_hwm[3], 2'd0, eb_hwm[2], 2'd0, eb_hwm[1], 2'd0, eb_hwm[0]};
             4'd8: register_rdata = {28'd0, error_cause};
+            4'd9: register_rdata = {27'd0, lane_flags};
             default: register_rdata = 32'd0;
         endcase
     end
@@ -341,19 +344,23 @@ module pvd_apb_regs (
     // control pulses and settings
     logic ctrl_write;
     logic error_write;
+    logic lanes_write;
 
     assign ctrl_write  = register_write && (command_addr_q[3:0] == 4'd1);
     assign error_write = register_write && (command_addr_q[3:0] == 4'd3);
+    assign lanes_write = register_write && (command_addr_q[3:0] == 4'd9);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arm         <= 1'b0;
             abort       <= 1'b0;
-            error_clear <= 9'd0;
+            error_clear <= 10'd0;
+            lanes_clear <= 5'd0;
         end else begin
             arm         <= ctrl_write && command_wdata_q[0];
             abort       <= ctrl_write && command_wdata_q[1];
-            error_clear <= error_write ? command_wdata_q[8:0] : 9'd0;
+            error_clear <= error_write ? command_wdata_q[9:0] : 10'd0;
+            lanes_clear <= lanes_write ? command_wdata_q[4:0] : 5'd0;
         end
     end
 

@@ -4,7 +4,10 @@
 // pattern sets its sticky bit, ends the pattern and forces the east outputs
 // safe in the same cycle. A pattern error or an underrun ends the pattern at
 // the faulting group instead: the engine stops issuing and the vectors
-// already issued drain to the pins.
+// already issued drain to the pins. An arm is refused while the lanes may
+// hold a stream that does not start at its own START on every lane: a lane
+// unlocked or reset since software last cleared its flag, or a pattern cut
+// while the deskew was hunting.
 module pvd_run_control (
     input  logic            clk,
     input  logic            rst_n,
@@ -13,7 +16,8 @@ module pvd_run_control (
     input  logic            abort,
     input  logic [8:0]      prefill,
     input  logic [8:0]      hold_level,
-    input  logic [8:0]      error_clear,
+    input  logic [9:0]      error_clear,
+    input  logic [4:0]      lanes_clear,
     input  logic [8:0]      fifo_level,
     input  logic [3:0][5:0] eb_level,
     input  logic [3:0]      lane_locked,
@@ -38,8 +42,9 @@ module pvd_run_control (
     output logic            deskew_stop,
     output logic            stream_hold,
     output logic [9:0]      status,
-    output logic [8:0]      error_bits,
-    output logic [3:0]      error_cause
+    output logic [9:0]      error_bits,
+    output logic [3:0]      error_cause,
+    output logic [4:0]      lane_flags
 );
 
     typedef enum logic [2:0] {
@@ -67,6 +72,30 @@ module pvd_run_control (
         end
     end
 
+    // lane flags and the arm check
+    // A lane's flag is set in every cycle in which the lane is unlocked or
+    // its buffer is reset, so a clear only takes while the lane is locked.
+    logic [3:0] lost_q;
+    logic       cut_q;
+    logic       arm_refused;
+    logic       arm_taken;
+    logic       stop;
+
+    assign arm_refused = arm && ((lost_q != 4'h0) || (lane_locked != 4'hF) || cut_q || deskew_hunting);
+    assign arm_taken   = arm && !arm_refused;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_q <= 4'hF;
+            cut_q  <= 1'b0;
+        end else begin
+            lost_q <= (lost_q & ~lanes_clear[3:0]) | ~lane_locked | eb_partner_reset;
+            cut_q  <= (cut_q && !lanes_clear[4]) || (stop && deskew_hunting);
+        end
+    end
+
+    assign lane_flags = {cut_q, lost_q};
+
     // start decision
     // Primed is registered beside the strobe, so both are sampled at the same
     // edge and the start decision and run come from flops. An arm clears it
@@ -81,13 +110,13 @@ module pvd_run_control (
         if (!rst_n) begin
             primed_q <= 1'b0;
         end else begin
-            primed_q <= !arm && deskew_started && engine_primed && (fifo_level >= prefill);
+            primed_q <= !arm_taken && deskew_started && engine_primed && (fifo_level >= prefill);
         end
     end
 
     assign armed       = (state_q == StateArmed);
     assign in_pattern  = armed || (state_q == StateRunning);
-    assign start_check = armed && strobe_q && !arm;
+    assign start_check = armed && strobe_q && !arm_taken;
     assign start       = start_check && primed_q;
 
     // A decoder fault seen while running is held until the engine runs dry
@@ -100,7 +129,7 @@ module pvd_run_control (
         if (!rst_n) begin
             decoder_pending_q <= 1'b0;
             decoder_cause_q   <= 4'd0;
-        end else if (arm) begin
+        end else if (arm_taken) begin
             decoder_pending_q <= 1'b0;
         end else if (decoder_error && !decoder_pending_q) begin
             decoder_pending_q <= 1'b1;
@@ -124,7 +153,7 @@ module pvd_run_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dry_wait_q <= 2'd0;
-        end else if (arm || (state_q != StateRunning) || decoder_report) begin
+        end else if (arm_taken || (state_q != StateRunning) || decoder_report) begin
             dry_wait_q <= 2'd0;
         end else if (engine_underrun) begin
             dry_wait_q <= 2'd3;
@@ -155,7 +184,7 @@ module pvd_run_control (
     // pattern state
     always_comb begin
         state_next = state_q;
-        if (arm) begin
+        if (arm_taken) begin
             state_next = StateArmed;
         end else if (in_pattern && (stop_error || abort)) begin
             state_next = StateStopped;
@@ -186,7 +215,7 @@ module pvd_run_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_q <= 1'b0;
-        end else if (arm || hard_error || (in_pattern && abort)) begin
+        end else if (arm_taken || hard_error || (in_pattern && abort)) begin
             drain_q <= 1'b0;
         end else if ((state_q == StateRunning) && stop_error) begin
             drain_q <= 1'b1;
@@ -196,19 +225,20 @@ module pvd_run_control (
     assign safe = !((state_q == StateRunning) || (state_q == StateDone) || drain_q)
                   || hard_error
                   || (in_pattern && abort)
-                  || arm;
+                  || arm_taken;
 
-    assign flush       = arm;
-    assign deskew_stop = !arm && (stop_error || abort);
+    assign stop        = !arm_taken && (stop_error || abort);
+    assign flush       = arm_taken;
+    assign deskew_stop = stop;
 
     // sticky errors
-    logic [8:0] error_set;
+    logic [9:0] error_set;
 
-    assign error_set = {symbol_error, in_pattern ? event_bits : 8'h00};
+    assign error_set = {arm_refused, symbol_error, in_pattern ? event_bits : 8'h00};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            error_bits <= 9'd0;
+            error_bits <= 10'd0;
         end else begin
             error_bits <= (error_bits & ~error_clear) | error_set;
         end

@@ -13,6 +13,7 @@ module pvd_tb;
     localparam logic [11:0] ADDR_FIFO_LEVEL = 12'h018;
     localparam logic [11:0] ADDR_EB_HWM     = 12'h01C;
     localparam logic [11:0] ADDR_CAUSE      = 12'h020;
+    localparam logic [11:0] ADDR_LANES      = 12'h024;
     localparam logic [11:0] ADDR_DESC       = 12'h400;
     localparam logic [11:0] ADDR_WT         = 12'h800;
 
@@ -30,7 +31,12 @@ module pvd_tb;
     localparam logic [31:0] ERR_EB_RESET = 32'h008;
     localparam logic [31:0] ERR_PATTERN  = 32'h080;
     localparam logic [31:0] ERR_SYMBOL   = 32'h100;
-    localparam logic [31:0] ERR_ALL      = 32'h1FF;
+    localparam logic [31:0] ERR_ARM      = 32'h200;
+    localparam logic [31:0] ERR_ALL      = 32'h3FF;
+
+    // LANES bits
+    localparam logic [31:0] LANES_LOST = 32'h0F;
+    localparam logic [31:0] LANES_CUT  = 32'h10;
 
     // lane control codes
     localparam logic [15:0] CODE_IDLE  = 16'h0F0F;
@@ -851,8 +857,11 @@ module pvd_tb;
 
     // Arm just ahead of a marker slot so the START follows within a few
     // hundred nanoseconds.
+    // The lanes are locked and no stream is on its way, so the lane flags
+    // may be cleared. A cut HUNT (LANES bit 4) is left for the run to clear.
     task automatic arm_and_launch(input int words);
         wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
         while (!((decided_slot % MARKER_GAP) >= 180 && (decided_slot % MARKER_GAP) <= 200))
             @(posedge lane_clk[0]);
         apb_write(ADDR_CTRL, 32'h1);
@@ -910,6 +919,29 @@ module pvd_tb;
         repeat (length) @(posedge core_clk);
         #(STROBE_DRIVE_NS);
         sync_strobe = 1'b0;
+    endtask
+
+    // Lane reset, lock, then the flags cleared: the way out of a refused arm.
+    task automatic recover_lanes();
+        bit lanes [4];
+        lanes = '{1'b1, 1'b1, 1'b1, 1'b1};
+        pulse_reset(lanes, 1'b0, 1'b0);
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST | LANES_CUT);
+        read_expect(ADDR_LANES, 32'h0);
+    endtask
+
+    // After a START error: a cut HUNT with its START still unsent is
+    // cleared, and one whose START went out needs the lanes reset.
+    task automatic after_start_error(input bit start_sent);
+        logic [31:0] flags;
+        apb_read(ADDR_LANES, flags);
+        if (flags & LANES_CUT) begin
+            if (start_sent)
+                recover_lanes();
+            else
+                apb_write(ADDR_LANES, LANES_CUT);
+        end
     endtask
 
     int fifo_min = 1000;
@@ -1237,6 +1269,7 @@ module pvd_tb;
                 fail($sformatf("case %s: START error with the strobe %0d cycles after START sent, block was primed", case_name, delay));
             expect_pattern(0, 1'b0);
             check_end(ERR_START, 32'h0, -1);
+            after_start_error(start_slot >= 0);
         end else begin
             starts++;
             trial_started = 1'b1;
@@ -1643,6 +1676,7 @@ module pvd_tb;
         src_abandon();
         repeat (40) @(posedge core_clk);
         check_end(ERR_START, 32'h0, 0);
+        after_start_error(start_slot >= 0);
         $display("  strobe before primed: START error, no vector");
 
         // bursty traffic at the largest skew
@@ -1702,8 +1736,8 @@ module pvd_tb;
         $display("  source stopped mid-pattern: UNDERRUN after %0d vectors", got);
         clean_short_pattern();
         // START error while the deskew hunts, with the START words already
-        // sent: software resets the lanes before the next arm, because the
-        // old START would otherwise stand at the heads
+        // sent. The old START would stand at the heads, so the next arm is
+        // refused until the lanes are reset and LANES is cleared.
         load_case("short_literal");
         prepare_pattern(case_words, case_vectors, 1'b0);
         arm_and_launch(case_words);
@@ -1714,15 +1748,19 @@ module pvd_tb;
         src_abandon();
         repeat (40) @(posedge core_clk);
         check_end(ERR_START, 32'h0, 0);
-        lanes = '{1'b1, 1'b1, 1'b1, 1'b1};
-        pulse_reset(lanes, 1'b0, 1'b0);
+        read_expect(ADDR_LANES, LANES_CUT);
+        apb_write(ADDR_CTRL, 32'h1);
+        read_expect(ADDR_ERROR, ERR_START | ERR_ARM);
+        read_expect(ADDR_STATUS, 32'h0, 32'hF);
+        recover_lanes();
         run_case("short_literal");
-        $display("  START error during HUNT, lanes reset, then a new pattern");
+        $display("  START error during HUNT: next arm refused, lanes reset, then a new pattern");
 
         check_missing_marker();
         run_case("short_literal");
         $display("  missing marker on every lane: lock lost, back at the second marker after it");
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker");
+        test_arm_checks();
+        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, refused arms");
     endtask
 
     task automatic test_long();
@@ -1796,7 +1834,7 @@ module pvd_tb;
         read_expect(ADDR_DESC + 12'(4 * 3), 32'h2345_6789);
         write_wt(1, 32'h7E81_C33C);
         read_expect(ADDR_WT + 12'h4, 32'h7E81_C33C);
-        apb_read(12'h024, value, 1'b1);
+        apb_read(12'h02C, value, 1'b1);
         if (apb_cycles != 2)
             fail($sformatf("unmapped read in test mode took %0d core_clk cycles, 2 expected", apb_cycles));
         apb_write(12'hA00, 32'hFFFF_FFFF, 1'b1);
@@ -1839,6 +1877,9 @@ module pvd_tb;
         read_expect(ADDR_FIFO_LEVEL, 32'h0);
         read_expect(ADDR_EB_HWM, 32'h0);
         read_expect(ADDR_CAUSE, 32'h0);
+        read_expect(ADDR_LANES, LANES_LOST);
+        apb_write(ADDR_LANES, LANES_LOST);
+        read_expect(ADDR_LANES, 32'h0);
 
         // read-write registers keep bits 8:0
         foreach (index[n]) begin
@@ -1923,7 +1964,7 @@ module pvd_tb;
         end
 
         // unmapped addresses: refused at once with pslverr, zero, nothing written
-        unmapped = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h3FC, 12'hA00, 12'hA04, 12'hC00, 12'hFFC};
+        unmapped = '{12'h02C, 12'h028, 12'h03C, 12'h100, 12'h3FC, 12'hA00, 12'hA04, 12'hC00, 12'hFFC};
         foreach (unmapped[n]) begin
             apb_read(unmapped[n], value, 1'b1);
             if (apb_cycles != 2)
@@ -1955,6 +1996,7 @@ module pvd_tb;
         read_expect(ADDR_ERROR, ERR_START);
         apb_write(ADDR_ERROR, ERR_START);
         read_expect(ADDR_ERROR, 32'h0);
+        after_start_error(start_slot >= 0);
 
         // ABORT mid-pattern: the pattern ends without an error
         load_case("workload");
@@ -2048,6 +2090,112 @@ module pvd_tb;
             $display("covered: every symbol on every pin through a bench-made stream; symbol_range skipped, built for depth %0d, design depth %0d",
                      case_wt_depth, depth);
         end
+    endtask
+
+    // The arm must be refused with ERROR bit 9 and LANES as given, leaving
+    // the block idle.
+    task automatic refused_arm(input logic [31:0] flags, input logic [31:0] mask = '1);
+        read_expect(ADDR_LANES, flags, mask);
+        apb_write(ADDR_CTRL, 32'h1);
+        read_expect(ADDR_ERROR, ERR_ARM);
+        read_expect(ADDR_STATUS, 32'h0, 32'h7);
+    endtask
+
+    // A strobe after a refused arm starts nothing, so the stream in the
+    // buffers never reaches the pins.
+    task automatic nothing_runs();
+        expect_pattern(0, 1'b0);
+        repeat (200) @(posedge core_clk);
+        strobe();
+        repeat (200) @(posedge core_clk);
+        if (got != 0)
+            fail($sformatf("%0d vectors after a refused arm", got));
+        read_expect(ADDR_ERROR, ERR_ARM);
+        read_expect(ADDR_STATUS, 32'h0, 32'h7);
+        apb_write(ADDR_ERROR, ERR_ALL);
+        src_abandon();
+    endtask
+
+    task automatic test_arm_checks();
+        bit lanes [4];
+        longint slot;
+        logic [31:0] status;
+        // lock lost on lane 2 while a stream waits in the buffers
+        load_case("workload");
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
+        src_launch(case_words);
+        wait (start_slot >= 0);
+        slot = (lane_slot[2] / MARKER_GAP + 1) * MARKER_GAP;
+        corrupt_slot[2] = slot;
+        wait_all_slots(slot + 20);
+        apb_read(ADDR_STATUS, status);
+        if (status[6] !== 1'b0)
+            fail($sformatf("lane 2 still locked after a bad marker, STATUS %08h", status));
+        wait_all_slots(slot + 2 * MARKER_GAP + 20);
+        corrupt_slot[2] = -1;
+        wait_lock();
+        refused_arm(32'h004);
+        nothing_runs();
+        recover_lanes();
+        run_case("short_literal");
+        $display("  lock lost on lane 2 with a stream waiting: arm refused, no vector, clean after a lane reset");
+
+        // START sent before lane 1 has locked; a clear in between does not take
+        load_case("short_literal");
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
+        while ((lane_slot[0] % MARKER_GAP) < 60 || (lane_slot[0] % MARKER_GAP) > 100)
+            @(posedge lane_clk[0]);
+        lanes = '{1'b0, 1'b1, 1'b0, 1'b0};
+        pulse_reset(lanes, 1'b0, 1'b0);
+        apb_write(ADDR_LANES, LANES_LOST);
+        read_expect(ADDR_LANES, 32'h002);
+        src_launch(case_words);
+        wait (start_slot >= 0);
+        wait_all_slots(start_slot + 10);
+        apb_read(ADDR_STATUS, status);
+        if (status[7:4] !== 4'b1101)
+            fail($sformatf("lane 1 should be unlocked when the START is sent, STATUS %08h", status));
+        wait_lock();
+        refused_arm(32'h002);
+        nothing_runs();
+        recover_lanes();
+        run_case("short_literal");
+        $display("  START sent before lane 1 locked: arm refused, no vector, clean after a lane reset");
+
+        // lane 3 stopped, so the deskew hunts; re-arm, then abort during HUNT.
+        // A few words only, since the deskew pops nothing from the other lanes.
+        load_case("short_literal");
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        expect_pattern(0, 1'b0);
+        @(negedge lane_clk[3]);
+        lane_clk_on[3] = 1'b0;
+        arm_and_launch(case_words);
+        src_limit = 8;
+        wait (start_slot >= 0);
+        repeat (60) @(posedge core_clk);
+        read_expect(ADDR_STATUS, 32'h101, 32'h10F);
+        apb_write(ADDR_CTRL, 32'h1);
+        read_expect(ADDR_ERROR, ERR_ARM);
+        read_expect(ADDR_STATUS, 32'h101, 32'h10F);
+        apb_write(ADDR_ERROR, ERR_ARM);
+        apb_write(ADDR_CTRL, 32'h2);
+        read_expect(ADDR_LANES, LANES_CUT);
+        read_expect(ADDR_ERROR, 32'h0);
+        @(negedge lane_clk[3]);
+        lane_clk_on[3] = 1'b1;
+        src_abandon();
+        repeat (100) @(posedge core_clk);
+        refused_arm(LANES_CUT, LANES_CUT);
+        src_launch(case_words);
+        nothing_runs();
+        recover_lanes();
+        run_case("short_literal");
+        $display("  abort during HUNT: re-arm refused while hunting, next arm refused, clean after a lane reset");
+        $display("covered: arm refused after a lost lock with a waiting stream, a START before lock, a re-arm during HUNT and an abort during HUNT; LANES clear ignored while a lane is unlocked");
     endtask
 
     task automatic test_literal_runs();

@@ -77,9 +77,11 @@ module tb_regs_expander;
     logic            abort;
     logic [8:0]      prefill;
     logic [8:0]      hold_level;
-    logic [8:0]      error_clear;
+    logic [9:0]      error_clear;
+    logic [4:0]      lanes_clear;
     logic [9:0]      status;
-    logic [8:0]      error_bits;
+    logic [9:0]      error_bits;
+    logic [4:0]      lane_flags;
     logic [3:0]      error_cause;
     logic            desc_cs;
     logic            desc_we;
@@ -137,9 +139,11 @@ module tb_regs_expander;
         .prefill     (prefill),
         .hold_level  (hold_level),
         .error_clear (error_clear),
+        .lanes_clear (lanes_clear),
         .status      (status),
         .error_bits  (error_bits),
         .error_cause (error_cause),
+        .lane_flags  (lane_flags),
         .fifo_level  (fifo_level),
         .eb_hwm      (eb_hwm),
         .desc_cs     (desc_cs),
@@ -176,6 +180,7 @@ module tb_regs_expander;
         .prefill          (prefill),
         .hold_level       (hold_level),
         .error_clear      (error_clear),
+        .lanes_clear      (lanes_clear),
         .fifo_level       (fifo_level),
         .eb_level         (eb_level),
         .lane_locked      (lane_locked),
@@ -201,7 +206,8 @@ module tb_regs_expander;
         .stream_hold      (stream_hold),
         .status           (status),
         .error_bits       (error_bits),
-        .error_cause      (error_cause)
+        .error_cause      (error_cause),
+        .lane_flags       (lane_flags)
     );
 
     // loop engine stand-in: plays a list of streamed and replayed lines
@@ -346,7 +352,7 @@ module tb_regs_expander;
         if (desc_cs && desc_we) begin
             log_desc_writes <= log_desc_writes + 1;
         end
-        if (arm || abort || (error_clear != 9'd0)) begin
+        if (arm || abort || (error_clear != 10'd0) || (lanes_clear != 5'd0)) begin
             log_pulses <= log_pulses + 1;
         end
     end
@@ -452,7 +458,7 @@ module tb_regs_expander;
     endtask
 
     // register map
-    logic [11:0] unmapped_addr [7] = '{12'h024, 12'h028, 12'h3FC, 12'h200, 12'hA00, 12'hC00, 12'hFFC};
+    logic [11:0] unmapped_addr [7] = '{12'h02C, 12'h028, 12'h3FC, 12'h200, 12'hA00, 12'hC00, 12'hFFC};
 
     task automatic test_registers();
         logic [31:0] data;
@@ -489,6 +495,7 @@ module tb_regs_expander;
         fifo_level    = 9'd0;
         apb_expect(12'h00C, 32'd0, "ERROR after reset");
         apb_expect(12'h020, 32'd0, "CAUSE after reset");
+        apb_expect(12'h024, 32'h0000_000F, "LANES after reset");
 
         // unmapped words answer pslverr, read zero and write nothing
         foreach (unmapped_addr[index]) begin
@@ -508,6 +515,9 @@ module tb_regs_expander;
         apb_expect(12'h010, 32'h0000_0005, "PREFILL after unmapped writes");
         apb_expect(12'h00C, 32'd0, "ERROR after unmapped writes");
         apb_expect(12'h008, 32'd0, "STATUS after unmapped writes");
+
+        // locked lanes from here on, as every pattern needs
+        lane_locked = 4'hF;
     endtask
 
     // descriptor table
@@ -730,6 +740,8 @@ module tb_regs_expander;
         deskew_started = 1'b0;
         engine_primed  = 1'b0;
         fifo_level     = 9'd0;
+        core_cycles(2);
+        apb_write(12'h024, 32'h0000_001F);
         apb_write(12'h004, 32'd1);
         apb_expect(12'h008, {24'd0, lane_locked, 4'h1}, "STATUS armed");
     endtask
@@ -783,7 +795,7 @@ module tb_regs_expander;
         played[count++] = vectors[4];
         played[count++] = vectors[5];
         prime();
-        apb_expect(12'h008, 32'h0000_0003, "STATUS primed");
+        apb_expect(12'h008, 32'h0000_00F3, "STATUS primed");
 
         // strobe sampled at edge t: pins from t+4
         @(negedge core_clk);
@@ -803,7 +815,7 @@ module tb_regs_expander;
         end
         @(negedge core_clk);
         `CHECK(!vec_strobe && pin_out == {32{8'h08}}, ("pins after the last vector"));
-        apb_expect(12'h008, 32'h0000_0008, "STATUS done");
+        apb_expect(12'h008, 32'h0000_00F8, "STATUS done");
         apb_expect(12'h00C, 32'd0, "ERROR after a clean pattern");
     endtask
 
@@ -834,7 +846,7 @@ module tb_regs_expander;
                 @(negedge core_clk);
             end
             apb_expect(12'h00C, 32'h0000_0001, "ERROR START");
-            apb_expect(12'h008, 32'd0, "STATUS after a start error");
+            apb_expect(12'h008, 32'h0000_00F0, "STATUS after a start error");
             apb_write(12'h00C, 32'h0000_0001);
             apb_expect(12'h00C, 32'd0, "ERROR cleared");
         end
@@ -935,7 +947,7 @@ module tb_regs_expander;
                 apb_expect(12'h020, 32'd0, "CAUSE cleared");
             end
         end
-        lane_locked = 4'h0;
+        lane_locked = 4'hF;
     endtask
 
     // the first pattern cause stays until ERROR bit 7 is cleared
@@ -985,7 +997,7 @@ module tb_regs_expander;
             @(negedge core_clk);
             `CHECK(vec_strobe && pin_out === expand(op_vector[index]), ("out of range vector %0d", index));
         end
-        apb_expect(12'h008, 32'h0000_0004, "STATUS running with symbol errors");
+        apb_expect(12'h008, 32'h0000_00F4, "STATUS running with symbol errors");
         apb_expect(12'h00C, 32'h0000_0100, "ERROR SYMBOL");
 
         // re-arm while running
@@ -993,7 +1005,7 @@ module tb_regs_expander;
         apb_write(12'h004, 32'd1);
         `CHECK(flush_count == flushes + 1, ("flush on a re-arm"));
         `CHECK(!vec_strobe, ("strobe after a re-arm"));
-        apb_expect(12'h008, 32'h0000_0003, "STATUS armed again");
+        apb_expect(12'h008, 32'h0000_00F3, "STATUS armed again");
 
         // abort while running
         op_count = 0;
@@ -1007,8 +1019,107 @@ module tb_regs_expander;
         stops = stop_count;
         apb_write(12'h004, 32'd2);
         `CHECK(stop_count == stops + 1 && !vec_strobe && pin_out == {32{8'h08}}, ("abort"));
-        apb_expect(12'h008, 32'd0, "STATUS after abort");
+        apb_expect(12'h008, 32'h0000_00F0, "STATUS after abort");
         apb_write(12'h00C, 32'h0000_01FF);
+    endtask
+
+    // arm refused on lane flags, an unlocked lane, a cut HUNT or a HUNT
+    task automatic refused_arm(input string name);
+        int flushes;
+        logic [31:0] status_before;
+        apb_read(12'h008, status_before);
+        flushes = flush_count;
+        apb_write(12'h004, 32'd1);
+        `CHECK(flush_count == flushes, ("flush on a refused arm, %s", name));
+        apb_expect(12'h00C, 32'h0000_0200, $sformatf("ERROR ARM, %s", name));
+        apb_expect(12'h008, status_before, $sformatf("STATUS kept by a refused arm, %s", name));
+        apb_write(12'h00C, 32'h0000_0200);
+        apb_expect(12'h00C, 32'd0, $sformatf("ERROR ARM cleared, %s", name));
+    endtask
+
+    task automatic test_arm_checks();
+        int flushes;
+        lane_locked = 4'hF;
+        core_cycles(2);
+        apb_write(12'h024, 32'h0000_001F);
+        apb_expect(12'h024, 32'd0, "LANES cleared");
+
+        // one cycle of lost lock, or of buffer reset, on each lane while idle
+        for (int lane = 0; lane < 4; lane++) begin
+            @(negedge core_clk);
+            if (lane % 2 == 0) begin
+                lane_locked[lane] = 1'b0;
+            end else begin
+                eb_partner_reset[lane] = 1'b1;
+            end
+            @(negedge core_clk);
+            lane_locked      = 4'hF;
+            eb_partner_reset = 4'h0;
+            apb_expect(12'h024, 32'(1 << lane), $sformatf("LANES after an event on lane %0d", lane));
+            apb_expect(12'h00C, 32'd0, "no ERROR bit outside a pattern");
+            refused_arm($sformatf("lane %0d flag", lane));
+            apb_write(12'h024, 32'(1 << lane));
+            apb_expect(12'h024, 32'd0, $sformatf("LANES lane %0d cleared", lane));
+        end
+
+        // a clear does not take while the lane is unlocked
+        lane_locked = 4'b1011;
+        core_cycles(2);
+        apb_write(12'h024, 32'h0000_001F);
+        apb_expect(12'h024, 32'h0000_0004, "LANES cleared while lane 2 is unlocked");
+        refused_arm("lane 2 unlocked");
+        lane_locked = 4'hF;
+        core_cycles(2);
+        apb_expect(12'h024, 32'h0000_0004, "LANES after lane 2 locks again");
+        apb_write(12'h024, 32'h0000_0004);
+        apb_expect(12'h024, 32'd0, "LANES cleared after lane 2 locks");
+
+        // lock falling in the very cycle of the arm
+        flushes = flush_count;
+        fork
+            apb_write(12'h004, 32'd1);
+            begin
+                @(posedge arm);
+                #1;
+                lane_locked[1] = 1'b0;
+            end
+        join
+        core_cycles(2);
+        lane_locked = 4'hF;
+        `CHECK(flush_count == flushes, ("flush on an arm in the cycle lock fell"));
+        apb_expect(12'h00C, 32'h0000_0200, "ERROR ARM with lock falling at the arm");
+        apb_write(12'h00C, 32'h0000_0200);
+        apb_write(12'h024, 32'h0000_001F);
+
+        // re-arm while hunting, then an abort during HUNT
+        arm_pattern();
+        deskew_hunting = 1'b1;
+        refused_arm("re-arm during HUNT");
+        apb_write(12'h004, 32'd2);
+        deskew_hunting = 1'b0;
+        apb_expect(12'h024, 32'h0000_0010, "LANES CUT after an abort during HUNT");
+        apb_expect(12'h00C, 32'd0, "no ERROR bit from an abort");
+        refused_arm("CUT");
+        apb_write(12'h024, 32'h0000_0010);
+        apb_expect(12'h024, 32'd0, "LANES CUT cleared");
+
+        // an abort after HUNT leaves no CUT
+        arm_pattern();
+        apb_write(12'h004, 32'd2);
+        apb_expect(12'h024, 32'd0, "no CUT from an abort after HUNT");
+
+        // a START error during HUNT cuts too
+        arm_pattern();
+        deskew_hunting = 1'b1;
+        strobe();
+        @(negedge core_clk);
+        deskew_hunting = 1'b0;
+        apb_expect(12'h00C, 32'h0000_0001, "ERROR START during HUNT");
+        apb_expect(12'h024, 32'h0000_0010, "LANES CUT after a START error during HUNT");
+        apb_write(12'h00C, 32'h0000_03FF);
+        apb_write(12'h024, 32'h0000_001F);
+        arm_pattern();
+        apb_write(12'h004, 32'd2);
     endtask
 
     task automatic test_stream_hold();
@@ -1197,6 +1308,7 @@ module tb_regs_expander;
         test_errors();
         test_cause();
         test_symbols_and_abort();
+        test_arm_checks();
         test_stream_hold();
         test_core_held();
         test_resets();
