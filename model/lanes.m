@@ -19,9 +19,10 @@ const
   ABORTS: 1;
 
   -- rules under test
-  SOURCE_WAITS_FOR_LOCK: true;
-  ABORT_ONLY_AFTER_START: true;
-  FLAG_OUTSIDE_PATTERN: true;
+  ARM_CHECK: true;
+  SOURCE_WAITS_FOR_LOCK: false;
+  ABORT_ONLY_AFTER_START: false;
+  FLAG_OUTSIDE_PATTERN: false;
   OVERFLOW_TOGGLE: false;
   STRICT_ORDER: false;
   BROKEN_HUNT: false;
@@ -36,6 +37,7 @@ type
   count_t: 0..MAXLENGTH;
   tag_t: 0..2;
   kind_t: enum { IDLE, ALIGN, START, DATA, BAD };
+  drops_t: 0..3;
 
   word_t: record
     tag: tag_t;
@@ -63,7 +65,7 @@ type
     write_pointer: pointer_t;
     read_sync: pointer_t;
     store: array [0..DEPTH-1] of word_t;
-    overflow: boolean;
+    drops: drops_t;
   end;
 
   core_side_t: record
@@ -71,7 +73,8 @@ type
     write_sync: pointer_t;
     partner_reset: boolean;
     locked: boolean;
-    overflow_seen: boolean;
+    lost: boolean;
+    drops_seen: drops_t;
   end;
 
   flag_queue_t: record
@@ -103,6 +106,8 @@ var
   strobed: boolean;
   stream_error: boolean;
   finished: boolean;
+  cut: boolean;
+  cleared: boolean;
 
   -- checker
   expected: count_t;
@@ -173,7 +178,7 @@ begin
       if i < reset_queue[l].count & reset_queue[l].value[i] then return true; endif;
     endfor;
     if core[l].partner_reset then return true; endif;
-    if lane[l].overflow != core[l].overflow_seen then return true; endif;
+    if lane[l].drops != core[l].drops_seen then return true; endif;
   endfor;
   return false;
 end;
@@ -200,6 +205,8 @@ begin
   undefine lost;
   undefine faults_left;
   undefine aborts_left;
+  undefine cut;
+  undefine cleared;
 end;
 
 procedure RaiseError();
@@ -286,10 +293,11 @@ begin
   return true;
 end;
 
+-- software clears LANES and only then lets the source send its first START
 function MayStart(): boolean;
 begin
   return !source_active & source_stream < 2
-         & (source_stream > 0 | !SOURCE_WAITS_FOR_LOCK | AllLocked());
+         & (source_stream > 0 | cleared & (!SOURCE_WAITS_FOR_LOCK | AllLocked()));
 end;
 
 ruleset bad_lane: 0..LANES do
@@ -345,10 +353,11 @@ var p: pointer_t;
 begin
   if LaneLevel(l) >= DEPTH then
     Lose(w);
+    -- a 2-bit Gray count of dropped words, or a toggle
     if OVERFLOW_TOGGLE then
-      lane[l].overflow := !lane[l].overflow;
+      lane[l].drops := (lane[l].drops + 1) % 2;
     else
-      lane[l].overflow := true;
+      lane[l].drops := (lane[l].drops + 1) % 4;
     endif;
   else
     p := lane[l].write_pointer;
@@ -471,15 +480,19 @@ ruleset l: lane_t do
       error "lock change that the core did not expect";
     endif;
     core[l].locked := v;
-    if !v then StreamEvent(); endif;
+    if !v then
+      core[l].lost := true;
+      StreamEvent();
+    endif;
   end;
 
-  -- overflow flag to the core, sampled
+  -- drop count to the core, sampled
   rule "overflow sample"
-    !finished & lane[l].overflow != core[l].overflow_seen
+    !finished & lane[l].drops != core[l].drops_seen
   ==>
   begin
-    core[l].overflow_seen := lane[l].overflow;
+    core[l].drops_seen := lane[l].drops;
+    core[l].lost := true;
     StreamEvent();
   end;
 
@@ -523,6 +536,7 @@ ruleset l: lane_t do
     if v then
       core[l].read_pointer := 0;
       core[l].write_sync := 0;
+      core[l].lost := true;
       StreamEvent();
     endif;
   end;
@@ -542,7 +556,10 @@ begin
   pattern := pattern + 1;
   undefine expected;
   bad := false;
-  if pattern = 2 then Finish(); endif;
+  if pattern = 2 then
+    cover "second pattern completes" true;
+    Finish();
+  endif;
 end;
 
 procedure StreamWord();
@@ -624,16 +641,34 @@ begin
 end;
 
 -- software and run control
+-- A clear of LANES takes only for a lane that the core sees locked.
+rule "clear lanes"
+  !finished & !cleared
+==>
+begin
+  for l: lane_t do
+    if core[l].locked then core[l].lost := false; endif;
+  endfor;
+  cut := false;
+  cleared := true;
+end;
+
 rule "arm"
   !finished & !armed & pattern < 2
 ==>
 begin
-  armed := true;
-  deskew := HUNT;
-  started := false;
-  strobed := false;
-  expected := 0;
-  bad := false;
+  if ARM_CHECK
+     & (cut | deskew = HUNT | exists l: lane_t do core[l].lost | !core[l].locked endexists) then
+    -- refused, with ERROR bit 9
+    RaiseError();
+  else
+    armed := true;
+    deskew := HUNT;
+    started := false;
+    strobed := false;
+    expected := 0;
+    bad := false;
+  endif;
 end;
 
 rule "strobe"
@@ -650,6 +685,7 @@ rule "abort"
 begin
   aborts_left := aborts_left - 1;
   armed := false;
+  if deskew = HUNT then cut := true; endif;
   deskew := STOP;
   pattern := pattern + 1;
   undefine expected;
@@ -680,12 +716,13 @@ begin
     lane[l].write_pointer := 0;
     lane[l].read_sync := 0;
     undefine lane[l].store;
-    lane[l].overflow := false;
+    lane[l].drops := 0;
     core[l].read_pointer := 0;
     core[l].write_sync := 0;
     core[l].partner_reset := false;
     core[l].locked := false;
-    core[l].overflow_seen := false;
+    core[l].lost := true;
+    core[l].drops_seen := 0;
     lock_queue[l].count := 0;
     undefine lock_queue[l].value;
     reset_queue[l].count := 0;
@@ -698,6 +735,8 @@ begin
   strobed := false;
   stream_error := false;
   finished := false;
+  cut := false;
+  cleared := false;
   undefine expected;
   bad := false;
   for s: stream_t do lost[s] := false; endfor;

@@ -6,8 +6,8 @@
 // the faulting group instead: the engine stops issuing and the vectors
 // already issued drain to the pins. An arm is refused while the lanes may
 // hold a stream that does not start at its own START on every lane: a lane
-// unlocked or reset since software last cleared its flag, or a pattern cut
-// while the deskew was hunting.
+// unlocked, reset or overflowed since software last cleared its flag, or a
+// pattern cut while the deskew was hunting.
 module pvd_run_control (
     input  logic            clk,
     input  logic            rst_n,
@@ -74,7 +74,8 @@ module pvd_run_control (
 
     // lane flags and the arm check
     // A lane's flag is set in every cycle in which the lane is unlocked or
-    // its buffer is reset, so a clear only takes while the lane is locked.
+    // its buffer is reset or drops a word, so a clear only takes while the
+    // lane is locked.
     logic [3:0] lost_q;
     logic       cut_q;
     logic       arm_refused;
@@ -89,7 +90,7 @@ module pvd_run_control (
             lost_q <= 4'hF;
             cut_q  <= 1'b0;
         end else begin
-            lost_q <= (lost_q & ~lanes_clear[3:0]) | ~lane_locked | eb_partner_reset;
+            lost_q <= (lost_q & ~lanes_clear[3:0]) | ~lane_locked | eb_partner_reset | eb_overflow;
             cut_q  <= (cut_q && !lanes_clear[4]) || (stop && deskew_hunting);
         end
     end

@@ -1724,6 +1724,7 @@ module pvd_tb;
         // the source goes on, so lanes 0, 1 and 3 overflow between patterns; the next pattern must not see it
         repeat (400) @(posedge lane_clk[0]);
         src_abandon();
+        read_expect(ADDR_LANES, LANES_LOST);
         clean_short_pattern();
 
         // underrun: the source stops mid-pattern

@@ -1044,17 +1044,20 @@ module tb_regs_expander;
         apb_write(12'h024, 32'h0000_001F);
         apb_expect(12'h024, 32'd0, "LANES cleared");
 
-        // one cycle of lost lock, or of buffer reset, on each lane while idle
-        for (int lane = 0; lane < 4; lane++) begin
+        // one cycle of lost lock, buffer reset or overflow on each lane while idle
+        for (int step = 0; step < 8; step++) begin
+            int lane;
+            lane = step % 4;
             @(negedge core_clk);
-            if (lane % 2 == 0) begin
-                lane_locked[lane] = 1'b0;
-            end else begin
-                eb_partner_reset[lane] = 1'b1;
-            end
+            case ((step + step / 4) % 3)
+                0: lane_locked[lane] = 1'b0;
+                1: eb_partner_reset[lane] = 1'b1;
+                default: eb_overflow[lane] = 1'b1;
+            endcase
             @(negedge core_clk);
             lane_locked      = 4'hF;
             eb_partner_reset = 4'h0;
+            eb_overflow      = 4'h0;
             apb_expect(12'h024, 32'(1 << lane), $sformatf("LANES after an event on lane %0d", lane));
             apb_expect(12'h00C, 32'd0, "no ERROR bit outside a pattern");
             refused_arm($sformatf("lane %0d flag", lane));
