@@ -7,7 +7,7 @@ severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named as in the testbench (``+test=NAME``), and cases as in
 ``tests/cases``. The status column gives the result of the covering test on the design at
 commit 25bd822 (``signoff run --only lock,design,bench``, all 19 items
-passing).
+passing), except where a row names its own commit.
 
 .. list-table::
    :header-rows: 1
@@ -172,24 +172,41 @@ passing).
        model).
      - medium
      - A 2-bit Gray count of dropped words crosses instead.
-     - Lanes Murphi model; front-end unit bench
-     - fixed, model rerun not done
+     - Lanes Murphi model with two overruns on lane 1 and a four-word first
+       pattern (``make model-findings``, r7_count and r7_toggle); front-end
+       unit bench
+     - fixed. The count passes (2,308,600 states) and the toggle still fails
+       ("lanes popped apart with no error"), commit dd5f3b7
    * - R8
      - A lost lock or a lane reset between patterns, while the next pattern
        waits parked in the buffers, leaves a spliced stream that runs with no
-       error (lanes Murphi model).
+       error (lanes Murphi model). With the check below, the model found the
+       same for a word dropped by an overrun between patterns.
      - medium
-     - None in hardware yet. The specification gives the software rule
-       (check the lock bits before arming, reset the lanes if one fell).
-     - none
-     - open
+     - A ``LANES`` flag per lane, set while the lane is unlocked, its buffer
+       is reset or drops a word, and cleared by a write of 1 only while the
+       lane is locked. An arm is refused with ``ERROR`` bit 9 while a flag is
+       set or a lane is unlocked.
+     - ``+test=errors`` (bad marker on lane 2 with a stream waiting);
+       register unit bench; lanes Murphi model (``make model``, and
+       r8_lock and r8_overflow of ``make model-findings`` without the check)
+     - fixed. No error in 3,039,429 states; without the check both
+       counterexamples come back, commit dd5f3b7
    * - R9
      - A START sent before every lane is locked, or an abort during HUNT,
        lets the next arm run the wrong pattern's stream (lanes Murphi model).
      - medium
-     - Software rules in the specification. No hardware check.
-     - none
-     - open
+     - The flags of R8 cover a START sent to an unlocked lane, because a
+       clear does not take while the lane is unlocked. A pattern that ends
+       while the deskew hunts sets ``LANES`` bit 4 (CUT), and an arm is
+       refused while CUT is set or the deskew hunts. Software clears
+       ``LANES`` after lock and before the next START.
+     - ``+test=errors`` (START before lane 1 locks, re-arm and abort during
+       HUNT, START error during HUNT); register unit bench; lanes Murphi
+       model (r9_start and r9_abort of ``make model-findings`` without the
+       check)
+     - fixed. No error with the check; without it both counterexamples
+       come back, commit dd5f3b7
    * - R10
      - Eight loop-begins on one line followed by one on the next line is
        rejected, because a descriptor fetch takes two cycles from request to
@@ -210,3 +227,17 @@ passing).
        followed by one (R10), but not every such run of lines.
      - Random nests against the engine, outside the bench
      - open
+   * - R12
+     - The APB table readback runs from ``u_regs/command_addr_q`` through
+       the 32 slices' read muxes into ``u_regs/core_rdata_q`` in one core
+       cycle and crosses the die twice, with routed hops of 1.1 to 1.5 ns.
+       Setup failed by -1.55 ns on 197 endpoints at ss_100C_1v60 (run
+       signoff-2).
+     - high
+     - A read register per group of eight slices in the expander, taken
+       into ``core_rdata_q`` one cycle later, so a table read takes the wait
+       state of a descriptor read. No timing exception. 128 flops; the first
+       synthesis grew from 38,974 to 39,470 logic cells.
+     - ``+test=apb`` and the register unit bench read every table word in a
+       random order, back to back
+     - bench passes; not yet placed or routed

@@ -112,6 +112,7 @@ address      name          type  content
 0x018        FIFO_LEVEL    RO    bits 8:0, stream FIFO words including the window
 0x01C        EB_HWM        RO    lane N high-water mark in bits 8N+5:8N; cleared at arm
 0x020        CAUSE         RO    bits 3:0, cause of the first pattern error; cleared with ERROR bit 7
+0x024        LANES         W1C   lane flags that refuse an arm, see below; bits 3:0 read 1 after reset
 0x400-0x7FC  DESC[n]       RW    descriptor n at 0x400 + 4n
 0x800-0x9FC  WT            RW    pin p, entries 4k to 4k+3 at 0x800 + 16p + 4k; entry 4k+j in bits 8j+7:8j
 ===========  ============  ====  =======================================================
@@ -144,9 +145,28 @@ bit   name        set by
 6     MARKER      ALIGN tags did not pop together
 7     PATTERN     a token or shape error; CAUSE gives which
 8     SYMBOL      a symbol at or above ``WT_DEPTH`` reached a pin
+9     ARM         an arm was refused (see LANES)
 ====  ==========  ===============================================
 
-Bits 0 to 7 end the pattern. Bit 8 does not.
+Bits 0 to 7 end the pattern. Bits 8 and 9 do not. Bit 9 is set at any time,
+the others only from arm to the end of a pattern.
+
+LANES, each bit sticky until written with 1:
+
+====  ======  ===================================================================
+bit   name    set by
+====  ======  ===================================================================
+3:0   LOST    lane N (bit N) unlocked, its buffer reset from either side, or a
+              word dropped by its buffer, at any time since the bit was last
+              cleared
+4     CUT     a pattern ended by ABORT or an error while the deskew was hunting
+====  ======  ===================================================================
+
+A LOST bit is set again in every cycle in which its lane is unlocked, so a
+write of 1 clears it only while the lane is locked. An arm is refused while
+any LANES bit is set, any lane is unlocked or the deskew is hunting (STATUS
+bit 8). A refused arm sets ERROR bit 9 and changes nothing else: no flush,
+and a pattern that was armed or running goes on.
 
 CAUSE:
 
@@ -186,7 +206,8 @@ FIFO write and read on one cycle                        a word written at edge t
                                                        counts it from edge t+1
 cache write and replay read                             never on one cycle: the engine either streams (writes) or
                                                        replays (reads) in a cycle
-ARM while a pattern runs                                the pattern is aborted and the block re-armed
+ARM while a pattern runs                                the pattern is aborted and the block re-armed, unless refused
+ARM while the deskew hunts                              refused, ERROR bit 9; the armed pattern goes on hunting
 ABORT and an error on one edge                          the error bit is set and the pattern ends
 APB access during a reset of either bridge side         ``pslverr``, nothing written
 APB access in the first pclk cycle after presetn ends   ``pslverr`` until the core side has left reset and reported

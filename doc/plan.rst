@@ -35,7 +35,7 @@ unit                       clock         function
 ``pvd_token_decoder``      core_clk      token groups, repeat, loop token checks, vector issue
 ``pvd_loop_engine``        core_clk      8-level stack, descriptor table SRAM, next-line decision
 ``pvd_vector_cache``       core_clk      512 x 128 in four 512x32 SRAMs, capture and bypass
-``pvd_format_expander``    core_clk      32 ``pvd_waveform_table`` slices and the east register
+``pvd_format_expander``    core_clk      32 ``pvd_waveform_table`` slices, table read registers, east register
 ``pvd_run_control``        core_clk      arm, start on the sync strobe, end, sticky errors
 ``pvd_apb_regs``           pclk / core   APB slave, bridge to the core clock, registers
 =========================  ============  ===================================================
@@ -124,15 +124,33 @@ After an abort, the words of the old stream still in the buffers are
 discarded by the next HUNT, so the next pattern always begins at its own
 START and never inside the old stream.
 
-Software keeps three rules that the hardware does not check. The source
-sends a pattern's START only when ``STATUS`` shows all four lanes locked,
-because a START that arrives at an unlocked lane is dropped and the deskew
-would then hunt on to the next pattern's START. An abort is issued only
-after ``STATUS.HUNTING`` has fallen, or the lanes are reset and the source
-restarted, because an abort during HUNT leaves the old START at the heads
-and the next arm would take it. A lost lock or a lane reset between patterns
-is not an error (only a pattern counts them), so software checks the lock
-bits before it arms and resets the lanes if any fell.
+Arm check
+~~~~~~~~~
+
+The HUNT can only line the lanes up if every lane received the pattern's
+START and every word after it. Four things break that without any error
+inside a pattern. A START that arrives at an unlocked lane is dropped, so the
+deskew hunts on to the next pattern's START on that lane alone. A lost lock,
+a lane reset or a buffer overflow between patterns drops words of a stream
+that is already waiting in the buffers. An abort (or a START error) during
+HUNT leaves the old START at the heads, and the next arm would take it.
+
+The run control therefore keeps a flag per lane in ``LANES``. It is set in
+every cycle in which the lane is unlocked, its buffer is reset or its buffer
+drops a word, and cleared by writing 1 to it, which takes only while the
+lane is locked. A pattern that ends while the deskew hunts sets the ``CUT``
+flag. An arm is refused while any of these flags is set, any lane is
+unlocked or the deskew hunts. The refused arm sets ``ERROR`` bit 9 and does nothing else, so no
+stream is flushed and no pattern can start from it.
+
+Software clears ``LANES`` once all four lanes are locked and before the
+source sends the next pattern's START. A flag cleared after a START has
+been sent no longer covers that pattern. After a refused arm, software
+resets the lanes and stops the source, waits for lock, clears ``LANES`` and
+restarts the source. For example, a START sent while lane 1 still hunts for
+lock leaves lane 1's flag set, even if software writes the clear in between,
+so the arm that follows is refused instead of running lane 1 a pattern
+behind the others.
 
 Depth of the elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +338,8 @@ once, and a replayed or repeated vector joins at E3. From E3 to the pins the
 pipeline is the same for every vector, so the latency is identical for
 streamed and replayed vectors.
 
-A pattern is armed over APB (``CTRL.ARM``). The block is primed when the
+A pattern is armed over APB (``CTRL.ARM``), unless the arm check refuses
+it (section Arm check). The block is primed when the
 deskew has found START, the first vector waits in E2 with its leading pushes
 ready, and the FIFO level is at least ``PREFILL`` (default 64 words). These
 conditions are registered, so the primed flag seen at an edge reflects the
