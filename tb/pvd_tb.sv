@@ -2121,12 +2121,14 @@ module pvd_tb;
         bit lanes [4];
         longint slot;
         logic [31:0] status;
-        // lock lost on lane 2 while a stream waits in the buffers
+        // lock lost on lane 2 while a stream waits in the buffers. Nothing
+        // pops the buffers before the arm, so the source sends 16 words only.
         load_case("workload");
         prepare_pattern(case_words, case_vectors, 1'b0);
         wait_lock();
         apb_write(ADDR_LANES, LANES_LOST);
         src_launch(case_words);
+        src_limit = 16;
         wait (start_slot >= 0);
         slot = (lane_slot[2] / MARKER_GAP + 1) * MARKER_GAP;
         corrupt_slot[2] = slot;
@@ -2155,6 +2157,7 @@ module pvd_tb;
         apb_write(ADDR_LANES, LANES_LOST);
         read_expect(ADDR_LANES, 32'h002);
         src_launch(case_words);
+        src_limit = 16;
         wait (start_slot >= 0);
         wait_all_slots(start_slot + 10);
         apb_read(ADDR_STATUS, status);
