@@ -236,8 +236,9 @@ passing), except where a row names its own commit.
      - high
      - A read register per group of eight slices in the expander, taken
        into ``core_rdata_q`` one cycle later, so a table read takes the wait
-       state of a descriptor read. No timing exception. 128 flops; the first
-       synthesis grew from 38,974 to 39,470 logic cells.
+       state of a descriptor read. No timing exception. 128 flops, and the
+       expander grew from 5,866 to 6,635 logic cells (``make synth`` at
+       commit 8acd23a, 39,470 in all against 38,974).
      - ``+test=apb`` and the register unit bench read every table word in a
        random order, back to back
      - bench passes; not yet placed or routed
