@@ -22,10 +22,12 @@ module pvd_apb_regs (
     output logic            abort,
     output logic [8:0]      prefill,
     output logic [8:0]      hold_level,
-    output logic [8:0]      error_clear,
+    output logic [9:0]      error_clear,
+    output logic [4:0]      lanes_clear,
     input  logic [9:0]      status,
-    input  logic [8:0]      error_bits,
+    input  logic [9:0]      error_bits,
     input  logic [3:0]      error_cause,
+    input  logic [4:0]      lane_flags,
     input  logic [8:0]      fifo_level,
     input  logic [3:0][5:0] eb_hwm,
     output logic            desc_cs,
@@ -45,7 +47,7 @@ module pvd_apb_regs (
 
     // word address map
     function automatic logic is_register(input logic [9:0] word);
-        return (word <= 10'd8);
+        return (word <= 10'd9);
     endfunction
 
     function automatic logic is_descriptor(input logic [9:0] word);
@@ -233,7 +235,7 @@ module pvd_apb_regs (
     typedef enum logic [1:0] {
         CoreIdle     = 2'd0,
         CoreAccess   = 2'd1,
-        CoreDescWait = 2'd2
+        CoreReadWait = 2'd2
     } core_state_t;
 
     core_state_t core_state_q;
@@ -284,24 +286,25 @@ module pvd_apb_regs (
         case (command_addr_q[3:0])
             4'd0: register_rdata = IdValue;
             4'd2: register_rdata = {22'd0, status};
-            4'd3: register_rdata = {23'd0, error_bits};
+            4'd3: register_rdata = {22'd0, error_bits};
             4'd4: register_rdata = {23'd0, prefill};
             4'd5: register_rdata = {23'd0, hold_level};
             4'd6: register_rdata = {23'd0, fifo_level};
             4'd7: register_rdata = {2'd0, eb_hwm[3], 2'd0, eb_hwm[2], 2'd0, eb_hwm[1], 2'd0, eb_hwm[0]};
             4'd8: register_rdata = {28'd0, error_cause};
+            4'd9: register_rdata = {27'd0, lane_flags};
             default: register_rdata = 32'd0;
         endcase
     end
 
     // read data for the pclk side, held without reset like the request
+    // Descriptor and table words arrive one cycle after the access cycle,
+    // from the SRAM and from the expander's group registers.
     always_ff @(posedge clk) begin
         if (access_register) begin
             core_rdata_q <= register_rdata;
-        end else if (access_table) begin
-            core_rdata_q <= wt_rdata;
-        end else if (core_state_q == CoreDescWait) begin
-            core_rdata_q <= desc_rdata;
+        end else if (core_state_q == CoreReadWait) begin
+            core_rdata_q <= is_table(command_addr_q) ? wt_rdata : desc_rdata;
         end
     end
 
@@ -323,8 +326,8 @@ module pvd_apb_regs (
                     end
                 end
                 CoreAccess: begin
-                    if (access_descriptor && !command_write_q) begin
-                        core_state_q <= CoreDescWait;
+                    if ((access_descriptor || access_table) && !command_write_q) begin
+                        core_state_q <= CoreReadWait;
                     end else begin
                         core_ack_q   <= request_seen_q;
                         core_state_q <= CoreIdle;
@@ -341,19 +344,23 @@ module pvd_apb_regs (
     // control pulses and settings
     logic ctrl_write;
     logic error_write;
+    logic lanes_write;
 
     assign ctrl_write  = register_write && (command_addr_q[3:0] == 4'd1);
     assign error_write = register_write && (command_addr_q[3:0] == 4'd3);
+    assign lanes_write = register_write && (command_addr_q[3:0] == 4'd9);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arm         <= 1'b0;
             abort       <= 1'b0;
-            error_clear <= 9'd0;
+            error_clear <= 10'd0;
+            lanes_clear <= 5'd0;
         end else begin
             arm         <= ctrl_write && command_wdata_q[0];
             abort       <= ctrl_write && command_wdata_q[1];
-            error_clear <= error_write ? command_wdata_q[8:0] : 9'd0;
+            error_clear <= error_write ? command_wdata_q[9:0] : 10'd0;
+            lanes_clear <= lanes_write ? command_wdata_q[4:0] : 5'd0;
         end
     end
 
