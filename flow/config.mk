@@ -74,6 +74,9 @@ export PRE_CTS_TCL = $(PVD_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
+# Shift hold is repaired after the functional repair, in a session of its
+# own with the shift SDC (repair_modes.tcl).
+export PVD_SHIFT_SDC = $(PVD_ROOT)/constraints/shift.sdc
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
@@ -108,6 +111,7 @@ $(PVD_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(PVD_FLOW)/floo
 $(PVD_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
-$(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC)
+$(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_SHIFT_SDC) \
+  $(PVD_FLOW)/repair_modes.tcl $(PVD_FLOW)/repair_shift.tcl
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)

@@ -92,3 +92,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Shift hold, in a session of its own
+source $::env(PVD_FLOW)/repair_modes.tcl
