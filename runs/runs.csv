@@ -7,3 +7,4 @@ place-4,3_5_place_dp,-0.037,-0.05,0.115,-,not routed,2407603
 signoff-1,5_2_route (2 passes) and GDS,-1.324,-241.4,-5.346 (shift ss),945,37856,-
 cts-1,4_1_cts (tree trials on signoff-2's placement),-,-,-,-,not routed,-
 signoff-2,6_final and full sign-off (FAIL on stale pending rows; OPEN otherwise),-1.551,-50.37,-1.035 (shift ss),41,0,2476599
+hold-1,4_1_cts and 5_1_grt (shift hold repair; earlier placement),+0.083,0,-0.013 (shift ff),91,not routed,-
