@@ -172,7 +172,7 @@ passing), except where a row names its own commit.
        model).
      - medium
      - A 2-bit Gray count of dropped words crosses instead.
-     - Lanes Murphi model with two overruns on lane 1 and a four-word first
+     - Lanes Murphi model with two overruns (dropped by whichever lane is full) and a four-word first
        pattern (``make model-findings``, r7_count and r7_toggle); front-end
        unit bench
      - fixed. The count passes (2,308,600 states) and the toggle still fails
