@@ -68,9 +68,11 @@ export PRE_CTS_TCL = $(PVD_FLOW)/pre_cts.tcl
 # it. It did the same to the clock muxes' test inputs on the core_clk net,
 # with 22 delay buffers (run signoff-1: shift hold -5.35 ns), so those inputs
 # are taken off the net before the tree and driven after it by a branch of
-# their own (pre_cts.tcl, post_cts.tcl). Against the tree of run signoff-2
-# (-no_insertion_delay), core_clk skew at ss fell from 1.43 to 0.80 ns and
-# shift hold from -0.96 to +0.17 ns at ss (run cts-1, placement parasitics).
+# their own (pre_cts.tcl, post_cts.tcl).
+# core_clk has a trunk of its own from the pin to eight regions of sinks
+# (clock_trunk.tcl). pre_cts.tcl adds -clk_nets with the region nets and the
+# lane and APB nets to these arguments, and the tree builder builds only
+# below them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
@@ -108,6 +110,7 @@ $(PVD_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(PVD_FLOW)/floo
 $(PVD_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
-$(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC)
+$(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_FLOW)/clock_trunk.tcl \
+	$(PVD_FLOW)/clock_balance.tcl
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)

@@ -1,58 +1,8 @@
 # After the tree
 
-# SRAM clock pins onto the register tree (taken off in pre_cts.tcl)
-set block [ord::get_db_block]
-foreach entry $::pvd_sram_clocks {
-  lassign $entry sram_name pin registers
-  set sram [$block findInst $sram_name]
-  set iterm [$sram findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  if { !$found } {
-    set box [$sram getBBox]
-    set pin_x [$box xMin]
-    set pin_y [$box yMin]
-  }
-  set best ""
-  set best_distance 0
-  foreach name $registers {
-    set register [$block findInst $name]
-    if { $register == "NULL" } {
-      continue
-    }
-    lassign [$register getLocation] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $register
-      set best_distance $distance
-    }
-  }
-  if { $best == "" } {
-    utl::error FLW 946 "$sram_name/$pin: no register of its net is left"
-  }
-  set leaf [[$best findITerm CLK] getNet]
-  $iterm connect $leaf
-  utl::info FLW 947 "$sram_name/$pin on [$leaf getName] with [$best getName],\
-    [expr { $best_distance / 1000.0 }] um away"
-}
+# core_clk below the trunk
+source $::env(PVD_FLOW)/clock_balance.tcl
 
-# Root buffers at the core_clk pin
-# The tree builder puts its root buffers at the centre of the sinks, so the
-# pin's own driver charges the whole wire from the south edge. Beside the
-# pin, the first clkbuf_16 drives that wire instead, which took 0.65 ns off
-# the insertion delay at ss.
-set block [ord::get_db_block]
-set clock_port [$block findBTerm core_clk]
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-set root_y [expr { [$pin_box yMax] + 15000 }]
-foreach iterm [[$clock_port getNet] getITerms] {
-  set root [$iterm getInst]
-  if { [string match "*clkbuf*" [[$root getMaster] getName]] } {
-    utl::info FLW 941 "[$root getName] moved to the core_clk pin"
-    $root setLocation $root_x $root_y
-    set root_x [expr { $root_x + 8000 }]
-  }
-}
 source $::env(PVD_FLOW)/cell_padding.tcl
 detailed_placement
 

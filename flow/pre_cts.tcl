@@ -62,3 +62,6 @@ if { [llength $::pvd_test_clock_pins] != 5 } {
   utl::error FLW 932 "[llength $::pvd_test_clock_pins] clock mux test inputs found on core_clk, expected 5"
 }
 utl::info FLW 949 "[llength $::pvd_test_clock_pins] clock mux test inputs taken off the tree."
+
+# core_clk trunk
+source $::env(PVD_FLOW)/clock_trunk.tcl
