@@ -289,10 +289,15 @@ def main():
     for index, name in enumerate(north):
         pins.append(pin_tcl(name, "met2", met2_x(start + index * 2.76), die_h, vertical))
 
-    # South: core_clk in the middle, reset and strobe west of it, test and scan east
+    # South: core_clk under the gap between the lower cache macros, reset and
+    # strobe west of it, test and scan east
+    # The core_clk trunk runs from the pin up that gap to the hub between the
+    # cache rows (flow/clock_trunk.tcl). From the middle of the edge its route
+    # went round a cache macro, some 400 um more than the estimate counted
+    # (run cts-2).
     west_of_clock = ["core_rst_n", "sync_strobe"]
     east_of_clock = ["test_mode", "scan_en"] + bus("scan_in", 8) + bus("scan_out", 8)
-    middle_x = x0 + core_w / 2
+    middle_x = x0 + cache_x + cache_w + CHANNEL / 2
     pins.append(pin_tcl("core_clk", "met2", met2_x(middle_x), 0.0, vertical))
     for index, name in enumerate(reversed(west_of_clock)):
         pins.append(pin_tcl(name, "met2", met2_x(middle_x - 5.52 * (index + 1)), 0.0, vertical))
