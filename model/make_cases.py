@@ -426,6 +426,55 @@ def dr3_loop_tokens(vectors):
     ]
 
 
+def dr3_group_edges(vectors):
+    # One-line loops on a REPEAT, enough of them that the loop-begins pass
+    # descriptor 64.
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    for index in range(72):
+        program += [("loop", 1 + index % 2, [("repeat", 1)]), v(), ("repeat", 8)]
+    return program
+
+
+def place_repeats(tokens):
+    """Pad each loop-begin group so its REPEAT lands on window unit 20, or on unit 12 from descriptor 64 on."""
+    placed = []
+    group = []
+    address = 0
+    for token in tokens:
+        if token[0] in ("begin", "end", "raw"):
+            group.append(token)
+            continue
+        begins = [item[1] for item in group if item[0] == "begin"]
+        vector_units = model.LITERAL_UNITS if token[0] == "literal" else 1
+        pads = 0
+        if token[0] == "repeat" and begins:
+            target = 12 if begins[-1] >= 64 and begins[-1] % 2 == 0 else 20
+            pads = max(0, target - address % 4 - len(group))
+            if pads + len(group) + vector_units > model.GROUP_UNITS:
+                pads = 0
+        group = [("raw", model.PAD)] * pads + group
+        placed += group + [token]
+        address += len(group) + vector_units
+        group = []
+    return placed + group
+
+
+def dr1_level_jumps(vectors):
+    # At each level in turn, a one-line innermost loop jumps back on every
+    # cycle while the queue refills behind it. Then every level pops and the
+    # next vector pushes four loops, which reach past the level's saved copy.
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    for level in range(7, -1, -1):
+        program += [
+            nest([1] * level + [12], [v()]),
+            nest([1, 1, 1, 2], [("repeat", 2)]),
+            v(), ("repeat", 10),
+        ]
+    return program
+
+
 def shared_start_blocks(vectors, blocks):
     # Groups of two or three loop-begins, most on a REPEAT, so that PAD
     # tokens can move the last begin anywhere up to unit 18 of the window.
@@ -539,6 +588,17 @@ def err_nine_deep(vectors):
     return model.program_tokens(program)
 
 
+def err_group_long(vectors):
+    # a group from window unit 2 whose literal starts on unit 14, one unit too long
+    tokens, loops = model.program_tokens([*vectors.run(6), ("repeat", 12), *vectors.run(4), ("repeat", 4)])
+    address = 0
+    for index, token in enumerate(tokens):
+        if token[0] == "literal" and index > 8 and address % 4 == 2:
+            return tokens[:index] + [("raw", model.PAD)] * 12 + tokens[index:], loops
+        address += len(model.token_units([token]))
+    raise SystemExit("err_group_long: no literal on window unit 2")
+
+
 # Case table
 
 def build_cases(depth):
@@ -562,6 +622,8 @@ def build_cases(depth):
         legal("dr3_loop_tokens", dr3_loop_tokens(vectors("dr3_loop_tokens")), depth, start_line=64),
         legal("dr8_body_511", dr8_body(vectors("dr8_body_511"), 509), depth),
         legal("dr8_body_512", dr8_body(vectors("dr8_body_512"), 510), depth),
+        legal("dr3_group_edges", dr3_group_edges(vectors("dr3_group_edges")), depth, start_line=200),
+        legal("dr1_level_jumps", dr1_level_jumps(vectors("dr1_level_jumps")), depth, start_line=40),
         legal("literal_runs", literal_runs(vectors("literal_runs")), depth),
         legal("long_2to1", long_2to1(vectors("long_2to1")), depth),
     ]
@@ -579,11 +641,14 @@ def build_cases(depth):
     loop_tokens.tokens = place_begins(loop_tokens.tokens, list(range(1, 14)),
                                       [unit for step in range(18, 10, -1) for unit in (15, step)])
 
+    group_edges = next(case for case in cases if case.name == "dr3_group_edges")
+    group_edges.tokens = place_repeats(group_edges.tokens)
+
     for name, repeat in (("dr8_body_513", 511), ("dr8_body_602", 600)):
         tokens, loops = model.program_tokens(dr8_body(vectors(name), repeat))
         cases.append(raw_case(name, tokens, loops, depth))
 
-    builders = (err_opcode, err_repeat_first, err_desc_order, err_halt_open, err_nine_deep)
+    builders = (err_opcode, err_repeat_first, err_desc_order, err_halt_open, err_nine_deep, err_group_long)
     for builder in builders:
         tokens, loops = builder(vectors(builder.__name__))
         cases.append(raw_case(builder.__name__, tokens, loops, depth))

@@ -1357,7 +1357,7 @@ module pvd_tb;
         string names [$];
         names = '{"dr1_shared_start", "dr1_shared_end", "dr1_siblings", "dr1_eight_deep", "dr1_body_lengths",
                   "dr1_counts", "dr1_stale", "dr1_queue", "dr1_early_jumps", "dr1_passed_copies",
-                  "dr3_loop_tokens", "dr8_body_511", "dr8_body_512"};
+                  "dr3_loop_tokens", "dr3_group_edges", "dr1_level_jumps", "dr8_body_511", "dr8_body_512"};
         idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         run_case_list(names);
@@ -1368,7 +1368,7 @@ module pvd_tb;
     task automatic test_body_errors();
         string names [$];
         names = '{"dr8_body_513", "dr8_body_602", "err_opcode", "err_repeat_first", "err_desc_order",
-                  "err_halt_open", "err_nine_deep"};
+                  "err_halt_open", "err_nine_deep", "err_group_long"};
         foreach (names[n]) begin
             run_case(names[n]);
             if (case_error == 0)
