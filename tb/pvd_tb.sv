@@ -270,6 +270,7 @@ module pvd_tb;
     int      burst_idle = 8;
     int      burst_position = 0;
     int      hold_lag = 20;
+    bit      hold_ignored = 0;
     logic [63:0] hold_history = '1;
     longint  start_slot = -1;
     longint  start_edge = 0;
@@ -287,6 +288,8 @@ module pvd_tb;
 
     function automatic bit hold_seen();
         logic value;
+        if (hold_ignored)
+            return 1'b0;
         if (hold_lag == 0)
             value = stream_hold;
         else
@@ -1661,6 +1664,39 @@ module pvd_tb;
         end
     endtask
 
+    // Send data words up to a total of limit and let every lane's drops
+    // reach the core.
+    task automatic send_upto(input int limit);
+        src_limit = limit;
+        wait (start_slot >= 0 && src_next >= limit);
+        wait_all_slots(decided_slot + 8);
+        repeat (10) @(posedge core_clk);
+    endtask
+
+    // Single dropped words, with the source deaf to stream_hold and the
+    // deskew parked on the START. The drop count crosses to the core as a
+    // two-bit Gray code, and the second drop changes only its upper bit.
+    task automatic check_single_drops();
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
+        hold_ignored = 1'b1;
+        src_launch(64);
+        send_upto(32);
+        read_expect(ADDR_LANES, 32'h0);
+        send_upto(33);
+        read_expect(ADDR_LANES, LANES_LOST);
+        apb_write(ADDR_LANES, LANES_LOST);
+        read_expect(ADDR_LANES, 32'h0);
+        send_upto(34);
+        read_expect(ADDR_LANES, LANES_LOST);
+        apb_write(ADDR_LANES, LANES_LOST);
+        send_upto(35);
+        read_expect(ADDR_LANES, LANES_LOST);
+        hold_ignored = 1'b0;
+        src_abandon();
+        recover_lanes();
+    endtask
+
     task automatic test_errors();
         bit lanes [4];
         logic [31:0] status;
@@ -1760,8 +1796,12 @@ module pvd_tb;
         check_missing_marker();
         run_case("short_literal");
         $display("  missing marker on every lane: lock lost, back at the second marker after it");
+
+        check_single_drops();
+        run_case("short_literal");
+        $display("  32 words fill each buffer, and each of three single drops sets LANES");
         test_arm_checks();
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, refused arms");
+        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, refused arms");
     endtask
 
     task automatic test_long();
