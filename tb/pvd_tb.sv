@@ -253,6 +253,7 @@ module pvd_tb;
     longint     lane_slot [4] = '{-40, -40, -40, -40};
     int         lane_skew [4] = '{0, 0, 0, 0};
     longint     corrupt_slot [4] = '{-1, -1, -1, -1};
+    bit         lanes_on_core = 0;
     logic [15:0] corrupt_code [4] = '{CODE_BAD, CODE_BAD, CODE_BAD, CODE_BAD};
 
     int      src_words = 0;
@@ -402,8 +403,10 @@ module pvd_tb;
             end
 
             #(LANE_LAUNCH_NS);
-            lane_data[lane] = word;
-            lane_mark[lane] = mark;
+            if (!lanes_on_core) begin
+                lane_data[lane] = word;
+                lane_mark[lane] = mark;
+            end
         end
     end
 
@@ -1848,7 +1851,8 @@ module pvd_tb;
 
     // Shift mode with scan_en low and pclk stopped. The APB domain then runs
     // on core_clk at the scan period with its reset synchronizer bypassed,
-    // and accesses must behave as they do on pclk.
+    // and accesses must behave as they do on pclk. The lanes also run on
+    // core_clk there, so words sent on core_clk must lock them.
     task automatic check_test_mode();
         real functional_half;
         logic [31:0] value;
@@ -1882,6 +1886,21 @@ module pvd_tb;
         if (apb_cycles != 2)
             fail($sformatf("unmapped write in test mode took %0d core_clk cycles, 2 expected", apb_cycles));
         read_expect(ADDR_PREFILL, 32'h0A5);
+
+        // lanes on core_clk, with an ALIGN in every 256th cycle
+        lanes_on_core = 1'b1;
+        lane_rst_n = '{1'b1, 1'b1, 1'b1, 1'b1};
+        for (int slot = 0; slot < 2 * MARKER_GAP + 8; slot++) begin
+            @(posedge core_clk);
+            #(LANE_LAUNCH_NS);
+            for (int lane = 0; lane < 4; lane++) begin
+                lane_data[lane] = (slot % MARKER_GAP == 0) ? CODE_ALIGN : CODE_IDLE;
+                lane_mark[lane] = 1'b1;
+            end
+        end
+        read_expect(ADDR_STATUS, 32'h0F0, 32'h0F0);
+        lane_rst_n = '{1'b0, 1'b0, 1'b0, 1'b0};
+        lanes_on_core = 1'b0;
 
         // back to functional mode
         core_rst_n = 1'b0;
@@ -2096,8 +2115,8 @@ module pvd_tb;
         read_expect(ADDR_DESC + 12'(4 * 7), 32'h0012_3456);
 
         check_test_mode();
-        $display("  test mode with pclk stopped: accesses clocked by core_clk at 50 ns");
-        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, APB in test mode", 64);
+        $display("  test mode with pclk stopped: accesses and lane lock clocked by core_clk at 50 ns");
+        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, APB and lane lock in test mode", 64);
     endtask
 
     task automatic test_symbols();
