@@ -253,6 +253,7 @@ module pvd_tb;
     longint     lane_slot [4] = '{-40, -40, -40, -40};
     int         lane_skew [4] = '{0, 0, 0, 0};
     longint     corrupt_slot [4] = '{-1, -1, -1, -1};
+    bit         lanes_on_core = 0;
     logic [15:0] corrupt_code [4] = '{CODE_BAD, CODE_BAD, CODE_BAD, CODE_BAD};
 
     int      src_words = 0;
@@ -270,6 +271,7 @@ module pvd_tb;
     int      burst_idle = 8;
     int      burst_position = 0;
     int      hold_lag = 20;
+    bit      hold_ignored = 0;
     logic [63:0] hold_history = '1;
     longint  start_slot = -1;
     longint  start_edge = 0;
@@ -287,6 +289,8 @@ module pvd_tb;
 
     function automatic bit hold_seen();
         logic value;
+        if (hold_ignored)
+            return 1'b0;
         if (hold_lag == 0)
             value = stream_hold;
         else
@@ -399,8 +403,10 @@ module pvd_tb;
             end
 
             #(LANE_LAUNCH_NS);
-            lane_data[lane] = word;
-            lane_mark[lane] = mark;
+            if (!lanes_on_core) begin
+                lane_data[lane] = word;
+                lane_mark[lane] = mark;
+            end
         end
     end
 
@@ -1357,7 +1363,7 @@ module pvd_tb;
         string names [$];
         names = '{"dr1_shared_start", "dr1_shared_end", "dr1_siblings", "dr1_eight_deep", "dr1_body_lengths",
                   "dr1_counts", "dr1_stale", "dr1_queue", "dr1_early_jumps", "dr1_passed_copies",
-                  "dr3_loop_tokens", "dr8_body_511", "dr8_body_512"};
+                  "dr3_loop_tokens", "dr3_group_edges", "dr1_level_jumps", "dr8_body_511", "dr8_body_512"};
         idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         run_case_list(names);
@@ -1368,7 +1374,7 @@ module pvd_tb;
     task automatic test_body_errors();
         string names [$];
         names = '{"dr8_body_513", "dr8_body_602", "err_opcode", "err_repeat_first", "err_desc_order",
-                  "err_halt_open", "err_nine_deep"};
+                  "err_halt_open", "err_nine_deep", "err_group_long"};
         foreach (names[n]) begin
             run_case(names[n]);
             if (case_error == 0)
@@ -1661,6 +1667,39 @@ module pvd_tb;
         end
     endtask
 
+    // Send data words up to a total of limit and let every lane's drops
+    // reach the core.
+    task automatic send_upto(input int limit);
+        src_limit = limit;
+        wait (start_slot >= 0 && src_next >= limit);
+        wait_all_slots(decided_slot + 8);
+        repeat (10) @(posedge core_clk);
+    endtask
+
+    // Single dropped words, with the source deaf to stream_hold and the
+    // deskew parked on the START. The drop count crosses to the core as a
+    // two-bit Gray code, and the second drop changes only its upper bit.
+    task automatic check_single_drops();
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
+        hold_ignored = 1'b1;
+        src_launch(64);
+        send_upto(32);
+        read_expect(ADDR_LANES, 32'h0);
+        send_upto(33);
+        read_expect(ADDR_LANES, LANES_LOST);
+        apb_write(ADDR_LANES, LANES_LOST);
+        read_expect(ADDR_LANES, 32'h0);
+        send_upto(34);
+        read_expect(ADDR_LANES, LANES_LOST);
+        apb_write(ADDR_LANES, LANES_LOST);
+        send_upto(35);
+        read_expect(ADDR_LANES, LANES_LOST);
+        hold_ignored = 1'b0;
+        src_abandon();
+        recover_lanes();
+    endtask
+
     task automatic test_errors();
         bit lanes [4];
         logic [31:0] status;
@@ -1760,8 +1799,12 @@ module pvd_tb;
         check_missing_marker();
         run_case("short_literal");
         $display("  missing marker on every lane: lock lost, back at the second marker after it");
+
+        check_single_drops();
+        run_case("short_literal");
+        $display("  32 words fill each buffer, and each of three single drops sets LANES");
         test_arm_checks();
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, refused arms");
+        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, refused arms");
     endtask
 
     task automatic test_long();
@@ -1808,7 +1851,8 @@ module pvd_tb;
 
     // Shift mode with scan_en low and pclk stopped. The APB domain then runs
     // on core_clk at the scan period with its reset synchronizer bypassed,
-    // and accesses must behave as they do on pclk.
+    // and accesses must behave as they do on pclk. The lanes also run on
+    // core_clk there, so words sent on core_clk must lock them.
     task automatic check_test_mode();
         real functional_half;
         logic [31:0] value;
@@ -1842,6 +1886,21 @@ module pvd_tb;
         if (apb_cycles != 2)
             fail($sformatf("unmapped write in test mode took %0d core_clk cycles, 2 expected", apb_cycles));
         read_expect(ADDR_PREFILL, 32'h0A5);
+
+        // lanes on core_clk, with an ALIGN in every 256th cycle
+        lanes_on_core = 1'b1;
+        lane_rst_n = '{1'b1, 1'b1, 1'b1, 1'b1};
+        for (int slot = 0; slot < 2 * MARKER_GAP + 8; slot++) begin
+            @(posedge core_clk);
+            #(LANE_LAUNCH_NS);
+            for (int lane = 0; lane < 4; lane++) begin
+                lane_data[lane] = (slot % MARKER_GAP == 0) ? CODE_ALIGN : CODE_IDLE;
+                lane_mark[lane] = 1'b1;
+            end
+        end
+        read_expect(ADDR_STATUS, 32'h0F0, 32'h0F0);
+        lane_rst_n = '{1'b0, 1'b0, 1'b0, 1'b0};
+        lanes_on_core = 1'b0;
 
         // back to functional mode
         core_rst_n = 1'b0;
@@ -2056,8 +2115,8 @@ module pvd_tb;
         read_expect(ADDR_DESC + 12'(4 * 7), 32'h0012_3456);
 
         check_test_mode();
-        $display("  test mode with pclk stopped: accesses clocked by core_clk at 50 ns");
-        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, APB in test mode", 64);
+        $display("  test mode with pclk stopped: accesses and lane lock clocked by core_clk at 50 ns");
+        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, APB and lane lock in test mode", 64);
     endtask
 
     task automatic test_symbols();
