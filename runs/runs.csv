@@ -8,3 +8,7 @@ signoff-1,5_2_route (2 passes) and GDS,-1.324,-241.4,-5.346 (shift ss),945,37856
 cts-1,4_1_cts (tree trials on signoff-2's placement),-,-,-,-,not routed,-
 signoff-2,6_final and full sign-off (FAIL on stale pending rows; OPEN otherwise),-1.551,-50.37,-1.035 (shift ss),41,0,2476599
 hold-1,4_1_cts and 5_1_grt (shift hold repair; earlier placement),+0.083,0,-0.013 (shift ff),91,not routed,-
+rc-1,estimate against extraction on signoff-2's databases (fitted wire and via RC),-1.536 (global-route estimate; extracted -1.551),-85.6,-,-,-,-
+cts-2,4_1_cts (core_clk trunk on run E's placement),+0.054,-,+0.063,-,not routed,-
+T1,5_1_grt (trial; stopped in repair after global routing),-,-,-,52,not routed,-
+T2,5_1_grt and pass-0 route (trial: padding 1 and met1 0.35),-0.313,-,-,49,47508 (pass 0),-
