@@ -12,102 +12,86 @@ so timing across a hierarchy does not arise.
 
 ![final layout with fill, run signoff-2](runs/signoff-2.png)
 
+Run closure-1 at global routing: [runs/closure-1.png](runs/closure-1.png).
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
 
 ## Status
 
+The block is **not signed off**. The last full pass (run signoff-2, RTL of
+the first freeze) ran `make signoff` to its end on a layout clean for
+routing, DRC and LVS; its misses stand in `signoff/pending` with their
+figures. Its routed layout is the best one so far, and the hand-off views
+below are built from it.
 
-The block is **not signed off**. The RTL is frozen (see below) and passes its testbench, coverage
-and mutation checks in CI. The flow runs from a clean checkout to GDS with
-eight stitched scan chains (`make signoff`). The first full pass (run
-signoff-1) reached GDS over an overflowing global route, and its timing,
-clock, slew, antenna, DRC and LVS checks fail; the misses stand in
-`signoff/pending` with their figures, and its record gives each cause.
-
-The second pass (run signoff-2), on the floorplan with the cache rows facing
-outwards, ran `make signoff` to its end: global routing overflow 41 (945 in
-signoff-1), and a layout clean for sign-off's routing, DRC and LVS
-checks. Its verdict was FAIL only on pending rows left from run signoff-1,
-since removed, so the layout stands OPEN. Its misses are timing (setup -1.55 ns on the
-APB table readback, shift hold -1.03 ns), core_clk port skew, slew on the
-unbuffered scan_en and 7 antenna nets; they stand in `signoff/pending`.
-Routing took about 4 h 15 min of the run (three detailed routes, two after
-antenna repair); the flow now allows one antenna round after detailed
-routing. Since the run, the flow builds the clock tree of run cts-1
-(core_clk skew at ss 0.80 ns against 1.43 ns, shift hold +0.17 ns against
--0.96 ns on the tree database, placement parasitics; insertion delay
-still 4.1 ns) and buffers scan_en; neither has been routed yet.
+Since then the RTL has had one delta and a new freeze (below), and the flow
+has a fixed outline, wire and via RC fitted to sign-off's extraction (run
+rc-1), a scripted core_clk trunk (run cts-2), shift-mode hold repair in its
+own timer session (run hold-1), margins on slew and capacitance and a
+scripted ECO stage under development. Run closure-1 took the new freeze
+from a clean checkout to global routing: no overflow, every clock domain
+within its insertion and skew limits at ss and ff on the tree database, and
+setup at -0.96 ns on the stream FIFO's read after the falling edge (with the
+fitted RC, after antenna repair). It was not routed as a candidate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run ci-1 |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run ci-1 |
-| bench runs | all pass | 11 of 11 (19 items) | run ci-1 |
-| line and branch coverage | 90% | 98.4% and 97.4% | run ci-1 |
-| mutants caught, all modules | 26 of 30 | 30 of 30 | run ci-1 |
-| mutants caught, control logic | 14 of 20 | 18 of 20 | run ci-1 |
-| size | about 35,000 cells | 38,974 logic cells at `WT_DEPTH` 8 | first synthesis, run place-4 |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.7%, 50.0% (core 2815 x 1760 um) | run signoff-2 |
-| setup at ss_100C_1v60, core_clk, at placement | -0.625 ns | -0.037 ns, 2 endpoints | run place-4 |
-| setup at ss, lane clocks and pclk, at placement | within 5% | +3.34 ns and +5.69 ns | run place-4 |
-| hold at ff_n40C_1v95, ideal clocks | met | +0.115 ns | run place-4 |
+| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run bench-3 ([excerpt](runs/bench-3.rst)) |
+| bench runs | all pass | 11 of 11 (19 items) | run bench-3 |
+| line and branch coverage | 90% | COV | run bench-3 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | MUT | run bench-3 |
+| mutants, other draws (`--seed`) | same limits | seed 2: 27 / 19; seed 3: see `tb/README.rst` | `tb/README.rst` |
+| size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 50.0% at the end | run closure-1; run signoff-2 |
+| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-1 |
+| global routing overflow | none | 0 | run closure-1 |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.26 ns / 2.41 ns (tree database, placement parasitics); 4.27 ns / 2.53 ns routed | run closure-1; run signoff-2 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.42 / 0.18 ns, lanes 0.09 ns worst (tree database); core_clk 1.36 ns at ss routed | run closure-1; run signoff-2 |
+| setup at ss, core_clk, with fitted RC | 0 ns | -0.223 ns after the flow's repair, -0.958 ns after antenna repair (own STA) | run closure-1 |
+| routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (table readback, since pipelined) | run signoff-2 |
+| routed hold, func / shift | 0 ns | func met; shift -1.03 ns at ss, -0.48 ns at ff (now repaired in the flow: +0.05 ns at ff on the tree database, run hold-1) | run signoff-2 |
 | Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss) | final database, run signoff-2 |
-| insertion delay, core_clk at ss | 3.5 ns | 4.27 ns (open); 4.10 ns on the adopted tree's database, placement parasitics | final database, run signoff-2; run cts-1 |
-| insertion delay, lane clocks at ss | 3.0 ns | 2.53 ns worst (lane 2) | final database, run signoff-2 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 1.36 ns at ss (open), 0.47 ns at ff; lanes 0.11 ns worst. Adopted tree's database, placement parasitics: core_clk 0.80 / 0.33 ns | final database, run signoff-2; run cts-1 |
-| routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (open; APB table readback) | run signoff-2 |
-| routed hold, func / shift | 0 ns | func met at every corner; shift -1.03 ns at ss, -0.48 ns at ff (open). On the tree database, placement parasitics: shift +0.17 ns at ss and -0.17 ns at ff with the adopted tree | run signoff-2; run cts-1 |
 | static IR drop | 3% | 0.36% on VDD and VSS (power 138.3 mW) | run signoff-2 |
-| global routing overflow | none | 41 | run signoff-2 |
-| routing, antennas | clean | every routing item passes; 7 antenna nets (open) | run signoff-2 |
+| routing, antennas | clean | every routing item passes; 7 antenna nets | run signoff-2 |
 | DRC, LVS | clean | clean | run signoff-2 |
 | scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-2 |
 | equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-2 |
 
-Run ci-1 is the CI run (`make ci` in a clean clone, empty HOME) on the
-commit that adds the sign-off power feed points. It passed in 33 minutes
-with a flow run beside it on the same machine, over the 20 minutes aimed
-at, mostly in the global placement (19 minutes). The clock and Gray figures come from the
-project's own reports on the final database with the sign-off run's
-extracted parasitics. In run signoff-1 the sign-off command ran as
-separate check groups on the same layout, and its DRC and LVS checks ran
-afterwards on its GDS. Its power figure is 141.7 mW.
-Figures through the SRAMs rest on their typical-only Liberty and are
-estimates. The block is one flat level, so timing across a hierarchy does
-not arise.
+The clock and Gray figures come from the project's own reports
+(`scripts/clock_report.tcl`, `scripts/gray_report.tcl`). Figures through
+the SRAMs rest on their typical-only Liberty and are estimates.
 
 ### RTL freeze
 
-The RTL is frozen at commit d96f0df (the loop engine's read-room change).
-After it, an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit.
+The RTL is frozen at commit cc2fb4a. It adds to the first freeze (d96f0df)
+the two-cycle APB table readback (review row R12, from run signoff-2's
+setup report) and the lane check before arm with the LANES register and
+ERROR bit 9 (review rows R8 and R9, from the lanes Murphi model). Finding
+R11 was settled in the reference model and the specification's compiler
+rule, with no RTL change. After the freeze, an RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
-- No sign-off run has ended on a routed layout without overflow. Run
-  signoff-2 was stopped in its second detailed route; the next pass runs
-  the flow of the current commit from a clean checkout.
-- Detailed routing takes most of a pass (2 h 44 min for the first route of
-  run signoff-2 at 8 threads, then 1 h 02 min again after antenna
-  repair), most of it in passes 0 to 2 and in single-threaded late passes.
-  Taking more of met1 and met2 from global routing cost setup (run cts-1).
-- Antenna repair after global routing needed 6,777 diodes and still left
-  137 nets for detailed routing (run signoff-2).
-- Global routing leaves an overflow of 41 at the top (pin) edges of the
-  MX-oriented cache macros; their offset to the routing grid needs a rule.
-- core_clk insertion delay at ss is 4.1 ns against 3.5 ns on every tree
-  built so far: eight clkbuf_16 stages, one leaf buffer 1.1 mm from its
-  driver and 865 um from the pin to the tree's centre (run cts-1). Skew at
-  ss is 0.80 ns against 0.6 ns.
-- Shift-mode hold is not repaired by the flow, which repairs with the
-  functional constraints. With the test inputs on their own branch it is
-  -0.17 ns at ff on the tree database (run cts-1); routed figures are not
-  known yet.
-- DR10's placement region for the capture registers was never built (see
-  the review table).
-- Lanes Murphi findings R8 and R9 and the engine's fetch limit R11 stand as
-  software rules or open items in the review table.
+- Setup on the SRAM reads after the falling edge: the stream FIFO's read
+  into the window registers misses by 0.96 ns in run closure-1, through a
+  chain of small buffers on the SRAM pin's net and a long hop. DR10's
+  placement region for the capture registers was never built.
+- Detailed routing time: 2 h 44 min for the first route of run signoff-2.
+  Padding and a higher met1 reduction cut the pass-0 markers by a quarter at
+  a cost in wire length and setup (record route-trials-1); not adopted.
+- The ECO stage on the routed database repaired run signoff-2's misses in
+  estimate, but its routing did not converge (record eco-1); it is not in
+  `make signoff` yet.
+- Antennas: 5,776 diodes and 775 jumpers at global routing, 6 nets left
+  after it (run closure-1); the wire-length limit did not remove the cause.
+- Mutants: other draws than sign-off's default leave survivors; tb/README.rst
+  lists each, killed or argued unobservable.
+- The model now follows the engine's descriptor queue cycle by cycle, so the
+  random-nest comparison (`make nests`) shows that the two agree, not that
+  either is right; the compiler rule is exact only until the first replay.
 
 ## Building and testing
 
@@ -120,9 +104,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/pvd.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement, `signoff run --early` on the placed database and
-the floorplan check (with its seen-to-fail variant).
+It runs three parts side by side: `signoff run signoff/pvd.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement, and
+the random-nest comparison of the loop engine against the reference model
+(`make nests`). On the placed database it then runs `signoff run --early`,
+the floorplan check and the pin-table check, each with its seen-to-fail
+variant. Each part writes its log under `build/ci`, and CI fails if any part
+fails or leaves no result.
 
 Other targets:
 
@@ -136,11 +124,45 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers |
 | `make model` | the Murphi models of lane alignment and of the loop engine (outside CI) |
+| `make model-findings` | the review findings R7 to R9 found again in the lanes model with the arm check off |
+| `make nests` | random loop nests through the engine against the reference model, with a seen-to-fail run |
+| `make handoff`, `make handoff-check`, `make handoff-check-fails` | the hand-off views (below), the timing model against the block's own timing, and each check on a bad input |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 | `tests/unit/*/run.sh` | unit benches of the front end, decoder and FIFO, loop engine, registers and expander |
 
 `build/` should be a link to a folder under `/var/cache`. Nothing under it
 is committed.
+
+## Hand-off views
+
+The views that chip integration takes from `pvd` are built from the routed
+database by one target:
+
+    make handoff
+
+Its inputs are `HANDOFF_ODB` and `HANDOFF_GDS` (by default `6_final.odb` and
+`6_final.gds` in the flow results) and `HANDOFF_SPEF_DIR` (by default
+sign-off's `parasitics` folder), each of which can be set on the command
+line. Each corner's timing model is written in an OpenROAD session of its
+own, since with several corners loaded the fast view would get the slow
+clock-to-output. The files go to `build/handoff`:
+
+| file | content |
+|---|---|
+| `pvd.gds` | layout with the SRAM layouts merged, checked for every SRAM cell and for empty cells |
+| `pvd.lef` | abstract with pins on their layers and edges, met1 to met4 covered whole, met5 covered on the supply straps, and the VDD and VSS pins |
+| `pvd_<corner>.lib` | timing model at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80, func mode, without derates or clock uncertainty |
+| `pvd_<corner>.spef` | sign-off's extracted parasitics |
+| `pvd.v`, `pvd_pwr.v` | netlist for timing (no fill, taps or diodes) and netlist with supply pins and every cell, for LVS |
+| `pvd_func.sdc`, `pvd_shift.sdc` | the block's constraints with the port budgets of the interface |
+
+`make handoff-check` compares each model with the block's own timing at
+that corner: the setup and hold requirement of every input and the
+clock-to-output of every output against its own clock, within 50 ps or 5%.
+On run signoff-2's database all 850 arcs matched within 16 ps at each
+corner. The views of this release point come from run signoff-2, which is
+not signed off (see Status). The chip-level notes are in
+`doc/integration.rst`.
 
 ## Records
 
