@@ -52,7 +52,7 @@ fitted RC, after antenna repair). It was not routed as a candidate.
 | setup at ss, core_clk, with fitted RC | 0 ns | -0.223 ns after the flow's repair, -0.958 ns after antenna repair (own STA) | run closure-1 |
 | routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (table readback, since pipelined) | run signoff-2 |
 | routed hold, func / shift | 0 ns | func met; shift -1.03 ns at ss, -0.48 ns at ff (now repaired in the flow: +0.05 ns at ff on the tree database, run hold-1) | run signoff-2 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss) | final database, run signoff-2 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss), 0.36 and 0.12 ns (ff) ([report](runs/gray-signoff-2.rst)) | final database, run signoff-2 |
 | static IR drop | 3% | 0.36% on VDD and VSS (power 138.3 mW) | run signoff-2 |
 | routing, antennas | clean | every routing item passes; 7 antenna nets | run signoff-2 |
 | DRC, LVS | clean | clean | run signoff-2 |
