@@ -53,8 +53,30 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-finish: route
+finish: eco
 	$(ORFS) finish
+
+# ECO round on the routed database (scripts/eco_round.sh). It reads the
+# flow's routed and filled database and hands its result to the finish
+# stage as 5_route.odb, copied only when it differs, so that finish is not
+# redone for nothing.
+ECO_INPUT := $(RESULTS)/5_3_fillcell.odb
+ECO_ENV = PVD_CONFIG=$(CURDIR)/flow/config.mk PVD_WORK=$(WORK) PVD_ECO_CORES=$(or $(NUM_CORES),8)
+
+.PHONY: eco eco-check-fails
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_4_eco.odb: $(ECO_INPUT) $(wildcard flow/eco_*.tcl) flow/pre_global_route.tcl \
+		flow/pre_detail_route.tcl scripts/eco_round.sh constraints/func.sdc constraints/shift.sdc
+	$(ECO_ENV) scripts/eco_round.sh $< $@
+
+# The functional setup check on the unrepaired database must fail.
+eco-check-fails:
+	! $(ECO_ENV) scripts/eco_round.sh --check $(ECO_INPUT) > $(WORK)/eco_check_fails.log
+	grep -q '^FAIL functional setup' $(WORK)/eco_check_fails.log
 
 # Each mode's SDC against the floorplan database
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

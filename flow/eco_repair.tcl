@@ -1,0 +1,122 @@
+# ECO: timing repair of one mode on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PVD_FLOW)/eco_procs.tcl
+set mode $::env(PVD_ECO_MODE)
+
+# Libraries, design and parasitics
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+eco_read_db $::env(PVD_ECO_INPUT)
+eco_read_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Constraints
+# The port budgets follow the built tree, so the parasitics come first.
+set ::clock_tree_built 1
+read_sdc $::env(PVD_ECO_SDC)
+set_propagated_clock [all_clocks]
+eco_report_slack $mode/before
+
+# Incremental global routing around the changes
+remove_fillers
+source $::env(PVD_FLOW)/pre_global_route.tcl
+global_route -start_incremental
+
+# Placement and connections before the change
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Setup at the slow corner, hold at both
+# On a routed design repair_timing builds its buffer trees from the global
+# routes, which the router's guides only partly give after detailed routing
+# (RSZ-0074, and a crash in buffer removal). It is told that the design is
+# not routed, so that the changed nets are estimated from their placement.
+rename design_is_routed pvd_design_is_routed
+proc design_is_routed { args } {
+  return 0
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+rename design_is_routed ""
+rename pvd_design_is_routed design_is_routed
+
+# Legalization
+# Every cell that kept its master is locked, so that only new and resized
+# cells move and the routed wires of the rest still fit.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+       && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of the nets whose pins changed or moved
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
+    dict set changed $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 964 "$mode: [dict size $changed] nets changed, wires of $destroyed destroyed."
+
+global_route -end_incremental
+eco_report_slack $mode/repaired
+
+write_db $::env(PVD_ECO_OUTPUT)

@@ -1,0 +1,40 @@
+# ECO: routing of the changed nets, antennas and fill
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PVD_FLOW)/eco_procs.tcl
+eco_read_db $::env(PVD_ECO_INPUT)
+source $::env(PVD_FLOW)/pre_global_route.tcl
+source $::env(PVD_FLOW)/pre_detail_route.tcl
+
+# Detailed routing with the flow's settings
+# The router keeps the wires of unchanged nets and routes the nets that the
+# repair sessions left without wires, along their incremental guides.
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route {*}$route_args
+
+# Antennas
+# Each round of diodes costs another detailed route. Nets left after the
+# last round show in the final check and in sign-off.
+set rounds 0
+while { [check_antennas] > 0 && $rounds < $::env(PVD_ECO_ANTENNA_ROUNDS) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if { ![design_is_routed] } {
+  utl::error FLW 965 "ECO routing left unrouted nets"
+}
+write_db $::env(PVD_ECO_OUTPUT)
