@@ -16,7 +16,39 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route {*}$route_args
+
+# The router can stop with DRT-1231 on a pin beside a new or moved cell, on
+# a net that the repair did not change (u_stream_fifo/window[719] RESET_B in
+# the first trial). The wires of the nets on such pins are destroyed and the
+# route is run again, at most twice.
+proc route_changed_nets { route_args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if { $message ne "DRT-1231" || $pins eq "" || $attempt > 2 } {
+      error $message
+    }
+    foreach { match pin } $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        error "DRT-1231 names $pin, which is not in the design"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 966 "Wires of [$net getName] destroyed for $pin."
+    }
+  }
+}
+route_changed_nets $route_args
 
 # Antennas
 # Each round of diodes costs another detailed route. Nets left after the
@@ -24,7 +56,7 @@ detailed_route {*}$route_args
 set rounds 0
 while { [check_antennas] > 0 && $rounds < $::env(PVD_ECO_ANTENNA_ROUNDS) } {
   repair_antennas
-  detailed_route {*}$route_args
+  route_changed_nets $route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
