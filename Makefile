@@ -73,9 +73,10 @@ $(RESULTS)/5_4_eco.odb: $(ECO_INPUT) $(wildcard flow/eco_*.tcl) flow/pre_global_
 		flow/pre_detail_route.tcl scripts/eco_round.sh constraints/func.sdc constraints/shift.sdc
 	$(ECO_ENV) scripts/eco_round.sh $< $@
 
-# The functional setup check on the unrepaired database must fail.
+# The functional setup check on the unrepaired database must fail. It
+# compares with the last round's functional session, so a round comes first.
 eco-check-fails:
-	! $(ECO_ENV) scripts/eco_round.sh --check $(ECO_INPUT) > $(WORK)/eco_check_fails.log
+	! $(ECO_ENV) scripts/eco_round.sh --check $(ECO_INPUT) > $(WORK)/eco_check_fails.log 2>&1
 	grep -q '^FAIL functional setup' $(WORK)/eco_check_fails.log
 
 # Each mode's SDC against the floorplan database

@@ -42,12 +42,12 @@ proc eco_read_parasitics { } {
 # eco slack LABEL CORNER setup NS COUNT hold NS COUNT
 proc eco_report_slack { label } {
   foreach corner $::env(CORNERS) {
-    set line [format "eco slack %-17s %-4s" $label $corner]
+    set line "eco slack $label $corner"
     foreach delay {max min} {
       set paths [find_timing_paths -scenes $corner -path_delay $delay -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]
       set worst [sta::worst_slack_scene [sta::find_scene $corner] $delay]
-      append line [format "  %-5s %7.3f %5d" \
+      append line [format " %s %.3f %d" \
         [expr { $delay eq "max" ? "setup" : "hold" }] [sta::time_sta_ui $worst] [llength $paths]]
     }
     puts $line

@@ -16,7 +16,7 @@ kit_rules=$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 mkdir -p "$work"
 
 fail() {
-  echo "FAIL $*"
+  echo "FAIL $*" >&2
   exit 1
 }
 
@@ -71,22 +71,24 @@ setup_slack() {
 # so its setup at the slow corner must not fall more than 10 ps below the
 # figure after the functional repair.
 check_function() {
-  local database=$1 repaired checked
+  local database=$1 name=$2 repaired checked
   [ -f "$database" ] || fail "no database $database"
-  extract "$database" check slow
-  session 5_4_eco_check 1 eco_report.tcl CORNERS=slow PVD_ECO_MODE=func \
+  extract "$database" "$name" slow
+  session "5_4_eco_$name" 1 eco_report.tcl CORNERS=slow PVD_ECO_MODE=func \
     PVD_ECO_INPUT="$database" PVD_ECO_SDC="$root/constraints/func.sdc" \
-    PVD_ECO_SPEF_SLOW="$work/check_slow.spef" PVD_ECO_LABEL=func/after-shift
-  repaired=$(setup_slack "$logs/5_4_eco_func.log" func/repaired)
-  checked=$(setup_slack "$logs/5_4_eco_check.log" func/after-shift)
+    PVD_ECO_SPEF_SLOW="$work/${name}_slow.spef" PVD_ECO_LABEL=func/after-shift
+  repaired=$(setup_slack "$logs/5_4_eco_func.log" func/repaired) || exit 1
+  checked=$(setup_slack "$logs/5_4_eco_$name.log" func/after-shift) || exit 1
   if awk -v a="$checked" -v b="$repaired" 'BEGIN { exit !(a < b - 0.010) }'; then
     fail "functional setup at ss after the shift repair: $checked ns, $repaired ns after the functional repair"
   fi
   echo "functional setup at ss after the shift repair: $checked ns ($repaired ns after the functional repair)"
 }
 
+# The check alone, on any database, against the last round's functional
+# session
 if [ "$1" = --check ]; then
-  check_function "$2"
+  check_function "$2" check_only
   exit 0
 fi
 
@@ -106,7 +108,7 @@ session 5_4_eco_shift "$cores" eco_repair.tcl PVD_ECO_MODE=shift PVD_ECO_INPUT="
   PVD_ECO_OUTPUT="$work/2_shift.odb" PVD_ECO_SDC="$root/constraints/shift.sdc" \
   PVD_ECO_SPEF_SLOW="$work/func_slow.spef" PVD_ECO_SPEF_FAST="$work/func_fast.spef"
 
-check_function "$work/2_shift.odb"
+check_function "$work/2_shift.odb" check
 
 # Routing, antennas and fill
 session 5_4_eco_route "$cores" eco_route.tcl PVD_ECO_INPUT="$work/2_shift.odb" \
@@ -134,6 +136,8 @@ for mode in func shift; do
       fail "no final slack of $mode at $corner"
   done
 done
-grep -h "antenna\|ANT-0002" "$logs/5_4_eco_route.log" | tail -n 1
+antennas=$(grep -h "ANT-0002" "$logs/5_4_eco_route.log" | tail -n 1) ||
+  fail "no antenna check in 5_4_eco_route.log"
+echo "antennas: $antennas"
 cp "$work/3_route.odb" "$output"
 echo "ECO round done in $(( ($(date +%s) - start) / 60 )) min: $output"
