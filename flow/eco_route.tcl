@@ -17,38 +17,40 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 
-# The router can stop with DRT-1231 on a pin beside a new or moved cell, on
-# a net that the repair did not change (u_stream_fifo/window[719] RESET_B in
-# the first trial). The wires of the nets on such pins are destroyed and the
-# route is run again, at most twice.
-proc route_changed_nets { route_args } {
-  set block [ord::get_db_block]
-  for { set attempt 1 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      return
+# Pins without access point
+# The router can stop with DRT-1231 on a pin of a net that the repair did
+# not change (u_stream_fifo/window[719] RESET_B in run eco-1). Routing again
+# in the same session after that error kept the router near 4,100 markers,
+# while a fresh session with that net's wires destroyed beforehand went
+# from 5,979 to 81 markers in four passes. The round therefore lists every
+# pin that such an error named (PVD_ECO_NO_ACCESS_PINS) and starts a new
+# route session, which destroys the wires of their nets before routing.
+set block [ord::get_db_block]
+set cleared 0
+if { [file exists $::env(PVD_ECO_NO_ACCESS_PINS)] } {
+  set file [open $::env(PVD_ECO_NO_ACCESS_PINS)]
+  set pins [split [string trim [read $file]] \n]
+  close $file
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      continue
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if { $message ne "DRT-1231" || $pins eq "" || $attempt > 2 } {
-      error $message
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
     }
-    foreach { match pin } $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-      if { $inst == "NULL" } {
-        error "DRT-1231 names $pin, which is not in the design"
-      }
-      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::info FLW 966 "Wires of [$net getName] destroyed for $pin."
+    set wire [[$iterm getNet] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
 }
-route_changed_nets $route_args
+utl::info FLW 966 "Wires of $cleared nets on pins without access point destroyed."
+
+detailed_route {*}$route_args
 
 # Antennas
 # Each round of diodes costs another detailed route. Nets left after the
@@ -56,7 +58,7 @@ route_changed_nets $route_args
 set rounds 0
 while { [check_antennas] > 0 && $rounds < $::env(PVD_ECO_ANTENNA_ROUNDS) } {
   repair_antennas
-  route_changed_nets $route_args
+  detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -11,6 +11,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$PVD_WORK/eco
 logs=$PVD_WORK/logs/sky130hd/pvd/base
+reports=$PVD_WORK/reports/sky130hd/pvd/base
 cores=${PVD_ECO_CORES:-4}
 kit_rules=$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 mkdir -p "$work"
@@ -21,14 +22,19 @@ fail() {
 }
 
 # One openroad session in the flow's environment, logged as LOG_DIR/STEM.log
-session() {
-  local stem=$1 threads=$2 script=$3
+run_session() {
+  local stem=$1 threads=$2 script=$3 begin status=0
   shift 3
-  echo "eco: $stem"
+  begin=$(date +%s)
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PVD_CONFIG" \
     WORK_HOME="$PVD_WORK" NUM_CORES="$threads" run RUN_SCRIPT="$root/flow/$script" \
-    RUN_LOG_NAME_STEM="$stem" "$@" > /dev/null ||
-    fail "$stem (see $logs/$stem.log)"
+    RUN_LOG_NAME_STEM="$stem" "$@" > /dev/null || status=$?
+  echo "eco: $stem $(( $(date +%s) - begin )) s"
+  return $status
+}
+
+session() {
+  run_session "$@" || fail "$1 (see $logs/$1.log)"
 }
 
 # Sessions side by side, one thread each; every one must succeed
@@ -111,8 +117,26 @@ session 5_4_eco_shift "$cores" eco_repair.tcl PVD_ECO_MODE=shift PVD_ECO_INPUT="
 check_function "$work/2_shift.odb" check
 
 # Routing, antennas and fill
-session 5_4_eco_route "$cores" eco_route.tcl PVD_ECO_INPUT="$work/2_shift.odb" \
-  PVD_ECO_OUTPUT="$work/3_route.odb" PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-2}"
+# A route session that stops on DRT-1231 is started again, at most twice,
+# with the pins that the error named added to the list that it clears. The
+# list keeps the pins named in the last round's route log too.
+no_access=$work/no_access_pins.txt
+touch "$no_access"
+for attempt in 1 2 3; do
+  { cat "$no_access"
+    grep -ho 'Pin [^ ]* does not have access point' "$logs/5_4_eco_route.log" 2>/dev/null |
+      awk '{ print $2 }'; } | sort -u > "$no_access.new" || true
+  mv "$no_access.new" "$no_access"
+  rm -f "$reports/eco_route_drc.rpt"
+  if run_session 5_4_eco_route "$cores" eco_route.tcl PVD_ECO_INPUT="$work/2_shift.odb" \
+    PVD_ECO_OUTPUT="$work/3_route.odb" PVD_ECO_NO_ACCESS_PINS="$no_access" \
+    PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-2}"; then
+    break
+  fi
+  if [ "$attempt" = 3 ] || ! grep -q 'DRT-1231' "$logs/5_4_eco_route.log"; then
+    fail "5_4_eco_route (see $logs/5_4_eco_route.log)"
+  fi
+done
 
 # Slack after the change, one session per mode and corner
 extract "$work/3_route.odb" final slow fast
@@ -139,5 +163,7 @@ done
 antennas=$(grep -h "ANT-0002" "$logs/5_4_eco_route.log" | tail -n 1) ||
   fail "no antenna check in 5_4_eco_route.log"
 echo "antennas: $antennas"
+[ -f "$reports/eco_route_drc.rpt" ] || fail "no marker report $reports/eco_route_drc.rpt"
+echo "routing markers: $(grep -c 'violation type:' "$reports/eco_route_drc.rpt")"
 cp "$work/3_route.odb" "$output"
 echo "ECO round done in $(( ($(date +%s) - start) / 60 )) min: $output"
