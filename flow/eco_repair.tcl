@@ -47,6 +47,61 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffers at macro inputs that break the antenna rule
+# The nets into the descriptor table SRAM's din0 already carry diodes from
+# the repair after global routing, so repair_antennas skips them (GRT-0243).
+# A buffer just outside the macro gives the pin a short net of its own and
+# moves the long met4 wire onto the buffer's input.
+proc outside_pin { iterm master } {
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set sides [list \
+    [expr { $y - [$macro yMin] }] [list $x [expr { [$macro yMin] - 2 * $height }]] \
+    [expr { [$macro yMax] - $y }] [list $x [expr { [$macro yMax] + $height }]] \
+    [expr { $x - [$macro xMin] }] [list [expr { [$macro xMin] - 2 * $width }] $y] \
+    [expr { [$macro xMax] - $x }] [list [expr { [$macro xMax] + $width }] $y]]
+  return [lindex [lsort -integer -index 0 -stride 2 $sides] 1]
+}
+
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set antenna_buffers 0
+suppress_message ANT 1
+suppress_message ANT 2
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
+         || [$net getWire] == "NULL" || [check_antennas -net [$net getName]] == 0 } {
+      continue
+    }
+    set index 0
+    while { [$block findInst eco_antenna_buffer_$index] != "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_antenna_buffer_$index]
+    set output [odb::dbNet_create $block eco_antenna_net_$index]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[outside_pin $iterm $buffer_master]
+    $buffer setPlacementStatus PLACED
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    est::estimate_parasitic_net [sta::find_net [$output getName]]
+    utl::info FLW 967 "$mode: eco_antenna_buffer_$index drives [$iterm getName] for the antenna rule."
+    incr antenna_buffers
+  }
+}
+unsuppress_message ANT 1
+unsuppress_message ANT 2
+
 # Setup at the slow corner, hold at both
 # On a routed design repair_timing builds its buffer trees from the global
 # routes, which the router's guides only partly give after detailed routing
