@@ -144,9 +144,12 @@ into the round, and the round stopped with ``FAIL 5_4_eco_route`` and a
 non-zero exit, as it must when a session dies. No routed result, final
 extraction or slack after the change exists for this run.
 The markers' kinds were not seen, since the router writes them only at
-its end. A likely cause, not verified, is that the new and resized cells
-were legalized into rows under wires of locked, unchanged nets, which the
-router then has to tear up region by region.
+its end. A likely cause, not verified here, was that the new and resized
+cells were legalized into rows under wires of locked, unchanged nets.
+The run record "ECO round on the signoff-2 database (eco-2)", section
+"Cause of the stalled route", rules that out: the same database routed in
+a fresh session, with ``net21003`` cleared first, fell to 81 markers in
+four passes, so the stall came from routing again in the failed session.
 
 Each detailed route begins with pin access over the whole design (10.5 min
 at 4 threads, 42 CPU minutes), however few nets changed, and its first
