@@ -115,10 +115,27 @@ eco-1's route log, and routed once. It raised no DRT-1231.
    pass     0      1      2      3    4   5   6   7
    markers  6,052  1,415  1,175  121  54  25  21  21
 
-The remaining markers after pass 7 were on met1 (9 spacing, 11 shorts)
-and one mcon cut spacing. Pass 8, the first of the router's "stubborn
-tiles" passes, ran for more than ten minutes at 4 threads with 16 markers
-left. ROUTE_END
+The markers after pass 7 were on met1 (9 spacing, 11 shorts) and one mcon
+cut spacing. Pass 8, the first of the router's "stubborn tiles" passes,
+cleared them in 16 minutes, and the router ended there with no marker,
+36.5 minutes after it started (pin access included):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 10 net violations.
+   [INFO ANT-0001] Found 14 pin violations.
+   [INFO GRT-0015] Inserted 14 diodes.
+
+The antenna check after that route found 10 nets (14 pins), and the
+session inserted 14 diodes and began its second detailed route, again
+with pin access over the whole design. That route had not ended when
+this record was written, about 65 minutes into the round. The check
+prints counts only, so which 10 nets fail, and whether the seven
+``din0`` nets are among them, is not known yet. The report
+``eco_antennas.log`` is written at the end of the session.
 
 Time
 ----
@@ -134,24 +151,36 @@ extraction, shift session                4.0
 extraction, functional setup check       2.3
 route: pin access                        10.0
 route: passes 0 to 7                     20.2
-route: pass 8                            TIME8
+route: pass 8                            16.2
+first antenna round, route               running
 =======================================  ========
 
 The steps before routing took 13 minutes. Pin access over the whole
-design costs 10 minutes of every route session, however few nets
-changed. ``detailed_route`` has no option that limits it, or the passes,
-to the changed region (``-no_pin_access`` skips pin access and leaves new
-cells without access points), so a route session cannot be much shorter
-than about 25 minutes here, and a round not shorter than about 40.
+design costs 10 minutes of every detailed route, however few nets
+changed, and every antenna round after routing pays it again. No option
+of ``detailed_route`` (as listed by ``help detailed_route``) limits pin
+access or the passes to the changed region. This round needed 13 minutes
+before routing and 36.5 for its first route, so it misses the aim of 30
+minutes for a round even without an antenna round.
+
+Convergence
+-----------
+
+The route converges now: one fresh session took the repaired database
+to no marker in nine passes, where run eco-1 stalled near 4,100. The
+round as a whole does not yet fit the finish chain, because it takes
+about 50 minutes to its first clean route and then another route for
+each antenna round. Antenna nets that appear only after the ECO route
+(10 here) cannot be caught before it, since the changed nets have no
+wires until then.
 
 Not checked
 -----------
 
 * The round did not end within the time given to this work, so there is
-  no routed result, no antenna check after routing, no extraction of the
+  no routed result on disk, no final antenna report, no extraction of the
   result and no slack after routing. Whether the antenna buffers repair
-  the seven nets is therefore open, and so is the timing cost of the
-  buffers on ``din0``.
+  the seven ``din0`` nets is therefore open, and so is their timing cost.
 * The probe's markers were classified from its marker report after pass
   3 (``-droute_end_iter 3``), not after a full route.
 * Destroying the wires over the changed cells was measured (nets counted)
