@@ -131,8 +131,9 @@ cleared them in 16 minutes, and the router ended there with no marker,
 
 The antenna check after that route found 10 nets (14 pins), and the
 session inserted 14 diodes and began its second detailed route, again
-with pin access over the whole design. That route had not ended when
-this record was written, about 65 minutes into the round. The check
+with pin access over the whole design. That route was still in pin
+access, 24 minutes into it, when this record was written 78 minutes
+into the round. The check
 prints counts only, so which 10 nets fail, and whether the seven
 ``din0`` nets are among them, is not known yet. The report
 ``eco_antennas.log`` is written at the end of the session.
