@@ -1916,6 +1916,46 @@ module pvd_tb;
         read_expect(ADDR_PREFILL, 32'd64);
     endtask
 
+    // A write driven by hand, with presetn falling 1 ns after the edge that
+    // raises pready. The reset is asserted asynchronously, so the outputs must
+    // clear before the next pclk edge.
+    task automatic reset_in_response(input logic [11:0] address, input logic [31:0] wdata);
+        int cycles;
+
+        if (requests != answers)
+            fail("APB access open before a hand-driven write");
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = 1'b1;
+        paddr = address;
+        pwdata = wdata;
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+        penable = 1'b1;
+
+        cycles = 0;
+        do begin
+            @(posedge pclk);
+            #1.0;
+            cycles++;
+        end while (pready !== 1'b1 && cycles < APB_TIMEOUT);
+        if (pready !== 1'b1 || pslverr !== 1'b0)
+            fail($sformatf("hand-driven write at %03h: pready %b, pslverr %b", address, pready, pslverr));
+
+        presetn = 1'b0;
+        #2.0;
+        if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0)
+            fail($sformatf("2 ns into presetn: pready %b, pslverr %b, prdata %08h", pready, pslverr, prdata));
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        pwdata = 32'h0;
+        #(APB_RESET_NS - 2.0);
+        presetn = 1'b1;
+    endtask
+
     task automatic test_apb();
         logic [31:0] value;
         logic [31:0] error;
@@ -2114,9 +2154,20 @@ module pvd_tb;
         wait_bridge_ready();
         read_expect(ADDR_DESC + 12'(4 * 7), 32'h0012_3456);
 
+        // settings return to their reset values after either reset
+        // The write just before each reset is the last access the core side
+        // performed, so a bridge that repeats it after the reset shows here.
+        reset_in_response(ADDR_PREFILL, 32'd99);
+        wait_bridge_ready();
+        read_expect(ADDR_PREFILL, 32'd64);
+        apb_write(ADDR_HOLD_LEVEL, 32'd77);
+        pulse_reset('{1'b0, 1'b0, 1'b0, 1'b0}, 1'b1, 1'b0);
+        wait_bridge_ready();
+        read_expect(ADDR_HOLD_LEVEL, 32'd160);
+
         check_test_mode();
         $display("  test mode with pclk stopped: accesses and lane lock clocked by core_clk at 50 ns");
-        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, APB and lane lock in test mode", 64);
+        $display("covered: reset values, RW masks, RO, W1C, unmapped, %0d descriptors and 128 table words read back, ABORT, ARM while running, access during core reset, settings after APB and core reset, APB and lane lock in test mode", 64);
     endtask
 
     task automatic test_symbols();
