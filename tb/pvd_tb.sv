@@ -2312,11 +2312,96 @@ module pvd_tb;
         $display("covered: arm refused after a lost lock with a waiting stream, a START before lock, a re-arm during HUNT and an abort during HUNT; LANES clear ignored while a lane is unlocked");
     endtask
 
+    // bench-made stream of literals, each repeated three times, that fills
+    // the stream FIFO to exactly its 256 SRAM words and 12 window words
+    // The decoder takes 4 words before the strobe, so the stream is 272 words.
+    // Each literal is followed by a repeat because the SRAM delivers one word
+    // per cycle and a bare literal takes more than two.
+
+    localparam int FIFO_CAPACITY = 268;
+    localparam int FULL_FIFO_WORDS = 272;
+
+    task automatic make_full_fifo_case(input int words, input int depth);
+        int unit_index;
+        int vector_index;
+        logic [127:0] vector;
+        logic [15:0]  units [];
+        units = new[4 * words];
+        for (int entry = 0; entry < 512; entry++)
+            wt_mem[entry] = 8'(rnd());
+        for (int n = 0; n < 256; n++)
+            desc_mem[n] = 32'h0;
+        unit_index = 0;
+        vector_index = 0;
+        while (unit_index + 10 <= 4 * words - 1) begin
+            vector = clean_vector(depth);
+            units[unit_index] = 16'h1000;
+            unit_index++;
+            for (int part = 0; part < 8; part++) begin
+                units[unit_index] = vector[16 * part +: 16];
+                unit_index++;
+            end
+            for (int pin = 0; pin < 32; pin++)
+                expect_mem[vector_index][8 * pin +: 8] = wt_mem[16 * pin + int'(vector[4 * pin +: 4])];
+            vector_index++;
+            units[unit_index] = 16'h2003;
+            unit_index++;
+            for (int copy = 0; copy < 3; copy++) begin
+                expect_mem[vector_index] = expect_mem[vector_index - 1];
+                vector_index++;
+            end
+        end
+        while (unit_index < 4 * words - 1) begin
+            units[unit_index] = 16'h2001;
+            unit_index++;
+            expect_mem[vector_index] = expect_mem[vector_index - 1];
+            vector_index++;
+        end
+        units[unit_index] = 16'h5000;
+        for (int word = 0; word < words; word++)
+            stream_mem[word] = {units[4 * word + 3], units[4 * word + 2], units[4 * word + 1], units[4 * word]};
+        case_name = "bench_full_fifo";
+        case_words = words;
+        case_vectors = vector_index;
+        case_error = 32'h0;
+        case_cause = 0;
+        case_desc_count = 0;
+    endtask
+
+    // The whole stream lands before the strobe, with HOLD_LEVEL above the
+    // FIFO size so that only the buffer term of stream_hold paces the source.
+    // The FIFO then sits full and idle until the strobe, which is where a
+    // stray SRAM write would land on the oldest word.
+    task automatic run_full_fifo(input int words);
+        logic [31:0] status;
+        logic [31:0] error;
+        logic [31:0] level;
+        make_full_fifo_case(words, design_depth);
+        apb_write(ADDR_HOLD_LEVEL, 32'h1FF);
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        arm_and_launch(case_words);
+        while (src_pending || src_next < src_words)
+            @(posedge lane_clk[0]);
+        repeat (20) @(posedge lane_clk[0]);
+        repeat (200) @(posedge core_clk);
+        apb_read(ADDR_FIFO_LEVEL, level);
+        if (level !== FIFO_CAPACITY)
+            fail($sformatf("case %s: FIFO_LEVEL %0d before the strobe, %0d expected", case_name, level, FIFO_CAPACITY));
+        wait_primed(status, error);
+        if (status[ST_PRIMED])
+            strobe();
+        wait_end();
+        check_end(32'h0, 32'h0, 0);
+        apb_write(ADDR_HOLD_LEVEL, 32'd160);
+    endtask
+
     task automatic test_literal_runs();
         idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         run_case("literal_runs");
         $display("covered: literal_runs case, %0d vectors, no strobe hole", got);
+        run_full_fifo(FULL_FIFO_WORDS);
+        $display("covered: bench-made literal stream of %0d words held in a full FIFO until the strobe", FULL_FIFO_WORDS);
     endtask
 
     // Each run has its own process, which keeps every generated function
