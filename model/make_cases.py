@@ -475,6 +475,19 @@ def dr1_level_jumps(vectors):
     return program
 
 
+def dr1_restart_reads(vectors):
+    # At each level from 0 to 3, a loop whose body moves the queue past its
+    # saved copy, so its jump restarts the refill at the copy's end. The next
+    # two lines take the seven restored entries and the third pushes the
+    # entry that the restart reads, in the cycle it arrives.
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    for level in range(4):
+        body = [v(), nest([1, 1, 1, 1], [v()]), nest([1, 1, 1], [v()]), ("loop", 2, [v()]), v(), ("repeat", 3)]
+        program += stair(vectors, level, [("loop", 2, body)]) + [v(), ("repeat", 6)]
+    return program
+
+
 def shared_start_blocks(vectors, blocks):
     # Groups of two or three loop-begins, most on a REPEAT, so that PAD
     # tokens can move the last begin anywhere up to unit 18 of the window.
@@ -624,6 +637,7 @@ def build_cases(depth):
         legal("dr8_body_512", dr8_body(vectors("dr8_body_512"), 510), depth),
         legal("dr3_group_edges", dr3_group_edges(vectors("dr3_group_edges")), depth, start_line=200),
         legal("dr1_level_jumps", dr1_level_jumps(vectors("dr1_level_jumps")), depth, start_line=40),
+        legal("dr1_restart_reads", dr1_restart_reads(vectors("dr1_restart_reads")), depth),
         legal("literal_runs", literal_runs(vectors("literal_runs")), depth),
         legal("long_2to1", long_2to1(vectors("long_2to1")), depth),
     ]
