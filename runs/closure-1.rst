@@ -1,5 +1,5 @@
-Closure pass 1, to global routing (closure-1)
-=============================================
+Closure passes 1 and 2, to global routing (closure-1, closure-2)
+================================================================
 
 Run closure-1 is the first pass on the RTL of the new freeze (commit
 cc2fb4a: the two-cycle table readback and the lane check before arm) and on
@@ -64,6 +64,58 @@ table's DR10), now shown on the FIFO's read port as well as the cache's. The
 capture registers are not kept beside the read pins, since DR10's placement
 region was never built, and the window registers spread across the decoder
 area.
+
+Second pass from placement (closure-2)
+--------------------------------------
+
+Run closure-2 put a buf_6 beside every SRAM output pin (254 pins, commit
+9b835ea) and redid detailed placement, the tree and global routing from
+closure-1's global placement (stages 1 to 3.4 copied, eight threads).
+
+=================================================  ==============  ==============
+figure                                             closure-1       closure-2
+=================================================  ==============  ==============
+worst setup after placement repair, ss             -0.08 ns        -0.15 ns
+worst setup after the tree's repair (flow)         +0.028 ns       -0.083 ns
+global-route overflow                              0               0
+worst setup before / after global-route repair     -1.318 / -0.223 -0.828 / -0.139
+worst setup after antenna repair (own STA)         -0.958 ns       -1.004 ns
+nets over the antenna rule after global routing    6               1
+=================================================  ==============  ==============
+
+.. image:: closure-2.png
+
+The chain of small buffers is still there, so its cause is not the SRAM
+pin's limit: on closure-2's worst path, the descriptor table's ``dout0``
+into ``u_regs/core_rdata_q[9]`` after the falling edge, six ``wire``
+buffers of 0.2 to 0.3 ns follow the new buf_6, and the last net (45 loads
+on one buf_12) reaches the register with 1.71 ns of slew, which alone costs
+1.53 ns of setup time. The stream FIFO read is next at -0.81 ns.
+
+.. code-block:: text
+
+   u_engine/u_table/u_macro/dout0[9]                     9.528  (clock at 6.250)
+   sram_out_buffer_137/X (buf_6)                         9.715
+   u_regs/wire32520 .. wire32515 (6 buffers)            11.300
+   place23153/X (buf_12, 45 loads)                      13.354
+   u_regs/core_rdata_q[9]/D (slew 1.714)                14.252
+   required (setup time 1.531)                          13.248   slack -1.004
+
+Both passes show the flow's own repair ending 0.7 to 0.9 ns better than the
+saved database reads afterwards, so the next step is to find which step
+between them (antenna diodes and jumpers, the incremental reroute, or the
+session setup) moves the slack, before any more repair is tuned.
+
+Routing time
+------------
+
+A detailed route capped at a few passes ran on closure-1's global-route
+database (eight threads, beside other work): pass 0 left 69,924 markers,
+38,225 of them met1 shorts (signoff-2: 62,641 and 33,000), and pass 1
+45,883. Overflow 0 did not make pass 0 easier. Trial T2's padding and met1
+reduction (record route-trials-1) left 47,508 and 19,558, so the met1
+density of the placement, not global-route overflow, sets the router's
+work.
 
 Not done
 --------

@@ -49,7 +49,7 @@ fitted RC, after antenna repair). It was not routed as a candidate.
 | global routing overflow | none | 0 | run closure-1 |
 | insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.26 ns / 2.41 ns (tree database, placement parasitics); 4.27 ns / 2.53 ns routed | run closure-1; run signoff-2 |
 | clock skew per domain, ss and ff | 0.6 ns | core_clk 0.42 / 0.18 ns, lanes 0.09 ns worst (tree database); core_clk 1.36 ns at ss routed | run closure-1; run signoff-2 |
-| setup at ss, core_clk, with fitted RC | 0 ns | -0.223 ns after the flow's repair, -0.958 ns after antenna repair (own STA) | run closure-1 |
+| setup at ss, core_clk, with fitted RC, after global routing | 0 ns | -0.139 ns after the flow's repair, -1.004 ns in the saved database (own STA, SRAM reads after the falling edge) | run closure-2 |
 | routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (table readback, since pipelined) | run signoff-2 |
 | routed hold, func / shift | 0 ns | func met; shift -1.03 ns at ss, -0.48 ns at ff (now repaired in the flow: +0.05 ns at ff on the tree database, run hold-1) | run signoff-2 |
 | Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss), 0.36 and 0.12 ns (ff) ([report](runs/gray-signoff-2.rst)) | final database, run signoff-2 |
@@ -75,13 +75,19 @@ from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
-- Setup on the SRAM reads after the falling edge: the stream FIFO's read
-  into the window registers misses by 0.96 ns in run closure-1, through a
-  chain of small buffers on the SRAM pin's net and a long hop. DR10's
-  placement region for the capture registers was never built.
+- Setup on the SRAM reads after the falling edge: the descriptor table's
+  read into `core_rdata_q` and the stream FIFO's read into the window
+  registers miss by up to 1.0 ns in the saved global-route database of run
+  closure-2, through chains of small `wire` buffers and a slow 45-load net.
+  The flow's own repair reads 0.7 to 0.9 ns better than the saved database;
+  that difference comes first. DR10's placement region for the capture
+  registers was never built.
 - Detailed routing time: 2 h 44 min for the first route of run signoff-2.
-  Padding and a higher met1 reduction cut the pass-0 markers by a quarter at
-  a cost in wire length and setup (record route-trials-1); not adopted.
+  Pass 0 leaves 62,000 to 70,000 markers, most of them met1 shorts in the
+  dense logic between the FIFO column and the cache, with or without
+  global-route overflow. Padding and a higher met1 reduction cut them by a
+  quarter at a cost in wire length and setup (record route-trials-1); not
+  adopted yet.
 - The ECO stage on the routed database repaired run signoff-2's misses in
   estimate, but its routing did not converge (record eco-1); it is not in
   `make signoff` yet.
