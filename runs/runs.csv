@@ -14,3 +14,4 @@ T1,5_1_grt (trial; stopped in repair after global routing),-,-,-,52,not routed,-
 T2,5_1_grt and pass-0 route (trial: padding 1 and met1 0.35),-0.313,-,-,49,47508 (pass 0),-
 closure-1,5_1_grt (clean checkout; repair -0.223 ns (5) in the flow; own STA after antennas -0.958),-0.958,-12.67,+0.050,0,not routed,2318427
 closure-2,5_1_grt (SRAM output buffers; from closure-1's global placement; repair -0.139 ns (3) in the flow; own STA after antennas -1.004),-1.004,-21.09,+0.050,0,not routed,-
+bench-3,CI sign-off part (lock design bench coverage mutants) on c8cdf15,-,-,-,-,-,-

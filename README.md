@@ -40,8 +40,8 @@ fitted RC, after antenna repair). It was not routed as a candidate.
 | sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
 | start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run bench-3 ([excerpt](runs/bench-3.rst)) |
 | bench runs | all pass | 11 of 11 (19 items) | run bench-3 |
-| line and branch coverage | 90% | COV | run bench-3 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | MUT | run bench-3 |
+| line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3 |
 | mutants, other draws (`--seed`) | same limits | seed 2: 27 / 19; seed 3: see `tb/README.rst` | `tb/README.rst` |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
 | utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 50.0% at the end | run closure-1; run signoff-2 |
@@ -59,7 +59,8 @@ fitted RC, after antenna repair). It was not routed as a candidate.
 | scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-2 |
 | equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-2 |
 
-The clock and Gray figures come from the project's own reports
+Run bench-3 is the sign-off part of a local CI run on commit c8cdf15 (record
+`runs/bench-3.rst`). The clock and Gray figures come from the project's own reports
 (`scripts/clock_report.tcl`, `scripts/gray_report.tcl`). Figures through
 the SRAMs rest on their typical-only Liberty and are estimates.
 
