@@ -11,7 +11,7 @@ import sys
 import odb
 
 GCELL = 6.9
-TOP_EDGE_OFFSET = (0.8, 1.5)
+TOP_EDGE_OFFSET = (0.6, 1.1)
 CHANNEL = 60.0
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 
@@ -222,10 +222,17 @@ def check_pins(block):
     ordered = len(pins) == 32 and all(min(pins[p]) > max(pins[p + 1]) for p in range(31))
     (ok if ordered else miss)("pin_out bytes together, pin 0 north to pin 31 south")
 
-    if "core_clk" in place:
-        middle = (die.xMin() + die.xMax()) / 2 / dbu
-        offset = abs(place["core_clk"][1] - middle)
-        (ok if offset < 0.05 * die.dx() / dbu else miss)(f"core_clk {offset:.0f} um from the middle of the south edge")
+    # core_clk under the gap between the lower (R0) cache macros, where the
+    # clock trunk starts
+    lower = sorted((inst.getBBox().xMin() / dbu, inst.getBBox().xMax() / dbu) for inst in block.getInsts()
+                   if inst.getMaster().isBlock() and inst.getName().startswith("u_cache/")
+                   and inst.getOrient() == "R0")
+    if "core_clk" not in place or len(lower) != 2:
+        miss(f"core_clk pin or the two lower cache macros not found ({len(lower)} found)")
+    else:
+        x = place["core_clk"][1]
+        (ok if lower[0][1] <= x <= lower[1][0] else miss)(
+            f"core_clk at x {x:.0f} um, gap between the lower cache macros {lower[0][1]:.0f} to {lower[1][0]:.0f} um")
 
 
 def check_scan(block):
