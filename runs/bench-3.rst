@@ -48,3 +48,12 @@ log (each setting's header and summary lines, then the figure):
    FIGURE start_latency_cycles 4
    run latency: 6738 vectors, 4240 APB accesses, 1246.7 us simulated
    BENCH PASS
+
+The whole CI run took 35 min 52 s with the flow runs of this record's
+time beside it (parts side by side: sign-off checks 409 s, random nests
+67 s, global placement 25 min 20 s, early sign-off 161 s). Its floorplan part
+failed: the check still held the SRAM edge offsets and the core_clk position
+of the earlier floorplan, and the pin tables had been written from the first
+freeze's netlist. Both were corrected in commit 82d4f7b and the part then
+passed on the same placed database, seen-to-fail variants included; the
+whole CI was not run again.
