@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	PVD_EXTRA_VERILOG="$(PVD_EXTRA_VERILOG)"
 
-.PHONY: views synth outline floorplan gpl place cts grt route finish check-constraints place-report early check-floorplan check-floorplan-fails ci
+.PHONY: views synth outline floorplan iop gpl place cts grt route finish check-constraints place-report early check-floorplan check-floorplan-fails ci
 
 # Run-time SRAM views
 VIEWS := $(foreach m,$(SRAMS),$(WORK)/views/$(m).lef $(WORK)/views/$(m).lib)
@@ -38,6 +38,9 @@ outline: synth
 
 floorplan: outline
 	$(ORFS) floorplan
+
+iop: floorplan check-constraints
+	$(ORFS) $(RESULTS)/3_2_place_iop.odb
 
 gpl: floorplan check-constraints
 	$(ORFS) 3_3_place_gp
@@ -120,14 +123,17 @@ check-floorplan-fails:
 		--outline $(WORK)/floorplan/outline.mk --expect-utilization 40
 
 # CI
-# The sign-off checks, the flow to global placement and the random-nest
-# comparison start together, and the checks of the placed database start
-# together once it is written. Each part writes build/ci/PART.log, printed
-# whole when the part ends. make -k lets every part finish, and ci fails if
-# any part fails or leaves no result.
+# The sign-off checks, the flow to the first placement (scan chains
+# stitched, pins placed) and the random-nest comparison start together.
+# Once that database is written, the global placement goes on from it while
+# the early sign-off and the floorplan checks read it: none of them needs the
+# timing- and routability-driven placement, which alone takes about 26
+# minutes. Each part writes build/ci/PART.log, printed whole when the part
+# ends. make -k lets every part finish, and ci fails if any part fails or
+# leaves no result.
 CI_LOGS := $(abspath $(BUILD))/ci
-CI_PLACED := $(RESULTS)/3_3_place_gp.odb
-CI_PARTS := checks gpl nests early floorplan
+CI_PLACED := $(RESULTS)/3_2_place_iop.odb
+CI_PARTS := checks iop gpl nests early floorplan
 
 .PHONY: $(CI_PARTS:%=ci-%) pin-table pin-table-fails
 
@@ -161,9 +167,10 @@ CI_CHECKS = signoff run signoff/pvd.toml -j 6 --only lock,design,bench,coverage,
 	--out $(abspath $(BUILD))/signoff/pvd.ci
 # The flow stages run one after another: check-constraints reads the
 # floorplan database without depending on it. Threads are the flow's own.
-CI_GPL = $(MAKE) --no-print-directory -j1 gpl
-# Random-nest comparison of the loop engine. Its target belongs in
-# model/model.mk, and while it is missing this part fails.
+# The global placement starts from the part iop's database.
+CI_IOP = $(MAKE) --no-print-directory -j1 iop
+CI_GPL = $(ORFS) 3_3_place_gp
+# Random-nest comparison of the loop engine (model/model.mk).
 CI_NESTS = $(MAKE) --no-print-directory -j1 nests
 CI_EARLY = $(MAKE) --no-print-directory -j1 early PLACED=$(CI_PLACED)
 CI_FLOORPLAN = $(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-fails pin-table pin-table-fails \
@@ -172,16 +179,19 @@ CI_FLOORPLAN = $(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-
 ci-checks:
 	$(call ci_part,$(CI_CHECKS))
 
-ci-gpl:
+ci-iop:
+	$(call ci_part,$(CI_IOP))
+
+ci-gpl: ci-iop
 	$(call ci_part,$(CI_GPL))
 
 ci-nests:
 	$(call ci_part,$(CI_NESTS))
 
-ci-early: ci-gpl
+ci-early: ci-iop
 	$(call ci_part,$(CI_EARLY))
 
-ci-floorplan: ci-gpl
+ci-floorplan: ci-iop
 	$(call ci_part,$(CI_FLOORPLAN))
 
 # The pin tables of doc/integration.rst against the floorplan's pins
