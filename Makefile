@@ -77,7 +77,7 @@ eco: route
 	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_4_eco.odb: $(ECO_INPUT) $(wildcard flow/eco_*.tcl) flow/pre_global_route.tcl \
-		flow/pre_detail_route.tcl scripts/eco_round.sh constraints/func.sdc constraints/shift.sdc
+		flow/antenna_args.tcl scripts/eco_round.sh constraints/func.sdc constraints/shift.sdc
 	$(ECO_ENV) scripts/eco_round.sh $< $@
 
 # The functional setup check on the unrepaired database must fail. It

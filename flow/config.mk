@@ -125,4 +125,4 @@ $(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_SHIF
   $(PVD_FLOW)/repair_modes.tcl $(PVD_FLOW)/repair_shift.tcl \
   $(PVD_FLOW)/clock_trunk.tcl $(PVD_FLOW)/clock_balance.tcl
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-$(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(PVD_FLOW)/antenna_args.tcl $(PVD_FLOW)/cell_padding.tcl

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PVD_FLOW)/eco_procs.tcl
 eco_read_db $::env(PVD_ECO_INPUT)
 source $::env(PVD_FLOW)/pre_global_route.tcl
-source $::env(PVD_FLOW)/pre_detail_route.tcl
+source $::env(PVD_FLOW)/antenna_args.tcl
 
 # Detailed routing with the flow's settings
 # The router keeps the wires of unchanged nets and routes the nets that the

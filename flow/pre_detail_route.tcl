@@ -1,16 +1,47 @@
 # Before detailed routing
 
-# Antenna repair after detailed routing
-# The stock step calls repair_antennas without -allow_congestion, which
-# stops on any overflow that global routing left (GRT-0232); it gets the
-# flag when global routing had it.
-if { [string match "*-allow_congestion*" $::env(GLOBAL_ROUTE_ARGS)]
-     && [info commands ::pvd_stock_repair_antennas] == "" } {
-  rename ::repair_antennas ::pvd_stock_repair_antennas
-  proc ::repair_antennas { args } {
-    if { "-allow_congestion" ni $args } {
-      lappend args -allow_congestion
-    }
-    return [uplevel 1 [list ::pvd_stock_repair_antennas {*}$args]]
-  }
+source $::env(PVD_FLOW)/antenna_args.tcl
+
+# Repair after the antenna repair at global routing
+# The stock repair at global routing runs before the antenna repair, whose
+# jumpers, diodes, legalization and reroutes change the nets that it
+# repaired: in run closure-2 that repair ended at -0.139 ns and the saved
+# database read -1.004 ns at the slow corner, on a 45-load net whose far
+# pins had a 1.71 ns slew. Here, in the fresh session of the routing stage,
+# slew, capacitance and timing are repaired again on the saved global
+# routes, the changed nets are rerouted globally, and the antenna repair runs
+# once more on what that changed. (In the global-route session itself the
+# estimator refused the repair after the antenna repair: EST-0104,
+# inconsistent parasitics state.)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PVD_FLOW)/cell_padding.tcl
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+set pvd_congestion {}
+if { [string match "*-allow_congestion*" $::env(GLOBAL_ROUTE_ARGS)] } {
+  set pvd_congestion -allow_congestion
 }
+proc pvd_reroute_changed { congestion } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$congestion
+  estimate_parasitics -global_routing
+}
+proc pvd_slack_note { id label } {
+  utl::info FLW $id "$label: setup\
+    [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold\
+    [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns."
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+pvd_slack_note 991 "Saved global routes"
+repair_design_helper
+pvd_reroute_changed $pvd_congestion
+repair_timing_helper
+pvd_reroute_changed $pvd_congestion
+repair_antennas -iterations 2 -ratio_margin 30 {*}$pvd_congestion
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_pvd_2.log
+estimate_parasitics -global_routing
+pvd_slack_note 992 "After the repair before detailed routing"
