@@ -225,7 +225,21 @@ def dr1_siblings(vectors):
         # siblings move the queue head past them before it jumps back.
         ("loop", 2, [("loop", 2, [v(), *[("loop", 2, [v()]) for _ in range(9)], v()]), v()], 100),
         v(), ("repeat", 4),
+        *level_zero_offsets(vectors),
     ]
+
+
+def level_zero_offsets(vectors):
+    # Nine siblings move the queue past the saved copy of the level-0 loop
+    # around them. Each block takes eleven descriptors, so over eight blocks
+    # that loop's own number takes every value modulo 8.
+    v = vectors.one
+    program = []
+    for _ in range(8):
+        siblings = [("loop", 2, [v()]) for _ in range(9)]
+        program += [("loop", 2, [v(), ("repeat", 2), *siblings, v(), ("repeat", 2)]), v(), ("repeat", 2)]
+        program += [("loop", 2, [v()]), v(), ("repeat", 3)]
+    return program
 
 
 def repeat_run(count):
@@ -472,6 +486,10 @@ def dr1_level_jumps(vectors):
             nest([1, 1, 1, 2], [("repeat", 2)]),
             v(), ("repeat", 10),
         ]
+    # an odd count at every level, so a wrong remaining count never lands
+    # on its last pass by chance
+    for level in range(7, -1, -1):
+        program += [nest([1] * level + [3], [v()]), v(), ("repeat", 10)]
     return program
 
 
@@ -546,7 +564,9 @@ def symbol_range(vectors):
     for index in range(12):
         high = rng.sample(range(model.PINS), 3) if index % 3 == 1 else ()
         program += [v(), v(high), ("repeat", rng.randint(3, 8))]
-    program.insert(6, ("loop", 3, [v(), v((0, 31)), ("repeat", 1)]))
+    # every pin out of range in a replayed vector, so each replayed symbol
+    # bit that only high symbols set is seen at the pins
+    program.insert(6, ("loop", 3, [v(), v((0, 31)), v(tuple(range(model.PINS))), ("repeat", 1)]))
     return program
 
 

@@ -1119,8 +1119,10 @@ module pvd_tb;
         vector_index = 0;
         for (int step = 0; step < 64; step++) begin
             vector = clean_vector(depth);
+            // The lowest symbol out of range, so a range bound raised by
+            // any amount on one pin is seen.
             if (step % 2 == 0)
-                vector[4 * (step / 2) +: 4] = 4'(depth + (step / 2) % (16 - depth));
+                vector[4 * (step / 2) +: 4] = 4'(depth);
             units[unit_index] = 16'h1000;
             unit_index++;
             for (int part = 0; part < 8; part++) begin
@@ -1181,7 +1183,7 @@ module pvd_tb;
             wait_vectors(clean_first + 2);
             apb_read(ADDR_ERROR, error);
             if (error !== ERR_SYMBOL)
-                fail($sformatf("symbol %0d on pin %0d alone: ERROR %03h, %03h expected", depth + pin % (16 - depth), pin, error, ERR_SYMBOL));
+                fail($sformatf("symbol %0d on pin %0d alone: ERROR %03h, %03h expected", depth, pin, error, ERR_SYMBOL));
             apb_write(ADDR_ERROR, ERR_SYMBOL);
             apb_read(ADDR_ERROR, error);
             if (error !== 32'h0)
@@ -1701,6 +1703,47 @@ module pvd_tb;
         recover_lanes();
     endtask
 
+    // Lane 2 misses the one rising edge that would take its 33rd word, with
+    // its pin clock held low from the falling edge before. The other lanes
+    // drop that word and lane 2 must not. LANES is read before lane 2's next
+    // marker, where the missing edge costs it the lock.
+    task automatic check_missed_edge();
+        longint slot;
+        longint next_marker;
+        bit     found;
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
+        hold_ignored = 1'b1;
+        src_launch(64);
+        send_upto(32);
+        read_expect(ADDR_LANES, 32'h0);
+
+        src_limit = 33;
+        found = 1'b0;
+        while (!found) begin
+            @(posedge lane_clk[2]);
+            #(LANE_LAUNCH_NS + 1.0);
+            slot = lane_slot[2] - 1;
+            found = ring_kind[int'(slot % RING)] == SLOT_DATA && ring_index[int'(slot % RING)] == 32;
+        end
+        @(negedge lane_clk[2]);
+        #(1.0);
+        lane_clk_on[2] = 1'b0;
+        @(negedge lane_clk[2]);
+        #(1.0);
+        lane_clk_on[2] = 1'b1;
+
+        next_marker = (slot / MARKER_GAP + 1) * MARKER_GAP;
+        wait_all_slots(slot + 8);
+        repeat (10) @(posedge core_clk);
+        read_expect(ADDR_LANES, 32'h0B);
+        if (lane_slot[2] >= next_marker)
+            fail("bench: LANES was read after lane 2's next marker");
+        hold_ignored = 1'b0;
+        src_abandon();
+        recover_lanes();
+    endtask
+
     task automatic test_errors();
         bit lanes [4];
         logic [31:0] status;
@@ -1804,6 +1847,9 @@ module pvd_tb;
         check_single_drops();
         run_case("short_literal");
         $display("  32 words fill each buffer, and each of three single drops sets LANES");
+        check_missed_edge();
+        run_case("short_literal");
+        $display("  a word whose lane 2 clock edge is held back is not taken");
         test_arm_checks();
         $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, refused arms");
     endtask
