@@ -112,12 +112,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs three parts side by side: `signoff run signoff/pvd.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement, and
-the random-nest comparison of the loop engine against the reference model
-(`make nests`). On the placed database it then runs `signoff run --early`,
-the floorplan check and the pin-table check, each with its seen-to-fail
-variant. Each part writes its log under `build/ci`, and CI fails if any part
-fails or leaves no result.
+lock,design,bench,coverage,mutants`, the flow to the first placement (scan
+chains stitched, pins placed), and the random-nest comparison of the loop
+engine against the reference model (`make nests`). Once the first placement
+is written, the global placement goes on from it while `signoff run
+--early`, the floorplan check and the pin-table check read it, each check
+with its seen-to-fail variant. Each part writes its log under `build/ci`,
+and CI fails if any part fails or leaves no result. Synthesis (about 4
+minutes) and the timing- and routability-driven global placement set its
+length. A local run of `.ci/run` (clean clone of commit 68e0d01, empty
+HOME, `CI=true`, beside a detailed route at eight threads) passed in 23 min
+1 s: sign-off checks 380 s, random nests 64 s, flow to the first placement
+370 s, then early sign-off 107 s and floorplan checks 11 s beside the
+global placement's 1011 s.
 
 Other targets:
 
@@ -128,6 +135,7 @@ Other targets:
 | `make own-checks` | scan flush through all eight chains of the final netlist, four-state reset simulation, clock skew and insertion per domain, Gray pointer buses (ss and ff), utilization at the start and end |
 | `make own-checks-fail` | each own check on a bad input, which must fail |
 | `make place-report` | setup per clock at ss and hold at ff, and the layout picture |
+| `make iop` | the flow to the first placement with pins placed (`3_2_place_iop`), as CI's checks read it |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers |
 | `make model` | the Murphi models of lane alignment and of the loop engine (outside CI) |
