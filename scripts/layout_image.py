@@ -2,7 +2,9 @@
 
 Run as: openroad -python -exit scripts/layout_image.py --odb 3_place.odb --png place.png
 With --congestion, the global router's congestion report (congestion.rpt)
-is drawn on top: each overflowing routing cell in red.
+is drawn on top: each overflowing routing cell in red. With --markers, the
+detailed router's violation report (5_route_drc.rpt) is drawn the same way,
+each marker grown to 6 um so that it shows at the picture's scale.
 The OpenROAD GUI writes no image under Xvfb here, so KLayout draws it.
 """
 
@@ -31,6 +33,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--congestion", help="global-route congestion report to draw")
+    parser.add_argument("--markers", help="detailed-route violation report to draw")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -69,16 +72,22 @@ def main():
                 grown = odb.Rect(box.xMin() - 4000, box.yMin() - 4000, box.xMax() + 4000, box.yMax() + 4000)
                 add("pins", grown)
 
-    if args.congestion:
+    def add_report(path, grow, what):
         dbu = block.getDbUnitsPerMicron()
-        text = open(args.congestion).read()
+        text = open(path).read()
         boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
         if text.count("violation type:") != len(boxes):
-            raise SystemExit(f"layout_image: {args.congestion}: unparsed entries")
+            raise SystemExit(f"layout_image: {path}: unparsed entries")
         for box in boxes:
             x0, y0, x1, y1 = (round(float(v) * dbu) for v in box)
-            add("overflow", odb.Rect(x0, y0, x1, y1))
-        print(f"{len(boxes)} congested routing cells drawn")
+            pad = max(0, round(grow * dbu) - min(x1 - x0, y1 - y0)) // 2
+            add("overflow", odb.Rect(x0 - pad, y0 - pad, x1 + pad, y1 + pad))
+        print(f"{len(boxes)} {what} drawn")
+
+    if args.congestion:
+        add_report(args.congestion, 0, "congested routing cells")
+    if args.markers:
+        add_report(args.markers, 6, "routing markers")
 
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
