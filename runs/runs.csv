@@ -15,3 +15,6 @@ T2,5_1_grt and pass-0 route (trial: padding 1 and met1 0.35),-0.313,-,-,49,47508
 closure-1,5_1_grt (clean checkout; repair -0.223 ns (5) in the flow; own STA after antennas -0.958),-0.958,-12.67,+0.050,0,not routed,2318427
 closure-2,5_1_grt (SRAM output buffers; from closure-1's global placement; repair -0.139 ns (3) in the flow; own STA after antennas -1.004),-1.004,-21.09,+0.050,0,not routed,-
 bench-3,CI sign-off part (lock design bench coverage mutants) on c8cdf15,-,-,-,-,-,-
+route-c2,5_2_route (fallback detailed route of closure-2's global routes; stopped after pass 2),-1.004,-21.09,+0.062,0,43876 (pass 2),-
+closure-4,5_1_grt (trial: met1 0.45 and met2 0.35 at global routing; stopped in the stock repair at -0.945),-1.802,-,-,45,not routed,-
+closure-3,5_2_route (repair after the antenna step ahead of detailed routing; route still running at pass 13),-0.162,-,+0.062,0,440 (pass 12),-

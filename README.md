@@ -12,28 +12,28 @@ so timing across a hierarchy does not arise.
 
 ![final layout with fill, run signoff-2](runs/signoff-2.png)
 
-Run closure-1 at global routing: [runs/closure-1.png](runs/closure-1.png).
+Run closure-3 at its tenth routing pass, markers in red: [runs/closure-3-markers.png](runs/closure-3-markers.png).
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. The last full pass (run signoff-2, RTL of
-the first freeze) ran `make signoff` to its end on a layout clean for
-routing, DRC and LVS; its misses stand in `signoff/pending` with their
-figures. Its routed layout is the best one so far, and the hand-off views
-below are built from it.
+The block is **not signed off**, and release 1.0 has not been made. The
+last full pass (run signoff-2, RTL of the first freeze) ran `make signoff`
+to its end on a layout clean for routing, DRC and LVS; its misses stand in
+`signoff/pending` with their figures. Its routed layout is still the best
+one, and the hand-off views below are built from it.
 
-Since then the RTL has had one delta and a new freeze (below), and the flow
-has a fixed outline, wire and via RC fitted to sign-off's extraction (run
-rc-1), a scripted core_clk trunk (run cts-2), shift-mode hold repair in its
-own timer session (run hold-1), margins on slew and capacitance and a
-scripted ECO stage under development. Run closure-1 took the new freeze
-from a clean checkout to global routing: no overflow, every clock domain
-within its insertion and skew limits at ss and ff on the tree database, and
-setup at -0.96 ns on the stream FIFO's read after the falling edge (with the
-fitted RC, after antenna repair). It was not routed as a candidate.
+The closing run of the second freeze, closure-3 (record
+`runs/closure-3.rst`), repairs slew and timing once more after the antenna
+step, which had undone the flow's repair after global routing. Its global
+routes then had no overflow, no antenna nets and a worst setup of -0.162 ns
+at ss (two loop-engine paths), where closure-2's saved database read
+-1.004 ns. Its detailed route did not finish within the time of this
+record: after pass 12, 440 markers were left, most of them in one box of
+decoder logic at the north-west corner of the upper-left cache macro.
+Trial P5 tests a lower placement density there.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,14 +42,15 @@ fitted RC, after antenna repair). It was not routed as a candidate.
 | bench runs | all pass | 11 of 11 (19 items) | run bench-3 |
 | line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
 | mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3 |
-| mutants, other draws (`--seed`) | same limits | seed 2: 27 / 19; seed 3: see `tb/README.rst` | `tb/README.rst` |
+| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 18; seed 2: 27 / 19; seed 3: 28 / 17 | `tb/README.rst` |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
 | utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 50.0% at the end | run closure-1; run signoff-2 |
 | die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-1 |
-| global routing overflow | none | 0 | run closure-1 |
+| global routing overflow | none | 0 | runs closure-1 to closure-3 |
+| detailed routing | clean | 440 markers after pass 12, route not finished | run closure-3 |
 | insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.26 ns / 2.41 ns (tree database, placement parasitics); 4.27 ns / 2.53 ns routed | run closure-1; run signoff-2 |
 | clock skew per domain, ss and ff | 0.6 ns | core_clk 0.42 / 0.18 ns, lanes 0.09 ns worst (tree database); core_clk 1.36 ns at ss routed | run closure-1; run signoff-2 |
-| setup at ss, core_clk, with fitted RC, after global routing | 0 ns | -0.139 ns after the flow's repair, -1.004 ns in the saved database (own STA, SRAM reads after the falling edge) | run closure-2 |
+| setup at ss, core_clk, with fitted RC, after global routing | 0 ns | -0.162 ns, 2 endpoints in the loop engine, after the repair that follows the antenna step (closure-2: -1.004 ns) | run closure-3 |
 | routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (table readback, since pipelined) | run signoff-2 |
 | routed hold, func / shift | 0 ns | func met; shift -1.03 ns at ss, -0.48 ns at ff (now repaired in the flow: +0.05 ns at ff on the tree database, run hold-1) | run signoff-2 |
 | Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss), 0.36 and 0.12 ns (ff) ([report](runs/gray-signoff-2.rst)) | final database, run signoff-2 |
@@ -76,27 +77,26 @@ from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
-- Setup on the SRAM reads after the falling edge: the descriptor table's
-  read into `core_rdata_q` and the stream FIFO's read into the window
-  registers miss by up to 1.0 ns in the saved global-route database of run
-  closure-2, through chains of small `wire` buffers and a slow 45-load net.
-  The flow's own repair reads 0.7 to 0.9 ns better than the saved database;
-  that difference comes first. DR10's placement region for the capture
-  registers was never built.
-- Detailed routing time: 2 h 44 min for the first route of run signoff-2.
-  Pass 0 leaves 62,000 to 70,000 markers, most of them met1 shorts in the
-  dense logic between the FIFO column and the cache, with or without
-  global-route overflow. Padding and a higher met1 reduction cut them by a
-  quarter at a cost in wire length and setup (record route-trials-1); not
-  adopted yet.
-- The ECO stage on the routed database repaired run signoff-2's misses in
-  estimate, but its routing did not converge (record eco-1); it is not in
-  `make signoff` yet.
-- Antennas: 5,776 diodes and 775 jumpers at global routing, 6 nets left
-  after it (run closure-1); the wire-length limit did not remove the cause.
-- Mutants: other draws than sign-off's default leave survivors; tb/README.rst
-  lists each, killed or argued unobservable.
-- The model now follows the engine's descriptor queue cycle by cycle, so the
+- Detailed routing of the second freeze has not converged in one run
+  (closure-3): a box of about 210 by 155 um of decoder logic at the
+  north-west corner of the upper-left cache macro keeps most of the
+  markers, and the router spends 15 to 20 minutes a pass there. Trial P5
+  (placement density 0.50) is the first answer tried; a placement
+  blockage or a keep-out around that corner is the next.
+- Setup: two loop-engine paths at -0.162 ns before detailed routing, whose
+  capture clocks arrive 0.3 to 0.4 ns before their launch clocks. The ECO
+  round on the routed database (`make eco`) is the planned repair; on run
+  signoff-2's database it met setup and hold in estimate, but its routing
+  took 50 minutes and an antenna round starts another (record eco-2), so
+  it is not in `make signoff`.
+- Clock items of run signoff-2 (core_clk insertion and skew at ss, port
+  skew, clock-pin slew at tt) have not been judged on a routed layout of
+  the new trunk; the tree database of run closure-1 is within the
+  insertion and skew limits.
+- Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
+  their bars; tb/README.rst lists each survivor, killed, proved or argued
+  unobservable, and the control survivors that are not examined.
+- The model follows the engine's descriptor queue cycle by cycle, so the
   random-nest comparison (`make nests`) shows that the two agree, not that
   either is right; the compiler rule is exact only until the first replay.
 
