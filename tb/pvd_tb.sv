@@ -1583,6 +1583,51 @@ module pvd_tb;
                  core ? "core_rst_n" : "presetn", cycle, write_error, next_error);
     endtask
 
+    // presetn falls 19 ns after the pclk edge that launches a table write,
+    // and the master, reset with the bridge, puts other data on pwdata. When
+    // the second core edge after the launch comes before the reset, the core
+    // still takes the write, and it must store the launched word.
+    task automatic reset_after_launch(input int target, inout int landed, inout int early);
+        logic [11:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] rdata;
+        logic        write_error;
+        realtime     launch_time;
+        realtime     core_edge;
+
+        address = ADDR_WT + 12'(16 * target);
+        old_value = rnd();
+        new_value = ~old_value;
+        apb_write(address, old_value);
+        repeat (target % 5) @(posedge pclk);
+
+        fork
+            apb_access(1'b1, address, new_value, rdata, write_error);
+            begin
+                wait (psel === 1'b1 && penable === 1'b0);
+                @(posedge pclk);
+                launch_time = $realtime;
+                @(posedge core_clk);
+                core_edge = $realtime;
+                #(launch_time + 19.0 - $realtime);
+                presetn = 1'b0;
+                pwdata = new_value ^ 32'h0F0F_0F0F;
+                #(APB_RESET_NS);
+                presetn = 1'b1;
+            end
+        join
+        wait_bridge_ready();
+
+        apb_read(address, rdata);
+        if (rdata !== new_value && rdata !== old_value)
+            fail($sformatf("write cut by presetn: %03h reads %08h, %08h or %08h expected", address, rdata, old_value, new_value));
+        if (rdata === new_value)
+            landed++;
+        if (core_edge - launch_time < 6.0)
+            early++;
+    endtask
+
     task automatic test_reset_phase();
         bit lanes [4];
         logic [31:0] status;
@@ -1590,6 +1635,8 @@ module pvd_tb;
         int cycles;
         bit core;
         bit apb;
+        int landed;
+        int early;
         apb_write(ADDR_WT, 32'h0);
         cycles = apb_cycles;
         $display("  a table write takes %0d pclk cycles", cycles);
@@ -1597,6 +1644,14 @@ module pvd_tb;
             reset_during_write(1'b0, cycle, 4 + cycle);
         for (int cycle = 0; cycle <= cycles + 1; cycle++)
             reset_during_write(1'b1, cycle, 20 + cycle);
+
+        landed = 0;
+        early = 0;
+        for (int target = 12; target < 22; target++)
+            reset_after_launch(target, landed, early);
+        $display("  presetn 19 ns after the launch edge, pwdata changed: %0d of 10 writes landed, %0d with a core edge within 6 ns", landed, early);
+        if (landed == 0 || early == 0)
+            fail("bench: no write was taken by the core after presetn");
         forget_tables();
 
         // resets from random points of the bench's own traffic
@@ -1629,7 +1684,7 @@ module pvd_tb;
                      seed, lanes[3], lanes[2], lanes[1], lanes[0], core, apb, got);
             clean_short_pattern();
         end
-        $display("covered: presetn and core_rst_n pulsed in every pclk cycle of a table write, resets at random points of traffic");
+        $display("covered: presetn and core_rst_n pulsed in every pclk cycle of a table write, presetn just after a write's launch with pwdata changed, resets at random points of traffic");
     endtask
 
     task automatic wait_all_slots(input longint slot);
@@ -1682,9 +1737,10 @@ module pvd_tb;
     // Single dropped words, with the source deaf to stream_hold and the
     // deskew parked on the START. The drop count crosses to the core as a
     // two-bit Gray code, and the second drop changes only its upper bit.
+    // The lane reset first clears both pointers of every buffer, so all 32
+    // entries must be free for the words that follow it.
     task automatic check_single_drops();
-        wait_lock();
-        apb_write(ADDR_LANES, LANES_LOST);
+        recover_lanes();
         hold_ignored = 1'b1;
         src_launch(64);
         send_upto(32);
@@ -1741,6 +1797,42 @@ module pvd_tb;
             fail("bench: LANES was read after lane 2's next marker");
         hold_ignored = 1'b0;
         src_abandon();
+        recover_lanes();
+    endtask
+
+    // Lane 2 leads the other lanes by 60 slots (12 data words) with the
+    // deskew stopped, so its buffer reaches the hold level while the others
+    // hold 12 words less. Its own term of stream_hold must stop the source
+    // there, and every lane later receives the same words, so a hold that
+    // comes late overflows all four buffers.
+    task automatic check_lead_hold();
+        logic [31:0] marks;
+        int saved [4];
+        saved = '{idle_permille, rate_permille, burst_cap, hold_lag};
+        set_skews(60, 60, 0, 60);
+        apb_write(ADDR_CTRL, 32'h2);
+        apb_write(ADDR_LANES, LANES_LOST);
+        idle_mode = IDLE_RANDOM;
+        idle_permille = 0;
+        rate_permille = 200;
+        burst_cap = 1;
+        hold_lag = 4;
+        src_launch(64);
+        wait (start_slot >= 0);
+        wait_all_slots(start_slot + 600);
+        repeat (10) @(posedge core_clk);
+        read_expect(ADDR_LANES, 32'h0);
+        apb_read(ADDR_EB_HWM, marks);
+        $display("  lane 2 ahead by 60 slots: %0d words sent, high-water marks %0d %0d %0d %0d",
+                 src_next, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
+        if (src_next < 24 || src_next >= 32)
+            fail($sformatf("%0d words sent, the hold should come from lane 2 at 24 words", src_next));
+        idle_permille = saved[0];
+        rate_permille = saved[1];
+        burst_cap = saved[2];
+        hold_lag = saved[3];
+        src_abandon();
+        set_skews(0, 0, 0, 0);
         recover_lanes();
     endtask
 
@@ -1850,8 +1942,11 @@ module pvd_tb;
         check_missed_edge();
         run_case("short_literal");
         $display("  a word whose lane 2 clock edge is held back is not taken");
+        check_lead_hold();
+        run_case("short_literal");
+        $display("  lane 2 ahead of the others holds the source by its own buffer level");
         test_arm_checks();
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, refused arms");
+        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, lane 2 alone at the hold level, refused arms");
     endtask
 
     task automatic test_long();
