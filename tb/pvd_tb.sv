@@ -1737,10 +1737,9 @@ module pvd_tb;
     // Single dropped words, with the source deaf to stream_hold and the
     // deskew parked on the START. The drop count crosses to the core as a
     // two-bit Gray code, and the second drop changes only its upper bit.
-    // The lane reset first clears both pointers of every buffer, so all 32
-    // entries must be free for the words that follow it.
     task automatic check_single_drops();
-        recover_lanes();
+        wait_lock();
+        apb_write(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b1;
         src_launch(64);
         send_upto(32);
@@ -1754,6 +1753,19 @@ module pvd_tb;
         apb_write(ADDR_LANES, LANES_LOST);
         send_upto(35);
         read_expect(ADDR_LANES, LANES_LOST);
+        hold_ignored = 1'b0;
+        src_abandon();
+        recover_lanes();
+    endtask
+
+    // A lane reset clears both pointers of every buffer, so all 32 entries
+    // must be free for the words that follow it, before any pop.
+    task automatic check_cleared_room();
+        recover_lanes();
+        hold_ignored = 1'b1;
+        src_launch(64);
+        send_upto(32);
+        read_expect(ADDR_LANES, 32'h0);
         hold_ignored = 1'b0;
         src_abandon();
         recover_lanes();
@@ -1937,8 +1949,9 @@ module pvd_tb;
         $display("  missing marker on every lane: lock lost, back at the second marker after it");
 
         check_single_drops();
+        check_cleared_room();
         run_case("short_literal");
-        $display("  32 words fill each buffer, and each of three single drops sets LANES");
+        $display("  32 words fill each buffer, also right after a lane reset, and each of three single drops sets LANES");
         check_missed_edge();
         run_case("short_literal");
         $display("  a word whose lane 2 clock edge is held back is not taken");
