@@ -256,6 +256,7 @@ def build(work):
     command = [
         "verilator", "--binary", "--timing", "-j", "1", "--timescale", "1ns/1ps", "-CFLAGS", "-O1",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_nests",
+        "-I" + str(ROOT / "tests" / "unit" / "loop_engine"),
         "--Mdir", str(work / "obj"), "-o", "tb_nests", *map(str, SOURCES),
     ]
     with open(work / "build.log", "w") as log:

@@ -10,6 +10,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 2 --timescale 1ns/1ps -CFLAGS -O1 \
     -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_loop_engine \
+    -I"$here" \
     --Mdir "$build/obj" -o tb_loop_engine \
     "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
     "$root/rtl/pvd_sram_256x32.sv" \
