@@ -76,7 +76,8 @@ Detailed routing
 ----------------
 
 Detailed routing started at 04:27 after the repair above (pin access took
-seven minutes) and was still running when this record was written. Its
+seven minutes) and ended unfinished after pass 15, when the work of this
+record stopped. Its
 markers per pass, against run signoff-2's first route and the fallback
 route-c2:
 
@@ -96,6 +97,9 @@ pass   signoff-2       route-c2        closure-3 (minutes)
 10     321                             727 (18)
 11     167                             511 (16)
 12     122                             440 (20)
+13     107                             352 (22)
+14     87                              297 (32)
+15     43                              254 (18)
 =====  ==============  ==============  ==========================
 
 From pass 10 on, 613 of 727 markers lie in one box of about 210 by 155 um
@@ -112,19 +116,42 @@ The router takes 15 to 20 minutes a pass there with little gain.
 The picture is closure-3's global-route database with the markers of pass
 10 in red (``scripts/layout_image.py --markers``), each grown to 6 um.
 
-Placement trial P5
-------------------
+Placement trials P5 and P6
+--------------------------
 
-Trial P5 runs the same flow from closure-3's pin placement with a global
-placement density of 0.50 instead of 0.60, to give the decoder's repair
-buffers room, and stops after two routing passes.
+Two trials run the same flow from closure-3's pin placement and stop after
+two routing passes, to judge a cure for the hot spot before a full run.
+P5 lowers the global placement density from 0.60 to 0.50, to give the
+decoder's repair buffers room. P6 keeps 0.60 and puts a soft placement
+blockage of 99 by 150 um (x 980 to 1079, y 1330 to 1480) over the
+corner itself. Neither setting is committed.
+
+=============================================  ==============  ==============  ==============
+figure                                         closure-3       P5              P6
+=============================================  ==============  ==============  ==============
+worst setup after placement repair, ss         -0.167 ns       -0.432 ns       -0.298 ns
+global-route overflow                          0               0               0
+global-route wire length                       5.61 m          5.66 m          5.62 m
+worst setup, saved global routes               -1.004 ns       -0.829 ns       -1.056 ns
+worst setup / hold before detailed routing     -0.162/+0.062   -0.100/+0.091   -0.243/+0.061
+pass-0 markers                                 79,057          71,667          76,476
+pass-1 markers                                 54,549          47,097          -
+=============================================  ==============  ==============  ==============
+
+P5 costs 0.27 ns at placement but ends better before detailed routing
+(-0.100 ns against -0.162 ns), with 9% fewer markers after pass 0 and 14%
+fewer after pass 1. P6 keeps the corner empty but costs 0.08 ns more before
+detailed routing than closure-3 and left only 3% fewer markers after
+pass 0. Both trials ended after these passes, so whether either converges
+in fewer passes is not known. P5's density is the candidate for the next full run.
 
 Not done
 --------
 
-* The closing run did not reach the end of detailed routing, so no
-  sign-off, own checks, hand-off views or Gray report come from it, and
-  release 1.0 was not made. Every figure of a routed layout in the README
+* The closing run did not reach the end of detailed routing (254 markers
+  after pass 15), and its route ends with this record, so the next run
+  starts detailed routing again. No sign-off, own checks, hand-off views
+  or Gray report come from it, and release 1.0 was not made. Every figure of a routed layout in the README
   is still run signoff-2's (first freeze).
 * The two setup paths left in the engine (-0.162 ns before detailed
   routing) were not repaired. A post-route ECO round (``make eco``) is the

@@ -17,4 +17,6 @@ closure-2,5_1_grt (SRAM output buffers; from closure-1's global placement; repai
 bench-3,CI sign-off part (lock design bench coverage mutants) on c8cdf15,-,-,-,-,-,-
 route-c2,5_2_route (fallback detailed route of closure-2's global routes; stopped after pass 2),-1.004,-21.09,+0.062,0,43876 (pass 2),-
 closure-4,5_1_grt (trial: met1 0.45 and met2 0.35 at global routing; stopped in the stock repair at -0.945),-1.802,-,-,45,not routed,-
-closure-3,5_2_route (repair after the antenna step ahead of detailed routing; route still running at pass 13),-0.162,-,+0.062,0,440 (pass 12),-
+closure-3,5_2_route (repair after the antenna step ahead of detailed routing; route ended at the stop after pass 15),-0.162,-,+0.062,0,254 (pass 15),-
+P5,5_2_route pass 1 (trial: placement density 0.50; from closure-3's pin placement),-0.100,-,+0.091,0,47097 (pass 1),-
+P6,5_2_route pass 0 (trial: soft blockage at the cache's north-west corner),-0.243,-,+0.061,0,76476 (pass 0),-

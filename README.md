@@ -31,9 +31,11 @@ step, which had undone the flow's repair after global routing. Its global
 routes then had no overflow, no antenna nets and a worst setup of -0.162 ns
 at ss (two loop-engine paths), where closure-2's saved database read
 -1.004 ns. Its detailed route did not finish within the time of this
-record: after pass 12, 440 markers were left, most of them in one box of
+record: after pass 15, 254 markers were left, most of them in one box of
 decoder logic at the north-west corner of the upper-left cache macro.
-Trial P5 tests a lower placement density there.
+Trial P5, with a placement density of 0.50 instead of 0.60, reached
+-0.100 ns before detailed routing and left 9% fewer markers after pass 0
+and 14% fewer after pass 1; it is the candidate for the next full run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,12 +44,12 @@ Trial P5 tests a lower placement density there.
 | bench runs | all pass | 11 of 11 (19 items) | run bench-3 |
 | line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
 | mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3 |
-| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 18; seed 2: 27 / 19; seed 3: 28 / 17 | `tb/README.rst` |
+| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
 | utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 50.0% at the end | run closure-1; run signoff-2 |
 | die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-1 |
 | global routing overflow | none | 0 | runs closure-1 to closure-3 |
-| detailed routing | clean | 440 markers after pass 12, route not finished | run closure-3 |
+| detailed routing | clean | 254 markers after pass 15, route not finished | run closure-3 |
 | insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.26 ns / 2.41 ns (tree database, placement parasitics); 4.27 ns / 2.53 ns routed | run closure-1; run signoff-2 |
 | clock skew per domain, ss and ff | 0.6 ns | core_clk 0.42 / 0.18 ns, lanes 0.09 ns worst (tree database); core_clk 1.36 ns at ss routed | run closure-1; run signoff-2 |
 | setup at ss, core_clk, with fitted RC, after global routing | 0 ns | -0.162 ns, 2 endpoints in the loop engine, after the repair that follows the antenna step (closure-2: -1.004 ns) | run closure-3 |
@@ -80,11 +82,13 @@ from a report, a review finding or a failing test, written in its commit.
 - Detailed routing of the second freeze has not converged in one run
   (closure-3): a box of about 210 by 155 um of decoder logic at the
   north-west corner of the upper-left cache macro keeps most of the
-  markers, and the router spends 15 to 20 minutes a pass there. Trial P5
-  (placement density 0.50) is the first answer tried; a placement
-  blockage or a keep-out around that corner is the next.
-- Setup: two loop-engine paths at -0.162 ns before detailed routing, whose
-  capture clocks arrive 0.3 to 0.4 ns before their launch clocks. The ECO
+  markers, and the router spends 15 to 20 minutes a pass there. Trials P5
+  (placement density 0.50) and P6 (a soft blockage over the corner) were
+  judged after two passes only (record closure-3); neither setting is
+  committed yet.
+- Setup: two loop-engine paths at -0.162 ns before detailed routing in run
+  closure-3, whose capture clocks arrive 0.3 to 0.4 ns before their launch
+  clocks. The ECO
   round on the routed database (`make eco`) is the planned repair; on run
   signoff-2's database it met setup and hold in estimate, but its routing
   took 50 minutes and an antenna round starts another (record eco-2), so
