@@ -64,7 +64,12 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Placement
-export PLACE_DENSITY = 0.60
+# A density of 0.50 in place of 0.60 spreads the decoder logic beside the
+# cache macros' north-west corner, where run closure-3's detailed routing
+# kept 610 of 727 markers at pass 10: in trial P5 the first two routing
+# passes left 9% and 14% fewer markers, and setup before routing read
+# -0.100 ns against -0.162 ns.
+export PLACE_DENSITY = 0.50
 export PRE_DETAIL_PLACE_TCL = $(PVD_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PVD_FLOW)/post_detail_place.tcl
 # Scan chains, stitched by location after the first global placement
@@ -107,6 +112,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # left after it show in sign-off's antenna check, for a scripted repair on
 # the routed database.
 export DETAILED_ROUTE_END_ITERATION = 20
+# Threads for the routing stage only (pre_detail_route.tcl), pinned so that a
+# run repeats: the earlier stages keep NUM_CORES. A sign-off run routes with
+# 12 while nothing else runs.
+export PVD_ROUTE_CORES = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(PVD_FLOW)/pre_detail_route.tcl
 

@@ -2,6 +2,12 @@
 
 source $::env(PVD_FLOW)/antenna_args.tcl
 
+# Thread count of the routing stage (config.mk, PVD_ROUTE_CORES)
+if { [info exists ::env(PVD_ROUTE_CORES)] } {
+  set_thread_count $::env(PVD_ROUTE_CORES)
+  utl::info FLW 993 "Routing stage threads: $::env(PVD_ROUTE_CORES)."
+}
+
 # Repair after the antenna repair at global routing
 # The stock repair at global routing runs before the antenna repair, whose
 # jumpers, diodes, legalization and reroutes change the nets that it
