@@ -105,18 +105,20 @@ export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing: a cap on its passes keeps a run that does not converge
 # within the time of a sign-off run; the routing check shows what is left.
-# Antenna repair after it reruns the router for the nets it changes, and
-# each round costs a detailed route: in run signoff-2 the first took 2 h
-# 44 min, the one after 388 diodes 1 h 02 min, and a second round of 120
-# diodes began a third. One round only; nets
-# left after it show in sign-off's antenna check, for a scripted repair on
-# the routed database.
+# No antenna repair after detailed routing: the stock round repairs and then
+# routes again with the same cap, and with markers left in a hot spot each
+# of those passes costs 10 to 18 minutes (run closure-5, passes 9 to 12 at
+# 12 threads), so one round could take longer than the route itself. In run
+# signoff-2 the round after 388 diodes took 1 h 02 min. Antennas are repaired
+# at global routing and again ahead of detailed routing with a margin
+# (pre_detail_route.tcl); what is left shows in sign-off's antenna check,
+# for the scripted round on the routed database (make eco).
 export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # Threads for the routing stage only (pre_detail_route.tcl), pinned so that a
 # run repeats: the earlier stages keep NUM_CORES. A sign-off run routes with
 # 12 while nothing else runs.
 export PVD_ROUTE_CORES = 12
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(PVD_FLOW)/pre_detail_route.tcl
 
 # GDS
