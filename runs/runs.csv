@@ -20,3 +20,6 @@ closure-4,5_1_grt (trial: met1 0.45 and met2 0.35 at global routing; stopped in 
 closure-3,5_2_route (repair after the antenna step ahead of detailed routing; route ended at the stop after pass 15),-0.162,-,+0.062,0,254 (pass 15),-
 P5,5_2_route pass 1 (trial: placement density 0.50; from closure-3's pin placement),-0.100,-,+0.091,0,47097 (pass 1),-
 P6,5_2_route pass 0 (trial: soft blockage at the cache's north-west corner),-0.243,-,+0.061,0,76476 (pass 0),-
+T3,5_1_grt (trial: global-route capacity lowered in the decoder box at the cache north-west corner; stopped after global routing),-,-,-,65,not routed,-
+ci-5,local .ci/run on 0f66f83 (clean clone; passed in 27 min 51 s),-,-,-,-,-,-
+closure-5,6_final (placement density 0.50; 20 detailed-route passes at 12 threads; sign-off --record at 0f66f83),+0.018,0,+0.057,0,56 (after pass 19),-

@@ -2,16 +2,16 @@ name,figure,value
 pvd,bench_cycles,3961
 pvd,bench_mvectors_per_s,80
 pvd,bench_start_latency_cycles,4
-pvd,cell_area_um2,712321
+pvd,cell_area_um2,767170
 pvd,core_area_um2,4.9543e+06
 pvd,die_area_um2,5.05162e+06
-pvd,excepted_endpoints,530
+pvd,excepted_endpoints,500
 pvd,exceptions,17
-pvd,hold_slack_ns,-1.03453
+pvd,hold_slack_ns,0.056954
 pvd,max_delays_ns,8
 pvd,period_ns,12.5
-pvd,power_mw,138.306
-pvd,setup_slack_ns,-1.5507
-pvd,synth_cells,43279
-pvd,timed_endpoints,57961
-pvd,wire_length_um,4.36488e+06
+pvd,power_mw,140.38
+pvd,setup_slack_ns,0.017578
+pvd,synth_cells,44310
+pvd,timed_endpoints,58530
+pvd,wire_length_um,4.46591e+06

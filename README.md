@@ -10,62 +10,62 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![final layout with fill, run signoff-2](runs/signoff-2.png)
+![final layout with fill, run closure-5](runs/closure-5.png)
 
-Run closure-3 at its tenth routing pass, markers in red: [runs/closure-3-markers.png](runs/closure-3-markers.png).
+Run closure-5's routing markers after its last pass, in red: [runs/closure-5-markers.png](runs/closure-5-markers.png).
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The
-last full pass (run signoff-2, RTL of the first freeze) ran `make signoff`
-to its end on a layout clean for routing, DRC and LVS; its misses stand in
-`signoff/pending` with their figures. Its routed layout is still the best
-one, and the hand-off views below are built from it.
-
-The closing run of the second freeze, closure-3 (record
-`runs/closure-3.rst`), repairs slew and timing once more after the antenna
-step, which had undone the flow's repair after global routing. Its global
-routes then had no overflow, no antenna nets and a worst setup of -0.162 ns
-at ss (two loop-engine paths), where closure-2's saved database read
--1.004 ns. Its detailed route did not finish within the time of this
-record: after pass 15, 254 markers were left, most of them in one box of
-decoder logic at the north-west corner of the upper-left cache macro.
-Trial P5, with a placement density of 0.50 instead of 0.60, reached
--0.100 ns before detailed routing and left 9% fewer markers after pass 0
-and 14% fewer after pass 1; it is the candidate for the next full run.
+The block is **not signed off**. The closing run of the second RTL freeze,
+closure-5 (record `runs/closure-5.rst`, flow of commit 0f66f83), reached
+GDS, and its sign-off run (`signoff run signoff/pvd.toml --record`, whose
+figures are in `runs/signoff.csv`) met setup and hold in both modes at
+every corner, the clock bars, IR drop, equivalence, gate simulation,
+crossings and the bench. It ended **SIGNOFF FAIL** on routing, DRC and LVS (and on two
+pending rows of run signoff-2 under which nothing failed any more, removed
+since): detailed
+routing left 56 markers after its 20 passes, 50 of them in one box of
+decoder logic at the north-west corner of the upper-left cache macro, and
+six of them shorts. The layout check finds 22 rule breaks from them (met1, met2 and mcon spacing in the box, met4 spacing on three SRAM output wires at the lower cache macros), and LVS finds four of the shorts. Antennas (119 nets, no round after detailed
+routing) and slew (136 pins at ss, worst 1.849 ns on the test-clock branch
+to the lane clock muxes) are open as well. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial | bench `+test=latency`, run bench-3 ([excerpt](runs/bench-3.rst)) |
-| bench runs | all pass | 11 of 11 (19 items) | run bench-3 |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | bench `+test=latency` in run closure-5's sign-off ([excerpt](runs/bench-closure-5.rst)); run bench-3 |
+| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-5 |
 | line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-5 |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 50.0% at the end | run closure-1; run signoff-2 |
-| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-1 |
-| global routing overflow | none | 0 | runs closure-1 to closure-3 |
-| detailed routing | clean | 254 markers after pass 15, route not finished | run closure-3 |
-| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.26 ns / 2.41 ns (tree database, placement parasitics); 4.27 ns / 2.53 ns routed | run closure-1; run signoff-2 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.42 / 0.18 ns, lanes 0.09 ns worst (tree database); core_clk 1.36 ns at ss routed | run closure-1; run signoff-2 |
-| setup at ss, core_clk, with fitted RC, after global routing | 0 ns | -0.162 ns, 2 endpoints in the loop engine, after the repair that follows the antenna step (closure-2: -1.004 ns) | run closure-3 |
-| routed setup, func, ss | 0 ns | -1.55 ns, 197 endpoints (table readback, since pipelined) | run signoff-2 |
-| routed hold, func / shift | 0 ns | func met; shift -1.03 ns at ss, -0.48 ns at ff (now repaired in the flow: +0.05 ns at ff on the tree database, run hold-1) | run signoff-2 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 1.03 ns and 0.25 ns worst (ss), 0.36 and 0.12 ns (ff) ([report](runs/gray-signoff-2.rst)) | final database, run signoff-2 |
-| static IR drop | 3% | 0.36% on VDD and VSS (power 138.3 mW) | run signoff-2 |
-| routing, antennas | clean | every routing item passes; 7 antenna nets | run signoff-2 |
-| DRC, LVS | clean | clean | run signoff-2 |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1263 to 1264 flops | final netlist, run signoff-2 |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | run signoff-2 |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 51.1% at the end | run closure-1; run closure-5 |
+| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-5 |
+| global routing overflow | none | 0 | run closure-5 |
+| detailed routing | clean | **56 markers after 20 passes (6 shorts)** | run closure-5 |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.346 ns / 2.386 ns worst lane | own clock report, run closure-5 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk **0.607 ns** at ss, 0.194 ns at ff; lanes 0.106 ns worst | own clock report, run closure-5 |
+| routed setup, func, ss | 0 ns | +0.018 ns (table readback, SRAM `dout0` to `core_rdata_q`) | run closure-5 |
+| routed hold, func / shift | 0 ns | func +0.057 ns at ff; shift +0.057 ns at ff, +0.367 ns at ss | run closure-5 |
+| cache read after the falling edge, ss | 0 ns | +1.924 ns | run closure-5 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.330 and 0.389 ns worst (ss), 0.773 and 0.128 ns (ff) ([report](runs/gray-closure-5.rst)) | run closure-5 |
+| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 140 mW) | run closure-5 |
+| antennas | clean | **119 nets** | run closure-5 |
+| slew, ss / tt | 1 ns | **136 / 57 pins over**, worst 1.849 ns | run closure-5 |
+| DRC, LVS | clean | **DRC 22 (m1.2 16, m4.2 3, m2.2 2, ct.2 1); LVS 4 shorts** | run closure-5 |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-5 |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-5 |
 
-Run bench-3 is the sign-off part of a local CI run on commit c8cdf15 (record
-`runs/bench-3.rst`). The clock and Gray figures come from the project's own reports
-(`scripts/clock_report.tcl`, `scripts/gray_report.tcl`). Figures through
-the SRAMs rest on their typical-only Liberty and are estimates.
+Figures in bold miss their limit. Run bench-3 is the sign-off part of a
+local CI run on commit c8cdf15 (record `runs/bench-3.rst`). The clock and
+Gray figures come from the project's own reports (`scripts/clock_report.tcl`,
+`scripts/gray_report.tcl`) on the final database with sign-off's extracted
+parasitics. Figures through the SRAMs rest on their typical-only Liberty
+and are estimates.
 
 ### RTL freeze
 
@@ -79,24 +79,30 @@ from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
-- Detailed routing of the second freeze has not converged in one run
-  (closure-3): a box of about 210 by 155 um of decoder logic at the
-  north-west corner of the upper-left cache macro keeps most of the
-  markers, and the router spends 15 to 20 minutes a pass there. Trials P5
-  (placement density 0.50) and P6 (a soft blockage over the corner) were
-  judged after two passes only (record closure-3); neither setting is
-  committed yet.
-- Setup: two loop-engine paths at -0.162 ns before detailed routing in run
-  closure-3, whose capture clocks arrive 0.3 to 0.4 ns before their launch
-  clocks. The ECO
-  round on the routed database (`make eco`) is the planned repair; on run
-  signoff-2's database it met setup and hold in estimate, but its routing
-  took 50 minutes and an antenna round starts another (record eco-2), so
-  it is not in `make signoff`.
-- Clock items of run signoff-2 (core_clk insertion and skew at ss, port
-  skew, clock-pin slew at tt) have not been judged on a routed layout of
-  the new trunk; the tree database of run closure-1 is within the
-  insertion and skew limits.
+- Detailed routing does not converge in the decoder logic at the
+  north-west corner of the upper-left cache macro: 56 markers after 20
+  passes in run closure-5, with 10 to 36 minutes a pass in the tail. Three
+  attempts did not clear it: a placement density of 0.50 (closure-5, which
+  did halve the markers against closure-3), a soft blockage over the corner
+  (trial P6) and lower global-route capacity over the box (trial T3, which
+  overflowed by 65 inside the box). The box's own cells make the demand; a
+  cure has to spread or move the decoder logic there in placement.
+- Antennas: with no round after detailed routing, 119 nets break the rule
+  in run closure-5. The scripted round on the routed database (`make eco`)
+  repairs antennas and timing, but it has not been run on this database
+  and is not part of `make signoff`.
+- Slew: the test-clock branch from `core_clk` to the clock muxes' test
+  inputs (`pvd_test_clk`, one clkbuf_16) carries 60 antenna diodes and
+  reaches the clock muxes at 1.849 ns at ss; two buf_12 nets into
+  `u_regs/core_rdata_q` bits with 32 and 23 diodes, and cache macro 0's
+  address pins, are over as well.
+- Clock skew of core_clk at ss: 0.607 ns against 0.6 ns in run closure-5
+  (own clock report); every other clock figure meets its limit.
+- Setup margin: sign-off passes, but five classes of path stay within
+  0.3 ns at ss: the table readback from the descriptor SRAM (+0.018 ns),
+  the loop engine's end compare (+0.040 ns), the stream FIFO window into
+  the decoder (+0.077 ns), the FIFO SRAM read (+0.086 ns) and the decoder's
+  parse (+0.138 ns).
 - Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
   their bars; tb/README.rst lists each survivor, killed, proved or argued
   unobservable, and the control survivors that are not examined.
@@ -124,11 +130,13 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 4
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit 68e0d01, empty
-HOME, `CI=true`, beside a detailed route at eight threads) passed in 23 min
-1 s: sign-off checks 380 s, random nests 64 s, flow to the first placement
-370 s, then early sign-off 107 s and floorplan checks 11 s beside the
-global placement's 1011 s.
+length. A local run of `.ci/run` (clean clone of commit 0f66f83, empty HOME,
+`CI=true`, beside the tail of a detailed route) passed in 27 min 51 s:
+sign-off checks 466 s, random nests 70 s, flow to the first placement
+433 s, then early sign-off 140 s and floorplan checks 16 s beside the
+global placement's 1238 s. The earlier run on commit 68e0d01 took 23 min
+1 s; the global placement, which sets the length, varies with the load
+beside it.
 
 Other targets:
 
@@ -178,14 +186,16 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run signoff-2's database all 850 arcs matched within 16 ps at each
-corner. The views of this release point come from run signoff-2, which is
-not signed off (see Status). The chip-level notes are in
-`doc/integration.rst`.
+On run closure-5's database all 850 arcs matched within 6 ps at each
+corner, and each check failed on its bad input (`make handoff-check-fails`).
+The views come from run closure-5, which is not signed off (see Status).
+On this machine the three models took 66 to 79 s each, the
+abstract and netlists 25 s and the checks 74 to 84 s a corner. The
+chip-level notes are in `doc/integration.rst`.
 
 ## Records
 
 `runs/runs.csv` lists every run, and each run that decided something has a
 record in `runs/`. `runs/signoff.csv` holds the main figures of run
-signoff-2; it is generated by `signoff run signoff/pvd.toml --record`
-(`make signoff`), not edited by hand.
+closure-5; it is generated by `signoff run signoff/pvd.toml --record`
+(`make signoff`), not edited.
