@@ -196,3 +196,23 @@ What is open, and why
 
 The picture is the final layout with fill (``scripts/layout_image.py``).
 
+
+Release run
+-----------
+
+``signoff run signoff/pvd.toml --release -j 12 --out build/signoff/pvd.release``
+ran on the same database at commit 0dc6e79, which holds this record and is
+tagged ``v1.0``. Slack and clocks passed, and the record check found the
+figures of ``runs/signoff.csv`` again (18 of 18). It ended:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 208 s
+   FAIL  electrical   15 of 19 items passed, 344 s
+   PASS  slack        48 of 48 items passed, 348 s
+   PASS  clocks       25 of 25 items passed, 644 s
+   FAIL  routing      4 of 10 items passed, 897 s
+   FAIL  lvs          10 of 11 items passed, 1509 s
+   FAIL  drc          3 of 7 items passed, 2583 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL pvd (not signed off): 25 passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults

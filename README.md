@@ -19,7 +19,8 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The block is **not signed off**. The closing run of the second RTL freeze,
+The block is **not signed off**; release 1.0 (below) records it as it
+is. The closing run of the second RTL freeze,
 closure-5 (record `runs/closure-5.rst`, flow of commit 0f66f83), reached
 GDS, and its sign-off run (`signoff run signoff/pvd.toml --record`, whose
 figures are in `runs/signoff.csv`) met setup and hold in both modes at
@@ -109,6 +110,21 @@ from a report, a review finding or a failing test, written in its commit.
 - The model follows the engine's descriptor queue cycle by cycle, so the
   random-nest comparison (`make nests`) shows that the two agree, not that
   either is right; the compiler rule is exact only until the first replay.
+
+## Release 1.0
+
+Release 1.0 is commit 0dc6e79 (tag `v1.0`): the RTL of the second
+freeze, the flow of run closure-5 and that run's record. Its hand-off views
+(below) are built from run closure-5's final database, which is **not
+signed off**. `signoff run signoff/pvd.toml --release` ran on that
+database at the release commit and ended **SIGNOFF FAIL**
+(signoff 1.6d, 25 checks passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults; the record check found the figures of `runs/signoff.csv` again, and slack and clocks passed). The checks that it failed are the misses in Status and
+`signoff/pending`: detailed routing (56 markers, 6 shorts), DRC (22 rule breaks), LVS (4 shorts), antennas (119 nets) and slew (136 pins at ss). The last line of that run was:
+
+    SIGNOFF FAIL pvd (not signed off): 25 passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The own clock report's core_clk skew miss at ss (0.607 ns against 0.6 ns)
+is not one of sign-off's checks and stands in `signoff/pending` as well.
 
 ## Building and testing
 
