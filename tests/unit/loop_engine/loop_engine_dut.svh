@@ -1,4 +1,5 @@
-// Clock, reset, port signals and instance of the loop engine, shared by its benches
+// Clock, reset, port signals and instance of the loop engine, with the
+// vector cache, E4 and the shared observation, for both of its benches
 
 logic clk = 1'b0;
 logic rst_n = 1'b0;
@@ -61,3 +62,56 @@ pvd_loop_engine dut (
     .error        (error),
     .cause        (cause)
 );
+
+// Vector cache and E4, with the SRAM read data one edge after the address
+logic [127:0] cache_mem [512];
+logic [127:0] cache_read;
+logic         e4_valid = 1'b0;
+logic [127:0] e4_vector;
+
+always @(posedge clk) begin
+    if (cache_cs && cache_we) begin
+        cache_mem[cache_addr] <= cache_wdata;
+    end
+    if (cache_cs && !cache_we) begin
+        cache_read <= cache_mem[cache_addr];
+    end
+    e4_valid  <= e3_valid;
+    e4_vector <= e3_replay ? cache_read : e3_vector;
+end
+
+// Observation that both benches share, while tracking: holes in the E3
+// stream, done and underrun pulses, and the first error's cause
+int           holes;
+int           done_count;
+int           underrun_count;
+int           error_count;
+logic [3:0]   error_cause;
+logic         e3_started;
+logic         e3_ended;
+logic         tracking = 1'b0;
+
+always @(posedge clk) begin
+    if (tracking) begin
+        if (e3_valid) begin
+            if (e3_ended) begin
+                holes++;
+            end
+            e3_started = 1'b1;
+        end else if (e3_started) begin
+            e3_ended = 1'b1;
+        end
+        if (done) begin
+            done_count++;
+        end
+        if (underrun) begin
+            underrun_count++;
+        end
+        if (error) begin
+            if (error_count == 0) begin
+                error_cause = cause;
+            end
+            error_count++;
+        end
+    end
+end

@@ -33,23 +33,6 @@ module tb_loop_engine;
         end
     end
 
-    // vector cache and E4, with the SRAM read data one edge after the address
-    logic [127:0] cache_mem [512];
-    logic [127:0] cache_read;
-    logic         e4_valid = 1'b0;
-    logic [127:0] e4_vector;
-
-    always @(posedge clk) begin
-        if (cache_cs && cache_we) begin
-            cache_mem[cache_addr] <= cache_wdata;
-        end
-        if (cache_cs && !cache_we) begin
-            cache_read <= cache_mem[cache_addr];
-        end
-        e4_valid  <= e3_valid;
-        e4_vector <= e3_replay ? cache_read : e3_vector;
-    end
-
     // observation
     localparam int MaxVectors = 4096;
 
@@ -58,14 +41,6 @@ module tb_loop_engine;
     int           seen_count;
     int           expected_count;
     int           failures = 0;
-    int           holes;
-    int           done_count;
-    int           underrun_count;
-    int           error_count;
-    logic [3:0]   error_cause;
-    logic         e3_started;
-    logic         e3_ended;
-    logic         tracking = 1'b0;
 
     always @(posedge clk) begin
         if (tracking) begin
@@ -74,26 +49,6 @@ module tb_loop_engine;
                     seen[seen_count] = e4_vector;
                 end
                 seen_count++;
-            end
-            if (e3_valid) begin
-                if (e3_ended) begin
-                    holes++;
-                end
-                e3_started = 1'b1;
-            end else if (e3_started) begin
-                e3_ended = 1'b1;
-            end
-            if (done) begin
-                done_count++;
-            end
-            if (underrun) begin
-                underrun_count++;
-            end
-            if (error) begin
-                if (error_count == 0) begin
-                    error_cause = cause;
-                end
-                error_count++;
             end
             // stream pushes take the queue head, so the head must be back at
             // the stream's next loop-begin whenever a vector is streamed
