@@ -41,6 +41,14 @@ export SYNTH_ARGS = -noabc
 export SYNTH_REPEATABLE_BUILD = 1
 # ABC maps at the typical corner; the slow corner takes about twice as long.
 export ABC_CLOCK_PERIOD_IN_PS = 6000
+# No a222oi_1: its six inputs sit close together on li1, and the router
+# reaches them badly. In run closure-5 the cell, 609 of some 57,000
+# instances, held 1,024 of the 2,169 routing markers after pass 5, 253 of
+# 475 after pass 10, 85 of 123 after pass 15 and 44 of the 56 left after
+# pass 19, nearly all on the decoder's multiplexers beside the upper-left
+# cache macro; the tail passes there took 10 to 36 minutes each. The
+# platform appends its own list to this one.
+export DONT_USE_CELLS = sky130_fd_sc_hd__a222oi_1
 
 # Floorplan: outline, macros and pins from flow/floorplan.py
 -include $(PVD_PLAN)/outline.mk
@@ -88,6 +96,8 @@ export PRE_CTS_TCL = $(PVD_FLOW)/pre_cts.tcl
 # below them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repeater spacing in um on the clock muxes' test branch (post_cts.tcl)
+export PVD_TEST_CLOCK_HOP = 900
 export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 # Shift hold is repaired after the functional repair, in a session of its
 # own with the shift SDC (repair_modes.tcl).
@@ -105,16 +115,13 @@ export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing: a cap on its passes keeps a run that does not converge
 # within the time of a sign-off run; the routing check shows what is left.
-# No antenna repair after detailed routing: the stock round repairs and then
-# routes again with the same cap, and with markers left in a hot spot each
-# of those passes costs 10 to 18 minutes (run closure-5, passes 9 to 12 at
-# 12 threads), so one round could take longer than the route itself. In run
-# signoff-2 the round after 388 diodes took 1 h 02 min. Antennas are repaired
-# at global routing and again ahead of detailed routing with a margin
-# (pre_detail_route.tcl); what is left shows in sign-off's antenna check,
-# for the scripted round on the routed database (make eco).
+# One antenna round after detailed routing (stock step: diodes, then the
+# router again). Run closure-5 ran without it, because the tail passes in
+# its a222oi_1 hot spot took 10 to 36 minutes each, and sign-off then found
+# 119 nets over the ratio. Antennas are also repaired at global routing and
+# again ahead of detailed routing with a margin (pre_detail_route.tcl).
 export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Threads for the routing stage only (pre_detail_route.tcl), pinned so that a
 # run repeats: the earlier stages keep NUM_CORES. A sign-off run routes with
 # 12 while nothing else runs.
@@ -134,6 +141,8 @@ $(PVD_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(PVD_FLOW)/cell_padding.tcl
 $(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_SHIFT_SDC) \
   $(PVD_FLOW)/repair_modes.tcl $(PVD_FLOW)/repair_shift.tcl \
-  $(PVD_FLOW)/clock_trunk.tcl $(PVD_FLOW)/clock_balance.tcl
-$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-$(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(PVD_FLOW)/antenna_args.tcl $(PVD_FLOW)/cell_padding.tcl
+  $(PVD_FLOW)/clock_trunk.tcl $(PVD_FLOW)/clock_balance.tcl \
+  $(PVD_FLOW)/test_clock_branch.tcl
+$(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PVD_FLOW)/repair_limits.tcl
+$(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(PVD_FLOW)/antenna_args.tcl $(PVD_FLOW)/cell_padding.tcl \
+  $(PVD_FLOW)/repair_limits.tcl

@@ -21,6 +21,7 @@ if { [info exists ::env(PVD_ROUTE_CORES)] } {
 # inconsistent parasitics state.)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PVD_FLOW)/cell_padding.tcl
+source $::env(PVD_FLOW)/repair_limits.tcl
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

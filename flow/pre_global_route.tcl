@@ -1,5 +1,6 @@
 # Before global routing
 source $::env(PVD_FLOW)/cell_padding.tcl
+source $::env(PVD_FLOW)/repair_limits.tcl
 
 # Routing resources
 # Global routing gets most of met1 and met2 as well as met3 and met4. On the
