@@ -44,7 +44,22 @@ proc pvd_slack_note { id label } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 pvd_slack_note 991 "Saved global routes"
-repair_design_helper
+# Slew ahead of the diodes
+# The antenna repair below loads the nets that it protects, and no repair
+# can follow it in this session (EST-0104, inconsistent parasitics state,
+# in every order tried on run closure-5's database). In run closure-5
+# sign-off then found 136 pins over 1 ns at ss, besides the test clock
+# branch mostly diodes on two long buf_12 nets (23 and 32 diodes), so this
+# repair aims 30% below the limit instead of the flow's 20%. On closure-5's
+# saved global routes a margin of 30 resized 421 cells and left setup at
+# -0.765 ns before the timing repair (-0.782 ns at 20); a margin of 50
+# resized 4,818 and left -1.349 ns, and the timing repair then ended at
+# -0.354 ns against closure-5's -0.101 ns. scan_en and test_mode are freed
+# for this repair, as at placement, since the functional SDC holds them
+# constant: closure-5's decoder scan-enable pins read 1.33 ns.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -verbose -slew_margin 30 -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 pvd_reroute_changed $pvd_congestion
 repair_timing_helper
 pvd_reroute_changed $pvd_congestion
