@@ -111,6 +111,16 @@ rename design_is_routed pvd_design_is_routed
 proc design_is_routed { args } {
   return 0
 }
+# Slew and capacitance first, on the extracted wires and the diodes that
+# detailed routing left: run closure-5's sign-off found slews over 1 ns at
+# ss on long nets whose diodes came after the flow's last slew repair. In
+# the functional session only, with scan_en and test_mode free as at
+# placement.
+if { $mode eq "func" } {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -verbose -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename design_is_routed ""

@@ -23,6 +23,8 @@ $buffer setPlacementStatus PLACED
 foreach name $::pvd_test_clock_pins {
   [[$block findInst $name] findITerm A1] connect $test_net
 }
+# The estimate must follow those edits, or insert_buffer stops (EST-0104).
+estimate_parasitics -placement
 
 # Repeaters along the branch
 # Unbuffered, the branch ran 3.3 mm from the pin to the lane muxes at the
