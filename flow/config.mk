@@ -95,6 +95,12 @@ export PRE_CTS_TCL = $(PVD_FLOW)/pre_cts.tcl
 # lane and APB nets to these arguments, and the tree builder builds only
 # below them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# Ten regions of core_clk sinks instead of eight: on run closure-6's
+# placement, eight put 262 sinks around the FIFO macros' north-west corner
+# into one region whose latest register the balance reached at 3.711 ns at
+# ss (placement estimate, against 3.5 ns); nine gave 3.728 ns, ten split that
+# corner and gave 3.444 ns (trials on closure-6's placed database).
+export PVD_TRUNK_REGIONS = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repeater spacing in um on the clock muxes' test branch (post_cts.tcl)
 export PVD_TEST_CLOCK_HOP = 900
