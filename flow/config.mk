@@ -121,13 +121,18 @@ export POST_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing: a cap on its passes keeps a run that does not converge
 # within the time of a sign-off run; the routing check shows what is left.
-# One antenna round after detailed routing (stock step: diodes, then the
-# router again). Run closure-5 ran without it, because the tail passes in
-# its a222oi_1 hot spot took 10 to 36 minutes each, and sign-off then found
-# 119 nets over the ratio. Antennas are also repaired at global routing and
-# again ahead of detailed routing with a margin (pre_detail_route.tcl).
+# No antenna round after detailed routing: the stock round repairs and then
+# routes again with the same cap of 20 passes, which runs on while markers
+# are left. Without a222oi_1, run closure-6's route still kept 47 markers
+# after pass 14 in the decoder box at the upper-left cache macro's corner,
+# at 2 to 6 minutes a pass, so a round could add an hour and more (run
+# closure-5: 10 to 36 minutes a pass there; run signoff-2: 1 h 02 min for
+# a round after 388 diodes). Antennas are repaired at global routing and
+# again ahead of detailed routing with a margin (pre_detail_route.tcl);
+# what is left shows in sign-off's antenna check, for the scripted round on
+# the routed database (make eco).
 export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # Threads for the routing stage only (pre_detail_route.tcl), pinned so that a
 # run repeats: the earlier stages keep NUM_CORES. A sign-off run routes with
 # 12 while nothing else runs.
