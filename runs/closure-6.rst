@@ -268,6 +268,14 @@ nets changed, func / shift                                      65 / 12
 buffers put at SRAM inputs for antennas                         14
 ==========================================  ==================  ==================
 
-Functional setup at ss after the shift repair read +0.067 ns. Its
-detailed route had spent its first 20 minutes on pin access for the whole
-design at 4 threads when this record was written; it had not ended.
+Functional setup at ss after the shift repair read +0.067 ns. The route
+session then stopped three times with DRT-1231, each time in its first pass
+(about 10 minutes a session, pin access included) and each time on a
+different flop's ``RESET_B`` pin that the repair had not touched:
+``g_lane[1].u_buffer/rd_data[6]``, ``u_expander/g_pin[19].u_slice/symbol_q[1]``
+and ``u_engine/number_q[70]``. The round destroys the wires of each named
+pin's net before the next session, as planned after run eco-2, but a new
+pin came up each time, and after its third session the round failed as it
+should, with no database written. The repaired timing is therefore an
+estimate only; the cause of the lost access points (pins of unchanged
+cells, all on the reset nets) was not found.

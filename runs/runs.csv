@@ -25,3 +25,4 @@ ci-5,local .ci/run on 0f66f83 (clean clone; passed in 27 min 51 s),-,-,-,-,-,-
 closure-5,6_final (placement density 0.50; 20 detailed-route passes at 12 threads; sign-off --record at 0f66f83),+0.018,0,+0.057,0,56 (after pass 19),-
 release-1.0,signoff --release on closure-5 at 0dc6e79 (tag v1.0): SIGNOFF FAIL (routing antenna drc lvs electrical),+0.018,0,+0.057,0,56,-
 closure-6,6_final (no a222oi_1; test clock branch repeaters; ten trunk regions; 21 detailed-route passes at 12 threads in 1 h 33 min; sign-off --record at 26daa99: SIGNOFF FAIL),-0.151,-0.167,-0.002,2,12 (after pass 20),-
+ci-6,local .ci/run on f7dec7b (clean clone; empty HOME; passed in 20 min 54 s: checks 339 s; iop 306 s; gpl 948 s; nests 47 s),-,-,-,-,-,-

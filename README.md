@@ -90,8 +90,10 @@ from a report, a review finding or a failing test, written in its commit.
   saved global-route database read -1.013 ns before the routing stage's
   repair. Shift hold misses by 0.002 ns at ff on one endpoint. The scripted
   round on the routed database (`make eco`) repaired both in its estimate
-  (+0.016 ns and +0.055 ns); its routing had not ended when the run was
-  recorded, and the round is not part of `make signoff`.
+  (+0.016 ns and +0.055 ns), but its route stopped three times with
+  DRT-1231 (no access point) on reset pins of flops that the repair had not
+  touched, a new pin each time, so the round failed; it is not part of
+  `make signoff`.
 - Clock tree: with ten regions (chosen at the tree stage to bring
   core_clk's insertion from 3.711 ns to 3.444 ns in the estimate), one leaf
   net of the tree builder spans 22 registers from the stream FIFO to lane
