@@ -69,7 +69,10 @@ region. Trials on this run's placed database with nine and ten regions
 (commit a437747), and the run went on from a new tree stage, which repeated
 the trial's balance to the picosecond. The first tree stage had stopped
 once with EST-0104 in the test branch's ``insert_buffer`` (fixed in
-440399a by an estimate after the branch's database edits).
+440399a by an estimate after the branch's database edits). During the
+second tree stage (eight regions, later superseded) a second ``make
+finish`` was started beside the running one and stopped within seconds,
+before it wrote a database; only that stage's log lost its first lines.
 
 At the tree stage the test branch got three repeaters to the lane muxes and
 two to the APB mux; the mux inputs see core_clk 1.91 to 2.75 ns after the
