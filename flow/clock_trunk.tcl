@@ -162,6 +162,53 @@ for { set round 0 } { $round < 40 } { incr round } {
   set centres $moved
 }
 
+# Small regions
+# The tree builder clusters the sinks of a net only when it has enough of
+# them: in run closure-6 the 108 sinks of one region got an H-tree without
+# leaf buffers, whose last buffers drove up to 22 registers over 540 um
+# (clock-pin slew 287 ps at tt against 150 ps), while every region of 209
+# sinks or more got leaf clusters. A region below PVD_TRUNK_MIN_SINKS joins
+# the region whose centre is nearest to its own.
+set min_sinks [expr { [info exists ::env(PVD_TRUNK_MIN_SINKS)] ? $::env(PVD_TRUNK_MIN_SINKS) : 0 }]
+while { 1 } {
+  set smallest ""
+  for { set region 0 } { $region < $region_count } { incr region } {
+    if { $weights($region) > 0 && $weights($region) < $min_sinks
+         && ($smallest eq "" || $weights($region) < $weights($smallest)) } {
+      set smallest $region
+    }
+  }
+  if { $smallest eq "" } {
+    break
+  }
+  lassign [lindex $centres $smallest] sx sy
+  set nearest ""
+  for { set region 0 } { $region < $region_count } { incr region } {
+    if { $region == $smallest || $weights($region) == 0 } {
+      continue
+    }
+    lassign [lindex $centres $region] cx cy
+    set distance [expr { abs($sx - $cx) + abs($sy - $cy) }]
+    if { $nearest eq "" || $distance < $nearest } {
+      set nearest $distance
+      set target $region
+    }
+  }
+  if { $nearest eq "" } {
+    break
+  }
+  utl::info FLW 996 "core_clk region $smallest ($weights($smallest) sinks) joins region $target"
+  set members($target) [concat $members($target) $members($smallest)]
+  set total [expr { $weights($target) + $weights($smallest) }]
+  lassign [lindex $centres $target] cx cy
+  set centres [lreplace $centres $target $target [list \
+    [expr { round(($cx * $weights($target) + $sx * $weights($smallest)) / double($total)) }] \
+    [expr { round(($cy * $weights($target) + $sy * $weights($smallest)) / double($total)) }]]]
+  set weights($target) $total
+  set members($smallest) {}
+  set weights($smallest) 0
+}
+
 # Root buffer at the pin
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]

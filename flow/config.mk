@@ -101,6 +101,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 # ss (placement estimate, against 3.5 ns); nine gave 3.728 ns, ten split that
 # corner and gave 3.444 ns (trials on closure-6's placed database).
 export PVD_TRUNK_REGIONS = 10
+# A region below 200 sinks joins its nearest neighbour (clock_trunk.tcl).
+# The tree builder gave closure-6's 108-sink region no leaf clusters, and
+# its leaf nets reached 952 um; with the region joined, the longest net
+# that drives registers is a cluster's (trial on closure-6's placement:
+# insertion 3.252 ns and skew 0.643 ns at ss, placement estimate, against
+# 3.411 and 0.609 ns for closure-6's tree).
+export PVD_TRUNK_MIN_SINKS = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repeater spacing in um on the clock muxes' test branch (post_cts.tcl)
 export PVD_TEST_CLOCK_HOP = 900
@@ -153,7 +160,7 @@ $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL
 $(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_SHIFT_SDC) \
   $(PVD_FLOW)/repair_modes.tcl $(PVD_FLOW)/repair_shift.tcl \
   $(PVD_FLOW)/clock_trunk.tcl $(PVD_FLOW)/clock_balance.tcl \
-  $(PVD_FLOW)/test_clock_branch.tcl
+  $(PVD_FLOW)/test_clock_branch.tcl $(PVD_FLOW)/gray_budget.tcl
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PVD_FLOW)/repair_limits.tcl
 $(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(PVD_FLOW)/antenna_args.tcl $(PVD_FLOW)/cell_padding.tcl \
   $(PVD_FLOW)/repair_limits.tcl
