@@ -76,7 +76,7 @@ eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_4_eco.odb: $(ECO_INPUT) $(wildcard flow/eco_*.tcl) flow/gray_budget.tcl flow/pre_global_route.tcl flow/repair_limits.tcl \
+$(RESULTS)/5_4_eco.odb: $(ECO_INPUT) $(wildcard flow/eco_*.tcl) flow/pre_global_route.tcl flow/repair_limits.tcl \
 		flow/antenna_args.tcl scripts/eco_round.sh constraints/func.sdc constraints/shift.sdc
 	$(ECO_ENV) scripts/eco_round.sh $< $@
 

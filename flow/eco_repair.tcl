@@ -14,9 +14,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The port budgets follow the built tree, so the parasitics come first.
 set ::clock_tree_built 1
 read_sdc $::env(PVD_ECO_SDC)
-if { $mode eq "func" } {
-  source $::env(PVD_FLOW)/gray_budget.tcl
-}
 set_propagated_clock [all_clocks]
 eco_report_slack $mode/before
 

@@ -9,10 +9,6 @@ eco_read_parasitics
 
 set ::clock_tree_built 1
 read_sdc $::env(PVD_ECO_SDC)
-# The functional repair session's budget, so that both see the same paths
-if { [file tail $::env(PVD_ECO_SDC)] eq "func.sdc" } {
-  source $::env(PVD_FLOW)/gray_budget.tcl
-}
 set_propagated_clock [all_clocks]
 eco_report_slack $::env(PVD_ECO_LABEL)
 

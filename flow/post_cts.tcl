@@ -9,7 +9,6 @@ detailed_placement
 # Port budgets from the built tree, then repair
 set ::clock_tree_built 1
 source $::env(PVD_SDC)
-source $::env(PVD_FLOW)/gray_budget.tcl
 estimate_parasitics -placement
 
 # Clock mux test inputs on a branch of their own
