@@ -209,3 +209,5 @@ foreach hub $hubs {
     [$hub getName] $early $late $hub_late($hub) \
     [expr { [info exists hub_cell($hub)] ? $hub_cell($hub) : "none" }] $target]
 }
+
+source $::env(PVD_FLOW)/clock_leaf_balance.tcl

@@ -108,6 +108,12 @@ export PVD_TRUNK_REGIONS = 10
 # insertion 3.252 ns and skew 0.643 ns at ss, placement estimate, against
 # 3.411 and 0.609 ns for closure-6's tree).
 export PVD_TRUNK_MIN_SINKS = 200
+
+# Leaf buffers of core_clk whose registers arrive more than 0.2 ns before
+# the latest leaf get a delay cell in front (clock_leaf_balance.tcl). On the
+# tree above, the registers' arrivals went from 2.609 to 3.252 ns to 3.056
+# to 3.284 ns at ss (placement estimate), with 41 delay cells on 212 leaves.
+export PVD_LEAF_BALANCE = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repeater spacing in um on the clock muxes' test branch (post_cts.tcl)
 export PVD_TEST_CLOCK_HOP = 900
@@ -160,7 +166,7 @@ $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL
 $(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_SHIFT_SDC) \
   $(PVD_FLOW)/repair_modes.tcl $(PVD_FLOW)/repair_shift.tcl \
   $(PVD_FLOW)/clock_trunk.tcl $(PVD_FLOW)/clock_balance.tcl \
-  $(PVD_FLOW)/test_clock_branch.tcl $(PVD_FLOW)/gray_budget.tcl
+  $(PVD_FLOW)/test_clock_branch.tcl $(PVD_FLOW)/clock_leaf_balance.tcl
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PVD_FLOW)/repair_limits.tcl
 $(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(PVD_FLOW)/antenna_args.tcl $(PVD_FLOW)/cell_padding.tcl \
   $(PVD_FLOW)/repair_limits.tcl
