@@ -122,6 +122,16 @@ export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 # own with the shift SDC (repair_modes.tcl).
 export PVD_SHIFT_SDC = $(PVD_ROOT)/constraints/shift.sdc
 
+# Shift hold repair without the long delay cells. Its padding lands on the
+# Gray read pointers (core_clk into the lanes' synchronizers), and a whole
+# dlygate4sd3_1 per bit (1.26 ns at ss) left lane 2's bits with one or two
+# of them: 1.159 ns of bit skew in run closure-6 against 1.0 ns. The cells
+# kept add at most about 0.5 ns each at ss.
+export PVD_SHIFT_DONT_USE = sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+  sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
 # Global routing may still end with overflow, so that a run reaches GDS and

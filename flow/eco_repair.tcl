@@ -9,6 +9,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 eco_read_db $::env(PVD_ECO_INPUT)
 eco_read_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
+if { $mode eq "shift" } {
+  set_dont_use $::env(PVD_SHIFT_DONT_USE)
+}
 
 # Constraints
 # The port budgets follow the built tree, so the parasitics come first.

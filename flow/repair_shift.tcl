@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(PVD_SHIFT_DONT_USE)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
