@@ -57,16 +57,13 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-finish: route
+finish: eco
 	$(ORFS) finish
 
 # ECO round on the routed database (scripts/eco_round.sh). It reads the
 # flow's routed and filled database and hands its result to the finish
 # stage as 5_route.odb, copied only when it differs, so that finish is not
-# redone for nothing. It runs on request (make eco, then make finish) and
-# not under make signoff, because on run signoff-2's database a round took
-# 50 minutes to its first clean route and each antenna repair after it
-# starts another full route (record eco-2).
+# redone for nothing. The finish stage, and so make signoff, runs it.
 ECO_INPUT := $(RESULTS)/5_3_fillcell.odb
 ECO_ENV = PVD_CONFIG=$(CURDIR)/flow/config.mk PVD_WORK=$(WORK) PVD_ECO_CORES=$(or $(NUM_CORES),8)
 

@@ -50,6 +50,25 @@ if { [file exists $::env(PVD_ECO_NO_ACCESS_PINS)] } {
 }
 utl::info FLW 966 "Wires of $cleared nets on pins without access point destroyed."
 
+# Reset pins of sdfrtp_1 in R0
+# A route of run closure-6's routed database with nothing changed stopped
+# in its first pass with DRT-1231 on such a pin, as each of the round's
+# three attempts had on another one; with the wires of the 347 nets on
+# these pins destroyed first, the same route passed and converged. Only
+# their reset nets are routed again, which costs a few passes.
+set reset_nets 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdfrtp_1" || [$inst getOrient] ne "R0" } {
+    continue
+  }
+  set net [[$inst findITerm RESET_B] getNet]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr reset_nets
+  }
+}
+utl::info FLW 968 "Wires of $reset_nets reset nets on sdfrtp_1 (R0) destroyed."
+
 detailed_route {*}$route_args
 
 # Antennas
