@@ -31,21 +31,7 @@ MAX_UTILIZATION = 0.48
 # signoff-2 the last overflow sat at the descriptor SRAM's top edge, 1.4 um
 # above one (the others stood 0.8 to 1.3 um above).
 GCELL = 6.9
-
-# Each SRAM stands 0.15 um above a row boundary. The router jogs met4 across
-# a pin's mouth on the met3 tracks, and a row boundary lies midway between
-# two of them, so on the row grid the jog under a bottom-edge pin came
-# 0.19 um from the pin's 0.38 um wide end, beside the 0.30 um wire (met4
-# spacing 0.30 um). Run closure-6 kept 11 such markers at the lower cache
-# macros, and sign-off found 6 m4.2 errors there. Both SRAM heights are
-# 0.38 um over a multiple of the met3 pitch (0.68 um), so the lift must lie
-# between 0.125 and 0.175 um to keep a jog's wire and a via's met4 pad
-# 0.30 um from the pins on both edges.
-PIN_EDGE_LIFT = 0.15
-
-# The top edge window was 0.6 to 1.1 um on the row grid and moves up with
-# the lift, so the same rows are chosen.
-TOP_EDGE_OFFSET = (0.75, 1.25)
+TOP_EDGE_OFFSET = (0.6, 1.1)
 
 CHANNEL = 60.0
 # The cache rows face their port-0 pins outwards, the upper row north and the
@@ -115,12 +101,12 @@ def areas(db, block):
 
 
 def macro_rows(y_core, height, core_y0, span=60.0):
-    """Lifted row y (core coordinates) near y_core whose die top edge sits just above a global-route cell."""
+    """Row-aligned y (core coordinates) near y_core whose die top edge sits just above a global-route cell."""
     found = []
     k0 = round(y_core / ROW_H)
     for k in range(k0 - int(span / ROW_H), k0 + int(span / ROW_H) + 1):
-        y = k * ROW_H + PIN_EDGE_LIFT
-        offset = round((core_y0 + y + height) % GCELL, 3)
+        y = k * ROW_H
+        offset = (core_y0 + y + height) % GCELL
         if TOP_EDGE_OFFSET[0] <= offset <= TOP_EDGE_OFFSET[1]:
             found.append(round(y, 3))
     if not found:

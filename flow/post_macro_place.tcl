@@ -3,8 +3,6 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_w 460
 set row_h 2720
-# SRAMs stand 0.15 um above a row boundary (PIN_EDGE_LIFT in flow/floorplan.py)
-set lift 150
 set macros {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -22,7 +20,7 @@ foreach inst [$block getInsts] {
        || [$bbox xMax] > [$core xMax] || [$bbox yMax] > [$core yMax] } {
     utl::error FLW 922 "$name lies outside the core"
   }
-  if { ([$bbox xMin] - [$core xMin]) % $site_w != 0 || ([$bbox yMin] - [$core yMin]) % $row_h != $lift } {
+  if { ([$bbox xMin] - [$core xMin]) % $site_w != 0 || ([$bbox yMin] - [$core yMin]) % $row_h != 0 } {
     utl::error FLW 923 "$name is off the placement grid"
   }
   foreach other $macros {

@@ -11,9 +11,7 @@ import sys
 import odb
 
 GCELL = 6.9
-# SRAMs stand this far above a row boundary (flow/floorplan.py)
-PIN_EDGE_LIFT = 0.15
-TOP_EDGE_OFFSET = (0.75, 1.25)
+TOP_EDGE_OFFSET = (0.6, 1.1)
 CHANNEL = 60.0
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 
@@ -96,11 +94,10 @@ def check_macros(block):
         if inst.getOrient() not in ("R0", "MX"):
             miss(f"{name} orientation {inst.getOrient()}, allowed R0 and MX")
         dx = (box.xMin() - core.xMin()) / dbu
-        dy = (box.yMin() - core.yMin()) / dbu - PIN_EDGE_LIFT
+        dy = (box.yMin() - core.yMin()) / dbu
         if abs(dx / site - round(dx / site)) > 1e-6 or abs(dy / row - round(dy / row)) > 1e-6:
-            miss(f"{name} off the placement grid (rows lifted by {PIN_EDGE_LIFT} um) "
-                 f"at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
-        top = round((box.yMax() / dbu) % GCELL, 3)
+            miss(f"{name} off the placement grid at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+        top = (box.yMax() / dbu) % GCELL
         if not TOP_EDGE_OFFSET[0] - 0.005 <= top <= TOP_EDGE_OFFSET[1] + 0.005:
             miss(f"{name} top edge {top:.2f} um above a {GCELL} um routing cell, allowed {TOP_EDGE_OFFSET}")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
