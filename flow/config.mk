@@ -110,9 +110,11 @@ export PVD_TRUNK_REGIONS = 10
 export PVD_TRUNK_MIN_SINKS = 200
 
 # Leaf buffers of core_clk whose registers arrive more than 0.2 ns before
-# the latest leaf get a delay cell in front (clock_leaf_balance.tcl). On the
-# tree above, the registers' arrivals went from 2.609 to 3.252 ns to 3.056
-# to 3.284 ns at ss (placement estimate), with 41 delay cells on 212 leaves.
+# the latest leaf get a delay cell in front, and so do registers left on
+# upper tree nets (clock_leaf_balance.tcl). On run closure-7's tree the
+# balance that skipped leaves with dummy loads left core skew at 0.722 ns
+# extracted; the full balance read 0.440 ns there in a trial (placement
+# estimate, 717 leaves, 440 more delay cells).
 export PVD_LEAF_BALANCE = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repeater spacing in um on the clock muxes' test branch (post_cts.tcl)
