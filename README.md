@@ -10,60 +10,58 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![final layout with fill, run closure-6](runs/closure-6.png)
+![final layout with fill, run closure-7](runs/closure-7.png)
 
-Run closure-6's routing markers after its last pass, in red: [runs/closure-6-markers.png](runs/closure-6-markers.png).
+Run closure-7's routing markers after the ECO round, in red: [runs/closure-7-markers.png](runs/closure-7-markers.png).
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. The latest full run, closure-6 (record
-`runs/closure-6.rst`, flow of commit 26daa99, synthesis to sign-off from
-the committed files; its stages and sign-off add up to about 3 h 45 min),
-reached GDS, and its sign-off run
-(`signoff run signoff/pvd.toml --record`, whose figures are in
-`runs/signoff.csv`) passed LVS, hold in functional mode, IR drop, power,
-equivalence, gate simulation, crossings and the bench. It ended **SIGNOFF
-FAIL** on slack (setup -0.151 ns at ss on three readback endpoints from the
-descriptor SRAM; shift hold -0.002 ns at ff on one) and clocks (clock-pin
-slew at tt on one leaf net of 22 registers), with routing (12 markers, no
-short), DRC (7 spacing breaks from those markers), antennas (118 nets) and
-slew (61 pins at ss) open under their pending rows. Against run closure-5,
-detailed routing took 1 h 33 min instead of 4 h 24 min and the decoder hot
-spot at the cache's corner is down to one marker, LVS is clean and the slew
-misses fell from 136 to 61; setup, shift hold, the tree's clock-pin slew,
-core_clk skew (0.721 ns) and one Gray bus's bit skew got worse. Release 1.0
-(below) records run closure-5. Each miss stands in `signoff/pending` with
-its figure and cause.
+The block is **not signed off**. The latest run, closure-7 (record
+`runs/closure-7.rst`, flow of commit c2ced8b, from run closure-6's
+placement through a new tree, routing, the ECO round and sign-off), reached
+GDS, and its sign-off run (`signoff run signoff/pvd.toml --record`, whose
+figures are in `runs/signoff.csv`) ended **SIGNOFF OPEN**: 23 checks
+passed, and every miss stands under its row in `signoff/pending`. Hold
+passes in both modes, LVS is clean and every Gray bus is within its limits.
+Setup misses by 0.290 ns at ss on one readback endpoint, one register's
+clock pin has 569 ps of slew at tt, four pins miss the slew limit at ss, six
+nets break the antenna rule, and one met4 spacing break (two router
+markers, one DRC error) is left at a lower cache macro's output pin. Against
+closure-6 the ECO round now runs under `make finish` and cleared most
+antennas (118 to 6) and slews (61 to 4), the detailed route took 57.5 min,
+and core_clk skew at ss is unchanged at 0.722 ns (own report); the
+corrected leaf balance committed after the run (not yet routed) read
+0.440 ns on this run's tree. Release 1.0 (below) records run closure-5.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
 | start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | bench `+test=latency` in run closure-5's sign-off ([excerpt](runs/bench-closure-5.rst)); run bench-3 |
-| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-6 |
+| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-7 |
 | line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-6 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-7 |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 51.5% at the end | run closure-1; run closure-6 |
-| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-6 |
-| global routing overflow | none | **2** (zero-capacity edges at the FIFO low macro's top edge) | run closure-6 |
-| detailed routing | clean | **12 markers after 21 passes (no short)** in 1 h 33 min | run closure-6 |
-| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.319 ns / 2.291 ns worst lane | own clock report, run closure-6 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk **0.721 ns** at ss, 0.240 ns at ff; lanes 0.103 ns worst | own clock report, run closure-6 |
-| routed setup, func, ss | 0 ns | **-0.151 ns** on 3 endpoints (table readback, SRAM `dout0` to `core_rdata_q`) | run closure-6 |
-| routed hold, func / shift | 0 ns | func +0.074 ns at ff; shift **-0.002 ns** at ff (1 endpoint), +0.338 ns at ss | run closure-6 |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 51.5% at the end | run closure-1; run closure-7 |
+| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-7 |
+| global routing overflow | none | **4** (zero-capacity edges at the FIFO low macro's top edge) | run closure-7 |
+| detailed routing | clean | **2 markers at one place** (met4 spacing at an SRAM output pin) after the ECO round; the route itself 57.5 min | run closure-7 |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.351 ns / 2.294 ns worst lane | own clock report, run closure-7 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk **0.722 ns** at ss, 0.236 ns at ff; lanes 0.102 ns worst | own clock report, run closure-7 |
+| routed setup, func, ss | 0 ns | **-0.290 ns** on 1 endpoint (table readback, SRAM `dout0` to `core_rdata_q[10]`) | run closure-7 |
+| routed hold, func / shift | 0 ns | func +0.055 ns at ff; shift +0.055 ns at ff, +0.366 ns at ss | run closure-7 |
 | cache read after the falling edge, ss | 0 ns | +0.946 ns | run closure-6 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 3.318 and **1.159 ns** worst (ss, lane 2's read pointer), 1.061 and 0.371 ns (ff) ([report](runs/gray-closure-6.rst)) | run closure-6 |
-| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 141 mW) | run closure-6 |
-| antennas | clean | **118 nets** | run closure-6 |
-| slew, ss / tt | 1 ns | **61 / 2 pins over**, worst 1.508 ns | run closure-6 |
-| clock-pin slew at tt (sign-off clocks check) | 150 ps | **287 ps on 22 pins** of one leaf net | run closure-6 |
-| DRC, LVS | clean | **DRC 7 (m4.2 6, m2.2 1)**; LVS clean | run closure-6 |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-6 |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-6 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 3.023 and 0.423 ns worst (ss, lane 2's read pointer), 0.936 and 0.130 ns (ff) ([report](runs/gray-closure-7.rst)) | run closure-7 |
+| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 141 mW) | run closure-7 |
+| antennas | clean | **6 nets** | run closure-7 |
+| slew, ss / tt | 1 ns | **4 / 0 pins over**, worst 1.300 ns | run closure-7 |
+| clock-pin slew at tt (sign-off clocks check) | 150 ps | **569 ps on 1 pin** (`u_deskew/fifo_wr_data[61]`) | run closure-7 |
+| DRC, LVS | clean | **DRC 1 (m4.2)**; LVS clean | run closure-7 |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-7 |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-7 |
 
 Figures in bold miss their limit. Run bench-3 is the sign-off part of a
 local CI run on commit c8cdf15 (record `runs/bench-3.rst`). The clock and
@@ -85,40 +83,28 @@ from a report, a review finding or a failing test, written in its commit.
 ### Open items
 
 - Setup at ss: the descriptor table readback's SRAM half misses by
-  0.151 ns on three endpoints in run closure-6 (closure-5: +0.018 ns). The
-  antenna repair at global routing hung 5,204 diodes on the nets, and the
-  saved global-route database read -1.013 ns before the routing stage's
-  repair. Shift hold misses by 0.002 ns at ff on one endpoint. The scripted
-  round on the routed database (`make eco`) repaired both in its estimate
-  (+0.016 ns and +0.055 ns), but its route stopped three times with
-  DRT-1231 (no access point) on reset pins of flops that the repair had not
-  touched, a new pin each time, so the round failed; it is not part of
-  `make signoff`.
-- Clock tree: with ten regions (chosen at the tree stage to bring
-  core_clk's insertion from 3.711 ns to 3.444 ns in the estimate), one leaf
-  net of the tree builder spans 22 registers from the stream FIFO to lane
-  0's buffer and gives 287 ps of clock-pin slew at tt (limit 150 ps), and
-  core_clk skew at ss is 0.721 ns (closure-5, eight regions: 0.607 ns).
-  Insertion is 3.319 ns, within 3.5 ns.
-- Gray bus: lane 2's read pointer reaches `lane_clk2`'s synchronizer with
-  1.159 ns of bit skew at ss (limit 1.0 ns).
-- Routing and DRC: 12 markers and 7 DRC breaks. Eleven markers (six DRC
-  breaks) are met4 spacing where SRAM output stubs leave the lower cache
-  macros' bottom-edge pins at y 481 um; no attempt has been made on them.
-  One is left in the decoder box at the upper-left cache macro's corner,
-  which took four attempts (density 0.50, a soft blockage, lower
-  global-route capacity, and no `a222oi_1` cells, which took it from 50
-  markers to one and the route from 4 h 24 min to 1 h 33 min).
-- Antennas: 118 nets, since the flow has no round after detailed routing
-  (the round routes again for up to 20 passes while markers are left).
-- Slew: 61 pins at ss, worst 1.508 ns on a placement-repair buffer's net
-  in the stream FIFO; the rest are diodes on long nets. The slew repair
-  cannot follow the last antenna repair in its session (EST-0104), so it
-  runs ahead of it with a 30% margin. The test clock branch is within the
-  limit now.
-- Setup margin: eleven classes of path are within 0.3 ns at ss in run
-  closure-6 (record `runs/closure-6.rst`), the FIFO SRAM reads at
-  +0.015 ns and +0.074 ns the closest after the readback.
+  0.290 ns on one endpoint in run closure-7 (`core_rdata_q[10]`, a 0.37 pF
+  net with 0.29 ns of slew at the D pin). The ECO round had repaired it to
+  +0.052 ns in its estimate, but it repairs timing before its route and
+  antenna rounds and not after them.
+- Clock tree: core_clk skew at ss is 0.722 ns (limit 0.6 ns). The run's
+  leaf balance skipped every leaf that also drives one of the tree builder's
+  dummy loads; the corrected balance (commit 56ccd88, after the run) read
+  0.440 ns on the run's tree in a trial and has not been routed. One
+  register left on an upper tree net has 569 ps of clock-pin slew at tt;
+  the same change gives it a delay cell of its own.
+- Routing and DRC: one met4 spacing break at a lower cache macro's output
+  pin (`sram_out_110`), where the router's met4 jog stands 0.19 um from the
+  pin end. Lifting the macros 0.15 um cleared it in the router's check but
+  overflowed global routing, and was reverted.
+- Antennas: 6 nets after the ECO round's two antenna rounds, each just over
+  its ratio.
+- Slew: 4 pins at ss, on nets that the ECO round's setup repair buffered
+  after its slew repair.
+- Setup margin: in run closure-6 (record `runs/closure-6.rst`) eleven
+  classes of path were within 0.3 ns at ss, the FIFO SRAM reads at
+  +0.015 ns and +0.074 ns the closest after the readback; this table was
+  not made again for run closure-7.
 - Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
   their bars; tb/README.rst lists each survivor, killed, proved or argued
   unobservable, and the control survivors that are not examined.
@@ -173,7 +159,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` writes the GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO round on the routed database (`make eco`: extracted parasitics, setup and hold repair per mode, incremental routing with two antenna rounds), then writes the GDS |
 | `make signoff` | the flow to GDS, `signoff run signoff/pvd.toml` in both modes, then `make own-checks` |
 | `make own-checks` | scan flush through all eight chains of the final netlist, four-state reset simulation, clock skew and insertion per domain, Gray pointer buses (ss and ff), utilization at the start and end |
 | `make own-checks-fail` | each own check on a bad input, which must fail |
@@ -217,17 +203,16 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run closure-6's database all 850 arcs matched within 6 ps at each
+On run closure-7's database all 850 arcs matched within 6 ps at each
 corner, and each check failed on its bad input (`make handoff-check-fails`).
-The views come from run closure-6, which is not signed off (see Status);
-release 1.0 shipped run closure-5's. On this machine the three models took
-57 to 62 s each, the abstract and netlists 22 s and the checks 67 to 77 s
-a corner. The
-chip-level notes are in `doc/integration.rst`.
+The views come from run closure-7, which is not signed off (see Status);
+release 1.0 shipped run closure-5's. In run closure-6 the three models took 57 to 62 s each and the abstract
+and netlists 22 s; in run closure-7 the checks took 57 to 61 s a corner.
+The chip-level notes are in `doc/integration.rst`.
 
 ## Records
 
 `runs/runs.csv` lists every run, and each run that decided something has a
 record in `runs/`. `runs/signoff.csv` holds the main figures of run
-closure-6; it is generated by `signoff run signoff/pvd.toml --record`
+closure-7; it is generated by `signoff run signoff/pvd.toml --record`
 (`make signoff`), not edited.
