@@ -24,8 +24,8 @@ shift hold repair without delay cells over     the repair padded the Gray read p
 about 0.5 ns (ce5b139)                         dlygate4sd3_1 cells (1.26 ns at ss), one on some bits
                                                and two on others: 1.159 ns of bit skew on lane 2
 ECO route destroys the wires of the reset      the round's route stopped three times with DRT-1231 on
-nets on ``sdfrtp_1`` in R0 first; ``make       such pins (see Probes); ``make eco`` ran on request only
-finish`` runs the round (5878e5a)
+nets on ``sdfrtp_1`` in R0 first, and          such pins (see Probes); ``make eco`` ran on request only
+``make finish`` runs the round (5878e5a)
 =============================================  ==========================================================
 
 Probes behind the settings
@@ -252,7 +252,7 @@ Own checks and hand-off
 
 Run time: tree 8.5 min, global routing 27.7 min, routing stage 1 h 6 min,
 ECO round 45 min, finish 4.5 min, sign-off 45 min (DRC the longest check);
-with closure-6's synthesis and placement (31 min) about 3 h 40 min.
+with closure-6's synthesis and placement (31 min) about 3 h 50 min.
 
 Changed after the run (not yet routed)
 --------------------------------------
