@@ -27,3 +27,4 @@ release-1.0,signoff --release on closure-5 at 0dc6e79 (tag v1.0): SIGNOFF FAIL (
 closure-6,6_final (no a222oi_1; test clock branch repeaters; ten trunk regions; 21 detailed-route passes at 12 threads in 1 h 33 min; sign-off --record at 26daa99: SIGNOFF FAIL),-0.151,-0.167,-0.002,2,12 (after pass 20),-
 ci-6,local .ci/run on f7dec7b (clean clone; empty HOME; passed in 20 min 54 s: checks 339 s; iop 306 s; gpl 948 s; nests 47 s),-,-,-,-,-,-
 closure-7,6_final (closure-6's placement; joined small clock regions; leaf delay cells; shift hold repair without long delay cells; ECO round in make finish at 12 threads with two antenna rounds; sign-off --record at c2ced8b: SIGNOFF OPEN),-0.290,-0.290,+0.055,4,2 (after the ECO round),-
+ci-9,local .ci/run on 56ccd88 (clean clone; empty HOME; passed in 18 min 48 s: checks 314 s; iop 271 s; gpl 857 s; nests 43 s),-,-,-,-,-,-
