@@ -101,6 +101,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 # ss (placement estimate, against 3.5 ns); nine gave 3.728 ns, ten split that
 # corner and gave 3.444 ns (trials on closure-6's placed database).
 export PVD_TRUNK_REGIONS = 10
+# A region below 200 sinks joins its nearest neighbour (clock_trunk.tcl).
+# The tree builder gave closure-6's 108-sink region no leaf clusters, and
+# its leaf nets reached 952 um; with the region joined, the longest net
+# that drives registers is a cluster's (trial on closure-6's placement:
+# insertion 3.252 ns and skew 0.643 ns at ss, placement estimate, against
+# 3.411 and 0.609 ns for closure-6's tree).
+export PVD_TRUNK_MIN_SINKS = 200
+
+# Leaf buffers of core_clk whose registers arrive more than 0.2 ns before
+# the latest leaf get a delay cell in front, and so do registers left on
+# upper tree nets (clock_leaf_balance.tcl). On run closure-7's tree the
+# balance that skipped leaves with dummy loads left core skew at 0.722 ns
+# extracted; the full balance read 0.440 ns there in a trial (placement
+# estimate, 717 leaves, 440 more delay cells).
+export PVD_LEAF_BALANCE = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repeater spacing in um on the clock muxes' test branch (post_cts.tcl)
 export PVD_TEST_CLOCK_HOP = 900
@@ -108,6 +123,16 @@ export POST_CTS_TCL = $(PVD_FLOW)/post_cts.tcl
 # Shift hold is repaired after the functional repair, in a session of its
 # own with the shift SDC (repair_modes.tcl).
 export PVD_SHIFT_SDC = $(PVD_ROOT)/constraints/shift.sdc
+
+# Shift hold repair without the long delay cells. Its padding lands on the
+# Gray read pointers (core_clk into the lanes' synchronizers), and a whole
+# dlygate4sd3_1 per bit (1.26 ns at ss) left lane 2's bits with one or two
+# of them: 1.159 ns of bit skew in run closure-6 against 1.0 ns. The cells
+# kept add at most about 0.5 ns each at ss.
+export PVD_SHIFT_DONT_USE = sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+  sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PVD_FLOW)/pre_global_route.tcl
@@ -153,7 +178,7 @@ $(PVD_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL
 $(PVD_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PVD_SDC) $(PVD_SHIFT_SDC) \
   $(PVD_FLOW)/repair_modes.tcl $(PVD_FLOW)/repair_shift.tcl \
   $(PVD_FLOW)/clock_trunk.tcl $(PVD_FLOW)/clock_balance.tcl \
-  $(PVD_FLOW)/test_clock_branch.tcl
+  $(PVD_FLOW)/test_clock_branch.tcl $(PVD_FLOW)/clock_leaf_balance.tcl
 $(PVD_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PVD_FLOW)/repair_limits.tcl
 $(PVD_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(PVD_FLOW)/antenna_args.tcl $(PVD_FLOW)/cell_padding.tcl \
   $(PVD_FLOW)/repair_limits.tcl
