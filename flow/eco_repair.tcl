@@ -127,6 +127,13 @@ if { $mode eq "func" } {
 # No buffer removal: on run closure-6's routed database the first removal
 # stopped the session with GRT-0703 (no segment of the routing at a pin).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+# Slew again after the setup repair, whose rebuffering left four pins over
+# 1 ns at ss in run closure-7 (u_stream_fifo/rebuffer34675/A at 1.3 ns).
+if { $mode eq "func" } {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -verbose -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename design_is_routed ""
 rename pvd_design_is_routed design_is_routed

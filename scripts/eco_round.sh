@@ -75,15 +75,15 @@ setup_slack() {
 # Functional setup after the shift repair
 # The hold buffers of shift mode sit on paths that functional mode times too,
 # so its setup at the slow corner must not fall more than 10 ps below the
-# figure after the functional repair.
+# figure after the functional repair of the same round (FUNC_LOG).
 check_function() {
-  local database=$1 name=$2 repaired checked
+  local database=$1 name=$2 func_log=$3 repaired checked
   [ -f "$database" ] || fail "no database $database"
   extract "$database" "$name" slow
   session "5_4_eco_$name" 1 eco_report.tcl CORNERS=slow PVD_ECO_MODE=func \
     PVD_ECO_INPUT="$database" PVD_ECO_SDC="$root/constraints/func.sdc" \
     PVD_ECO_SPEF_SLOW="$work/${name}_slow.spef" PVD_ECO_LABEL=func/after-shift
-  repaired=$(setup_slack "$logs/5_4_eco_func.log" func/repaired) || exit 1
+  repaired=$(setup_slack "$func_log" func/repaired) || exit 1
   checked=$(setup_slack "$logs/5_4_eco_$name.log" func/after-shift) || exit 1
   if awk -v a="$checked" -v b="$repaired" 'BEGIN { exit !(a < b - 0.010) }'; then
     fail "functional setup at ss after the shift repair: $checked ns, $repaired ns after the functional repair"
@@ -91,10 +91,10 @@ check_function() {
   echo "functional setup at ss after the shift repair: $checked ns ($repaired ns after the functional repair)"
 }
 
-# The check alone, on any database, against the last round's functional
+# The check alone, on any database, against the first round's functional
 # session
 if [ "$1" = --check ]; then
-  check_function "$2" check_only
+  check_function "$2" check_only "$logs/5_4_eco_func.log"
   exit 0
 fi
 
@@ -102,68 +102,136 @@ input=$1
 output=$2
 [ -f "$input" ] || fail "no routed database $input"
 start=$(date +%s)
+rounds=${PVD_ECO_ROUNDS:-2}
 
-# Repair, one mode a session, each on parasitics extracted from its input
+# One round on a routed database: repair in each mode, route, and the final
+# slack of each mode and corner. Round 1 keeps the plain log names, later
+# rounds add their number. Its result is $work/${tag}route.odb.
+eco_pass() {
+  local round=$1 database=$2 spef=$3 suffix="" tag="" no_access attempt
+  if [ "$round" -gt 1 ]; then
+    suffix=_$round
+    tag=r${round}_
+  fi
+
+  # Repair, one mode a session, each on parasitics extracted from its input
+  session "5_4_eco_func$suffix" "$cores" eco_repair.tcl PVD_ECO_MODE=func PVD_ECO_INPUT="$database" \
+    PVD_ECO_OUTPUT="$work/${tag}1_func.odb" PVD_ECO_SDC="$root/constraints/func.sdc" \
+    PVD_ECO_SPEF_SLOW="$work/${spef}_slow.spef" PVD_ECO_SPEF_FAST="$work/${spef}_fast.spef"
+
+  extract "$work/${tag}1_func.odb" "${tag}func" slow fast
+  session "5_4_eco_shift$suffix" "$cores" eco_repair.tcl PVD_ECO_MODE=shift \
+    PVD_ECO_INPUT="$work/${tag}1_func.odb" \
+    PVD_ECO_OUTPUT="$work/${tag}2_shift.odb" PVD_ECO_SDC="$root/constraints/shift.sdc" \
+    PVD_ECO_SPEF_SLOW="$work/${tag}func_slow.spef" PVD_ECO_SPEF_FAST="$work/${tag}func_fast.spef"
+
+  check_function "$work/${tag}2_shift.odb" "${tag}check" "$logs/5_4_eco_func$suffix.log"
+
+  # Routing, antennas and fill
+  # A route session that stops on DRT-1231 is started again, at most twice,
+  # with the pins that the error named added to the list that it clears.
+  # The list keeps the pins named in the last route log too.
+  no_access=$work/no_access_pins.txt
+  touch "$no_access"
+  for attempt in 1 2 3; do
+    { cat "$no_access"
+      grep -ho 'Pin [^ ]* does not have access point' "$logs/5_4_eco_route$suffix.log" 2>/dev/null |
+        awk '{ print $2 }'; } | sort -u > "$no_access.new" || true
+    mv "$no_access.new" "$no_access"
+    rm -f "$reports/eco_route_drc.rpt"
+    if run_session "5_4_eco_route$suffix" "$cores" eco_route.tcl PVD_ECO_INPUT="$work/${tag}2_shift.odb" \
+      PVD_ECO_OUTPUT="$work/${tag}3_route.odb" PVD_ECO_NO_ACCESS_PINS="$no_access" \
+      PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-2}"; then
+      break
+    fi
+    if [ "$attempt" = 3 ] || ! grep -q 'DRT-1231' "$logs/5_4_eco_route$suffix.log"; then
+      fail "5_4_eco_route$suffix (see $logs/5_4_eco_route$suffix.log)"
+    fi
+  done
+
+  # Slack after the change, one session per mode and corner
+  extract "$work/${tag}3_route.odb" "${tag}final" slow fast
+  local commands=()
+  for mode in func shift; do
+    for corner in slow fast; do
+      commands+=("session 5_4_eco_report_${mode}_$corner$suffix 1 eco_report.tcl CORNERS=$corner \
+        PVD_ECO_MODE=$mode PVD_ECO_INPUT=$work/${tag}3_route.odb PVD_ECO_SDC=$root/constraints/$mode.sdc \
+        PVD_ECO_SPEF_${corner^^}=$work/${tag}final_$corner.spef PVD_ECO_LABEL=$mode/final")
+    done
+  done
+  parallel "${commands[@]}" || fail "final timing report of round $round"
+
+  echo
+  echo "ECO round $round, worst slack in ns and violating endpoints (slow ss_100C_1v60, fast ff_n40C_1v95)"
+  for mode in func shift; do
+    grep -h "^eco slack $mode/before " "$logs/5_4_eco_$mode$suffix.log" ||
+      fail "no starting slack of $mode in 5_4_eco_$mode$suffix.log"
+    for corner in slow fast; do
+      grep -h "^eco slack $mode/final $corner " "$logs/5_4_eco_report_${mode}_$corner$suffix.log" ||
+        fail "no final slack of $mode at $corner in round $round"
+    done
+  done
+  local antennas
+  antennas=$(grep -h "ANT-0002" "$logs/5_4_eco_route$suffix.log" | tail -n 1) ||
+    fail "no antenna check in 5_4_eco_route$suffix.log"
+  echo "antennas: $antennas"
+  [ -f "$reports/eco_route_drc.rpt" ] || fail "no marker report $reports/eco_route_drc.rpt"
+  echo "routing markers: $(grep -c 'violation type:' "$reports/eco_route_drc.rpt")"
+  cp "$reports/eco_route_drc.rpt" "$reports/eco_route_drc_round$round.rpt"
+  cp "$reports/eco_antennas.log" "$reports/eco_antennas_round$round.log"
+}
+
+# Worst setup or hold slack over both modes and corners in a round's final
+# reports
+round_worst() {
+  local suffix=$1 values
+  values=$(for mode in func shift; do
+    for corner in slow fast; do
+      awk -v label="$mode/final" -v corner="$corner" \
+        '$1 == "eco" && $2 == "slack" && $3 == label && $4 == corner { print $6, $9 }' \
+        "$logs/5_4_eco_report_${mode}_$corner$suffix.log"
+    done
+  done)
+  [ "$(echo "$values" | wc -w)" = 8 ] || fail "final slack lines missing in round ${suffix:-1}"
+  echo "$values" | tr ' ' '\n' | sort -g | head -n 1
+}
+
+# Rounds
+# The repair estimates the nets that it changes from their placement, and
+# their routes can come out longer: in run closure-7 the round's setup
+# repair read +0.052 ns and the routed result -0.290 ns, on a net that the
+# repair had split. A further round repairs again on the extracted result
+# of the last one while setup or hold fails anywhere, and its result is kept
+# only if its worst slack is better.
 extract "$input" input slow fast
-session 5_4_eco_func "$cores" eco_repair.tcl PVD_ECO_MODE=func PVD_ECO_INPUT="$input" \
-  PVD_ECO_OUTPUT="$work/1_func.odb" PVD_ECO_SDC="$root/constraints/func.sdc" \
-  PVD_ECO_SPEF_SLOW="$work/input_slow.spef" PVD_ECO_SPEF_FAST="$work/input_fast.spef"
-
-extract "$work/1_func.odb" func slow fast
-session 5_4_eco_shift "$cores" eco_repair.tcl PVD_ECO_MODE=shift PVD_ECO_INPUT="$work/1_func.odb" \
-  PVD_ECO_OUTPUT="$work/2_shift.odb" PVD_ECO_SDC="$root/constraints/shift.sdc" \
-  PVD_ECO_SPEF_SLOW="$work/func_slow.spef" PVD_ECO_SPEF_FAST="$work/func_fast.spef"
-
-check_function "$work/2_shift.odb" check
-
-# Routing, antennas and fill
-# A route session that stops on DRT-1231 is started again, at most twice,
-# with the pins that the error named added to the list that it clears. The
-# list keeps the pins named in the last round's route log too.
-no_access=$work/no_access_pins.txt
-touch "$no_access"
-for attempt in 1 2 3; do
-  { cat "$no_access"
-    grep -ho 'Pin [^ ]* does not have access point' "$logs/5_4_eco_route.log" 2>/dev/null |
-      awk '{ print $2 }'; } | sort -u > "$no_access.new" || true
-  mv "$no_access.new" "$no_access"
-  rm -f "$reports/eco_route_drc.rpt"
-  if run_session 5_4_eco_route "$cores" eco_route.tcl PVD_ECO_INPUT="$work/2_shift.odb" \
-    PVD_ECO_OUTPUT="$work/3_route.odb" PVD_ECO_NO_ACCESS_PINS="$no_access" \
-    PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-2}"; then
+eco_pass 1 "$input" input
+result=$work/3_route.odb
+worst=$(round_worst "")
+round=1
+kept=1
+while [ "$round" -lt "$rounds" ] && awk -v w="$worst" 'BEGIN { exit !(w < 0) }'; do
+  next=$(( round + 1 ))
+  echo "worst slack $worst ns after round $round, round $next follows"
+  spef=final
+  [ "$round" -gt 1 ] && spef=r${round}_final
+  if ! ( eco_pass "$next" "$result" "$spef" ); then
+    echo "round $next failed, the result of round $round stands"
     break
   fi
-  if [ "$attempt" = 3 ] || ! grep -q 'DRT-1231' "$logs/5_4_eco_route.log"; then
-    fail "5_4_eco_route (see $logs/5_4_eco_route.log)"
+  next_worst=$(round_worst "_$next")
+  if awk -v a="$next_worst" -v b="$worst" 'BEGIN { exit !(a > b) }'; then
+    result=$work/r${next}_3_route.odb
+    worst=$next_worst
+    kept=$next
+    echo "round $next kept, worst slack $worst ns"
+  else
+    echo "round $next not kept: worst slack $next_worst ns against $worst ns"
+    break
   fi
+  round=$next
 done
 
-# Slack after the change, one session per mode and corner
-extract "$work/3_route.odb" final slow fast
-commands=()
-for mode in func shift; do
-  for corner in slow fast; do
-    commands+=("session 5_4_eco_report_${mode}_$corner 1 eco_report.tcl CORNERS=$corner \
-      PVD_ECO_MODE=$mode PVD_ECO_INPUT=$work/3_route.odb PVD_ECO_SDC=$root/constraints/$mode.sdc \
-      PVD_ECO_SPEF_${corner^^}=$work/final_$corner.spef PVD_ECO_LABEL=$mode/final")
-  done
-done
-parallel "${commands[@]}" || fail "final timing report"
-
-echo
-echo "ECO round, worst slack in ns and violating endpoints (slow ss_100C_1v60, fast ff_n40C_1v95)"
-for mode in func shift; do
-  grep -h "^eco slack $mode/before " "$logs/5_4_eco_$mode.log" ||
-    fail "no starting slack of $mode in 5_4_eco_$mode.log"
-  for corner in slow fast; do
-    grep -h "^eco slack $mode/final $corner " "$logs/5_4_eco_report_${mode}_$corner.log" ||
-      fail "no final slack of $mode at $corner"
-  done
-done
-antennas=$(grep -h "ANT-0002" "$logs/5_4_eco_route.log" | tail -n 1) ||
-  fail "no antenna check in 5_4_eco_route.log"
-echo "antennas: $antennas"
-[ -f "$reports/eco_route_drc.rpt" ] || fail "no marker report $reports/eco_route_drc.rpt"
-echo "routing markers: $(grep -c 'violation type:' "$reports/eco_route_drc.rpt")"
-cp "$work/3_route.odb" "$output"
-echo "ECO round done in $(( ($(date +%s) - start) / 60 )) min: $output"
+cp "$reports/eco_route_drc_round$kept.rpt" "$reports/eco_route_drc.rpt"
+cp "$reports/eco_antennas_round$kept.log" "$reports/eco_antennas.log"
+cp "$result" "$output"
+echo "ECO done with round $kept kept, worst slack $worst ns, $(( ($(date +%s) - start) / 60 )) min: $output"
