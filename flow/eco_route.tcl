@@ -84,6 +84,9 @@ while { [check_antennas] > 0 && $rounds < $::env(PVD_ECO_ANTENNA_ROUNDS) } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# Same-net notches at macro pins
+source $::env(PVD_FLOW)/eco_notch.tcl
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -176,7 +176,8 @@ eco_pass() {
     fail "no antenna check in 5_4_eco_route$suffix.log"
   echo "antennas: $antennas"
   [ -f "$reports/eco_route_drc.rpt" ] || fail "no marker report $reports/eco_route_drc.rpt"
-  echo "routing markers: $(grep -c 'violation type:' "$reports/eco_route_drc.rpt")"
+  echo "routing markers: $(grep -c 'violation type:' "$reports/eco_route_drc.rpt") before the notch patches"
+  grep -h "FLW-0982" "$logs/5_4_eco_route$suffix.log" || fail "no notch patch line in 5_4_eco_route$suffix.log"
   cp "$reports/eco_route_drc.rpt" "$reports/eco_route_drc_round$round.rpt"
   cp "$reports/eco_antennas.log" "$reports/eco_antennas_round$round.log"
 }
