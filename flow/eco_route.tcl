@@ -73,12 +73,10 @@ detailed_route {*}$route_args
 
 # Antennas
 # Each round of diodes costs another detailed route. Nets left after the
-# last round show in the final check and in sign-off. The margin is there
-# because the reroute after each round lengthens some nets: run closure-7
-# ended its second round with six nets 0.5 to 68% over the ratio.
+# last round show in the final check and in sign-off.
 set rounds 0
 while { [check_antennas] > 0 && $rounds < $::env(PVD_ECO_ANTENNA_ROUNDS) } {
-  repair_antennas -ratio_margin 20
+  repair_antennas
   detailed_route {*}$route_args
   incr rounds
 }
