@@ -128,6 +128,11 @@ eco_pass() {
   check_function "$work/${tag}2_shift.odb" "${tag}check" "$logs/5_4_eco_func$suffix.log"
 
   # Routing, antennas and fill
+  # No antenna round by default: in run closure-8 the reroute after the
+  # first round's 140 diodes stalled at 87 markers after its sixth pass, at
+  # two to five minutes a pass (closure-7's came down to 3), and with a
+  # ratio margin of 20% (266 diodes) at 261. The antennas left show in
+  # sign-off.
   # A route session that stops on DRT-1231 is started again, at most twice,
   # with the pins that the error named added to the list that it clears.
   # The list keeps the pins named in the last route log too.
@@ -141,7 +146,7 @@ eco_pass() {
     rm -f "$reports/eco_route_drc.rpt"
     if run_session "5_4_eco_route$suffix" "$cores" eco_route.tcl PVD_ECO_INPUT="$work/${tag}2_shift.odb" \
       PVD_ECO_OUTPUT="$work/${tag}3_route.odb" PVD_ECO_NO_ACCESS_PINS="$no_access" \
-      PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-2}"; then
+      PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-0}"; then
       break
     fi
     if [ "$attempt" = 3 ] || ! grep -q 'DRT-1231' "$logs/5_4_eco_route$suffix.log"; then
