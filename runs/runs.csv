@@ -28,3 +28,6 @@ closure-6,6_final (no a222oi_1; test clock branch repeaters; ten trunk regions; 
 ci-6,local .ci/run on f7dec7b (clean clone; empty HOME; passed in 20 min 54 s: checks 339 s; iop 306 s; gpl 948 s; nests 47 s),-,-,-,-,-,-
 closure-7,6_final (closure-6's placement; joined small clock regions; leaf delay cells; shift hold repair without long delay cells; ECO round in make finish at 12 threads with two antenna rounds; sign-off --record at c2ced8b: SIGNOFF OPEN),-0.290,-0.290,+0.055,4,2 (after the ECO round),-
 ci-9,local .ci/run on 56ccd88 (clean clone; empty HOME; passed in 18 min 48 s: checks 314 s; iop 271 s; gpl 857 s; nests 43 s),-,-,-,-,-,-
+ci-10,local .ci/run on 2bf204d (clean clone; empty HOME; beside the run's global routing; passed in 21 min 6 s),-,-,-,-,-,-
+closure-8,6_final (closure-6's placement; corrected leaf balance; ECO round with notch patch and no antenna round; sign-off --record at c9ac980: SIGNOFF FAIL on four stale pending rows only; open antenna and electrical),+0.006,0,+0.059,3,0 (sign-off routing check),-
+ci-11,local .ci/run on c9ac980 (clean clone; empty HOME; beside the run's sign-off; passed in 22 min 58 s: checks 338 s; iop 354 s; gpl 1024 s; nests 55 s),-,-,-,-,-,-

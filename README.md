@@ -10,58 +10,59 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![final layout with fill, run closure-7](runs/closure-7.png)
-
-Run closure-7's routing markers after the ECO round, in red: [runs/closure-7-markers.png](runs/closure-7-markers.png).
+![final layout with fill, run closure-8](runs/closure-8.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. The latest run, closure-7 (record
-`runs/closure-7.rst`, flow of commit c2ced8b, from run closure-6's
+The block is **not signed off**. The latest run, closure-8 (record
+`runs/closure-8.rst`, flow of commit c9ac980, from run closure-6's
 placement through a new tree, routing, the ECO round and sign-off), reached
 GDS, and its sign-off run (`signoff run signoff/pvd.toml --record`, whose
-figures are in `runs/signoff.csv`) ended **SIGNOFF OPEN**: 23 checks
-passed, and every miss stands under its row in `signoff/pending`. Hold
-passes in both modes, LVS is clean and every Gray bus is within its limits.
-Setup misses by 0.290 ns at ss on one readback endpoint, one register's
-clock pin has 569 ps of slew at tt, four pins miss the slew limit at ss, six
-nets break the antenna rule, and one met4 spacing break (two router
-markers, one DRC error) is left at a lower cache macro's output pin. Against
-closure-6 the ECO round now runs under `make finish` and cleared most
-antennas (118 to 6) and slews (61 to 4), the detailed route took 57.5 min,
-and core_clk skew at ss is unchanged at 0.722 ns (own report); the
-corrected leaf balance committed after the run (not yet routed) read
-0.440 ns on this run's tree. Release 1.0 (below) records run closure-5.
+figures are in `runs/signoff.csv`) ended **SIGNOFF FAIL**: 23 checks
+passed, and the four that failed (routing, drc, slack, clocks) failed only
+because their rows from run closure-7 were still in `signoff/pending` with
+nothing left to fail under them (each check's other items passed). Those
+rows are now removed; sign-off has not been run again with the shorter
+pending list. Setup now
+meets at every corner (+0.006 ns at ss, on the readback's SRAM half), hold
+passes in both modes, the routing and DRC checks are clean, LVS is clean,
+the sign-off clocks check passes, and every own check passes, core_clk
+skew included (0.589 ns at ss against 0.6 ns). Two classes stay open under
+their rows in `signoff/pending`: 118 nets break the antenna rule, because
+the ECO round ran no antenna round (its reroute after the diodes stalled,
+see the record), and one readback net into `u_regs/core_rdata_q[14]`
+carries 21 diodes and 1.33 ns of slew at ss (22 pins over the 1 ns
+limit). Release 1.0 (below) records run closure-5.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
 | start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | bench `+test=latency` in run closure-5's sign-off ([excerpt](runs/bench-closure-5.rst)); run bench-3 |
-| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-7 |
+| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-8 |
 | line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-7 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-8 |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 51.5% at the end | run closure-1; run closure-7 |
-| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-7 |
-| global routing overflow | none | **4** (zero-capacity edges at the FIFO low macro's top edge) | run closure-7 |
-| detailed routing | clean | **2 markers at one place** (met4 spacing at an SRAM output pin) after the ECO round; the route itself 57.5 min | run closure-7 |
-| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.351 ns / 2.294 ns worst lane | own clock report, run closure-7 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk **0.722 ns** at ss, 0.236 ns at ff; lanes 0.102 ns worst | own clock report, run closure-7 |
-| routed setup, func, ss | 0 ns | **-0.290 ns** on 1 endpoint (table readback, SRAM `dout0` to `core_rdata_q[10]`) | run closure-7 |
-| routed hold, func / shift | 0 ns | func +0.055 ns at ff; shift +0.055 ns at ff, +0.366 ns at ss | run closure-7 |
-| cache read after the falling edge, ss | 0 ns | +0.946 ns | run closure-6 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 3.023 and 0.423 ns worst (ss, lane 2's read pointer), 0.936 and 0.130 ns (ff) ([report](runs/gray-closure-7.rst)) | run closure-7 |
-| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 141 mW) | run closure-7 |
-| antennas | clean | **6 nets** | run closure-7 |
-| slew, ss / tt | 1 ns | **4 / 0 pins over**, worst 1.300 ns | run closure-7 |
-| clock-pin slew at tt (sign-off clocks check) | 150 ps | **569 ps on 1 pin** (`u_deskew/fifo_wr_data[61]`) | run closure-7 |
-| DRC, LVS | clean | **DRC 1 (m4.2)**; LVS clean | run closure-7 |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-7 |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-7 |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan; 51.5% at the end | run closure-1; run closure-8 |
+| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-8 |
+| global routing overflow | none | **3** (zero-capacity edges at the FIFO low macro's top edge) | run closure-8 |
+| detailed routing | clean | clean in sign-off's routing check; the router left 2 markers at one place (a same-net met4 notch at an SRAM output pin), which the ECO round's notch patch closed; routing stage 59.7 min | run closure-8 |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.394 ns / 2.295 ns worst lane | own clock report, run closure-8 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.589 ns at ss, 0.183 ns at ff; lanes 0.101 ns worst | own clock report, run closure-8 |
+| routed setup, func, ss | 0 ns | +0.006 ns (table readback, descriptor SRAM `dout0[26]` to `core_rdata_q[26]`) | run closure-8 |
+| routed hold, func / shift | 0 ns | func +0.059 ns at ff; shift +0.059 ns at ff, +0.377 ns at ss | run closure-8 |
+| cache read after the falling edge, ss | 0 ns | +1.366 ns | run closure-8 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.945 ns (lane 0's read pointer) and 0.415 ns (lane 2's) worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-8.rst)) | run closure-8 |
+| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 142 mW) | run closure-8 |
+| antennas | clean | **118 nets** (no antenna round in the ECO round) | run closure-8 |
+| slew, ss / tt | 1 ns | **22 / 0 pins over**, all on one net, worst 1.329 ns | run closure-8 |
+| clock-pin slew at tt, port skew (sign-off clocks check) | 150 ps, 0.5 ns | check passed | run closure-8 |
+| DRC, LVS | clean | clean, clean | run closure-8 |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-8 |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-8 |
 
 Figures in bold miss their limit. Run bench-3 is the sign-off part of a
 local CI run on commit c8cdf15 (record `runs/bench-3.rst`). The clock and
@@ -82,29 +83,20 @@ from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
-- Setup at ss: the descriptor table readback's SRAM half misses by
-  0.290 ns on one endpoint in run closure-7 (`core_rdata_q[10]`, a 0.37 pF
-  net with 0.29 ns of slew at the D pin). The ECO round had repaired it to
-  +0.052 ns in its estimate, but it repairs timing before its route and
-  antenna rounds and not after them.
-- Clock tree: core_clk skew at ss is 0.722 ns (limit 0.6 ns). The run's
-  leaf balance skipped every leaf that also drives one of the tree builder's
-  dummy loads; the corrected balance (commit 56ccd88, after the run) read
-  0.440 ns on the run's tree in a trial and has not been routed. One
-  register left on an upper tree net has 569 ps of clock-pin slew at tt;
-  the same change gives it a delay cell of its own.
-- Routing and DRC: one met4 spacing break at a lower cache macro's output
-  pin (`sram_out_110`), where the router's met4 jog stands 0.19 um from the
-  pin end. Lifting the macros 0.15 um cleared it in the router's check but
-  overflowed global routing, and was reverted.
-- Antennas: 6 nets after the ECO round's two antenna rounds, each just over
-  its ratio.
-- Slew: 4 pins at ss, on nets that the ECO round's setup repair buffered
-  after its slew repair.
-- Setup margin: in run closure-6 (record `runs/closure-6.rst`) eleven
-  classes of path were within 0.3 ns at ss, the FIFO SRAM reads at
-  +0.015 ns and +0.074 ns the closest after the readback; this table was
-  not made again for run closure-7.
+- Antennas: 118 nets over the ratio in run closure-8 (125 after detailed
+  routing). The ECO round's antenna rounds are off by default since that
+  run: the reroute after its first round's diodes stalled at 87 markers
+  (261 with a 20% ratio margin), where closure-7's converged and ended at
+  6 nets. Where the stalled markers were has not been read.
+- Slew: one readback net (from `wire34838`, 0.38 pF with 21 diodes from
+  global routing, into `u_regs/core_rdata_q[14]`) has 1.33 ns at ss, 22
+  pins over the 1 ns limit. The net had that load before the ECO round,
+  whose slew repair left it, and the round's second pass is triggered by
+  timing only.
+- Setup margin: setup meets by 0.006 ns at ss, on the readback's SRAM
+  half. Eleven classes of path are within 0.3 ns, the stream FIFO's
+  `window_data` to the decoder's `parsed` (+0.061 ns) next
+  (`runs/closure-8.rst`).
 - Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
   their bars; tb/README.rst lists each survivor, killed, proved or argued
   unobservable, and the control survivors that are not examined.
@@ -147,19 +139,18 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 4
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit 0f66f83, empty HOME,
-`CI=true`, beside the tail of a detailed route) passed in 27 min 51 s:
-sign-off checks 466 s, random nests 70 s, flow to the first placement
-433 s, then early sign-off 140 s and floorplan checks 16 s beside the
-global placement's 1238 s. The earlier run on commit 68e0d01 took 23 min
-1 s; the global placement, which sets the length, varies with the load
+length. A local run of `.ci/run` (clean clone of commit c9ac980, empty HOME,
+`CI=true`, beside a sign-off run) passed in 22 min 58 s: sign-off checks
+338 s, random nests 55 s, flow to the first placement 354 s, then early
+sign-off 124 s and floorplan checks 13 s beside the global placement's
+1024 s. The global placement, which sets the length, varies with the load
 beside it.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO round on the routed database (`make eco`: extracted parasitics, setup and hold repair per mode, incremental routing with two antenna rounds), then writes the GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO round on the routed database (`make eco`: extracted parasitics, setup and hold repair per mode, incremental routing, a patch for same-net notches at macro pins, and a second round when setup or hold still fails; antenna rounds only when `PVD_ECO_ANTENNA_ROUNDS` asks for them), then writes the GDS |
 | `make signoff` | the flow to GDS, `signoff run signoff/pvd.toml` in both modes, then `make own-checks` |
 | `make own-checks` | scan flush through all eight chains of the final netlist, four-state reset simulation, clock skew and insertion per domain, Gray pointer buses (ss and ff), utilization at the start and end |
 | `make own-checks-fail` | each own check on a bad input, which must fail |
@@ -203,16 +194,16 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run closure-7's database all 850 arcs matched within 6 ps at each
+On run closure-8's database all 850 arcs matched within 6 ps at each
 corner, and each check failed on its bad input (`make handoff-check-fails`).
-The views come from run closure-7, which is not signed off (see Status);
+The views come from run closure-8, which is not signed off (see Status);
 release 1.0 shipped run closure-5's. In run closure-6 the three models took 57 to 62 s each and the abstract
-and netlists 22 s; in run closure-7 the checks took 57 to 61 s a corner.
+and netlists 22 s; in run closure-8 the checks took 68 to 70 s a corner.
 The chip-level notes are in `doc/integration.rst`.
 
 ## Records
 
 `runs/runs.csv` lists every run, and each run that decided something has a
 record in `runs/`. `runs/signoff.csv` holds the main figures of run
-closure-7; it is generated by `signoff run signoff/pvd.toml --record`
+closure-8; it is generated by `signoff run signoff/pvd.toml --record`
 (`make signoff`), not edited.
