@@ -243,8 +243,13 @@ Figures in bold miss their limit. All 22 slew misses are one net: the
 readback net from ``wire34838`` (``buf_16``, 0.38 pF, 21 diodes from the
 antenna repair at global routing) to ``u_regs/core_rdata_q[14]`` D. The
 round's own extraction had the net at 0.380 pF before the round and
-0.377 pF after it, so the round's slew repair saw it and left it; why
-(its estimate of the net after a change, for example) was not read.
+0.377 pF after it, so the round's slew repair saw it and left it. A
+probe after the run repeated the round's functional slew repair on the
+routed database with the round's parasitics: the D pin read 1.34 ns before
+and after it, while the repair found 7 slew misses and buffered 7 other
+nets. The driver sits 886 um from the register (942, 996 um against
+1402, 1423 um), with the 21 diodes beside the register; the repair, which
+judges a changed net from its placement estimate, left this one alone.
 
 Worst path of each class at ss (func, extracted parasitics), from
 sign-off's endpoint slacks (``timing/func/ss_100C_1v60/sta.tsv``), each
@@ -309,7 +314,11 @@ Noticed and left
   read; a round that writes the router's marker report at a pass cap (or
   a look at the diodes' places in the layout) is the next step.
 * The ECO round decides on its second pass by setup and hold only, so a
-  slew miss that its first pass leaves is not repaired again.
+  slew miss that its first pass leaves is not repaired again; and its slew
+  repair did not mend the one net that sign-off found (see Sign-off), so a
+  second pass alone would not either. A buffer placed beside the far pins
+  of a long extracted net over the limit is the fix that suggests itself;
+  it has not been written.
 * The router's marker report of the ECO round predates the notch patch;
   the round prints the patch line beside its count.
 * Setup at ss is +0.006 ns, a margin far below the estimate's spread
