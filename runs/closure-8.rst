@@ -176,9 +176,28 @@ markers from its sixth pass on, at two to five minutes a pass, where
 closure-7's (129 diodes) had come down to 3. Both were stopped, since at
 that pace the two rounds would have ended past the time of the run. The
 round now runs no antenna round unless ``PVD_ECO_ANTENNA_ROUNDS`` asks
-for it (c9ac980), and the 118 nets stand open. Where the stalled markers
-were was not read (the router writes its marker report only at the end
-of a route).
+for it (c9ac980), and the 118 nets stand open.
+
+A probe after the run repeated the round's route session on its own
+repaired database (``flow/eco_route.tcl``, 10 threads, one antenna round,
+routes capped at 8 passes, so that the router writes its marker report).
+Its first route read as the run's pass by pass, it inserted the same 140 diodes, and the reroute
+after them ended its eighth pass at 85 markers (15 antenna nets left).
+All but two of them lie in one 200 x 200 um box at x 1000 to 1200 um,
+y 1300 to 1500 um, the decoder logic beside the upper-left cache macro's
+corner that was closure-5's and closure-6's marker box: 71 shorts on met1
+to met3 and 12 spacing breaks, on ``window_data[263]`` (32),
+``u_cache/net23261`` (13) and ten decoder nets. Six of the new diodes were
+legalized into that box, among them the ones on ``window_data[263]`` and
+``desc_we``. The other two markers are the met4 notch on
+``sram_out_110``.
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 118 net violations.
+   [INFO GRT-0015] Inserted 140 diodes.
+   [INFO DRT-0199]   Number of violations = 85.
+   [INFO ANT-0002] Found 15 net violations.
 
 Sign-off
 --------
@@ -310,9 +329,10 @@ Noticed and left
 ----------------
 
 * The ECO round's antenna rounds stalled in this run, twice, while the
-  same code converged in closure-7. The stalled markers' places were not
-  read; a round that writes the router's marker report at a pass cap (or
-  a look at the diodes' places in the layout) is the next step.
+  same code converged in closure-7. The probe above places the stall in
+  the decoder box, where new diodes were legalized; keeping the round's
+  diodes out of that box (a placement blockage during its antenna repair)
+  is the next step, and it has not been tried.
 * The ECO round decides on its second pass by setup and hold only, so a
   slew miss that its first pass leaves is not repaired again; and its slew
   repair did not mend the one net that sign-off found (see Sign-off), so a

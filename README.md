@@ -87,7 +87,9 @@ from a report, a review finding or a failing test, written in its commit.
   routing). The ECO round's antenna rounds are off by default since that
   run: the reroute after its first round's diodes stalled at 87 markers
   (261 with a 20% ratio margin), where closure-7's converged and ended at
-  6 nets. Where the stalled markers were has not been read.
+  6 nets. A probe after the run put 83 of the 85 markers left after eight
+  passes in the decoder box beside the upper-left cache macro's corner,
+  where six of the new diodes had been legalized.
 - Slew: one readback net (from `wire34838`, 0.38 pF with 21 diodes from
   global routing, into `u_regs/core_rdata_q[14]`) has 1.33 ns at ss, 22
   pins over the 1 ns limit. The net had that load before the ECO round,
