@@ -105,6 +105,260 @@ foreach inst [$block getInsts] {
 unsuppress_message ANT 1
 unsuppress_message ANT 2
 
+# Diodes far from their net's gates
+# The repair after the antenna repair at global routing can move a diode's
+# gate onto a new net and leave the diode on the old one: in run closure-8
+# ANTENNA_3244 stood 840 um from the nearest other pin of the readback net
+# into u_regs/core_rdata_q[14], whose far pins that wire put 0.33 ns over
+# the slew limit at ss, and ANTENNA_1011 782 um from its net's. A diode
+# more than 100 um from every other pin of its net sits beside no gate and
+# only lengthens the net's route, so it is removed and its net routed
+# again; the antenna check after the reroute shows whether a gate of that
+# net needs a diode of its own.
+set stray_diodes 0
+if { $mode eq "func" } {
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" } {
+      continue
+    }
+    set iterm [$inst findITerm DIODE]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set nearest ""
+    foreach other [$net getITerms] {
+      if { [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
+        continue
+      }
+      lassign [$other getAvgXY] - ox oy
+      set distance [expr { (abs($x - $ox) + abs($y - $oy)) / double($micron) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set distance [expr { (abs($x - ([$box xMin] + [$box xMax]) / 2)
+                            + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($micron) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest eq "" || $nearest <= 100 } {
+      continue
+    }
+    utl::info FLW 938 [format "%s: %s removed from %s, %.0f um from its nearest other pin." \
+      $mode [$inst getName] [$net getName] $nearest]
+    odb::dbInst_destroy $inst
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    incr stray_diodes
+  }
+}
+
+# Cell pins that break the antenna rule on the routed input
+# Detailed routing does not follow the global routes that the antenna repair
+# at global routing judged: run closure-8 ended detailed routing with 125
+# nets over the ratio (median 1.6 times) after none at global routing. The
+# stock repair after detailed routing places its diodes and legalizes with
+# every cell free, and in that run the reroute after its 140 diodes started
+# from 5,040 markers and stalled at 87 in the decoder box. Here each cell pin
+# that the check names on the input gets a diode of its own at the pin's
+# cell after the timing repair, on the net that the pin is on by then; the
+# legalization locks every unchanged cell, so only the diodes and the
+# repair's own cells move, and the diode's net is routed again with the
+# other changed nets. Macro pins are left to the buffers above. In the
+# functional session only, the first of the round.
+#
+# How many diodes: the kit's side-area rule for met1 to met5 allows 400
+# without diffusion, 2,609 at 0.0225 um2 and 400 more per um2 of diffusion
+# beyond (ANTENNADIFFSIDEAREARATIO PWL in the technology LEF), and a diode_2
+# has 0.4347 um2, so the first diode allows 2,774 and each further one 174
+# more. In a probe after run closure-8 the last two nets of three rounds
+# stood on met4 at 3,648 against 3,478 and 4,685 against 4,373, one diode
+# short each round. A pin gets the diodes that its worst side-area ratio,
+# plus 10% for the reroute, needs against the allowance that it has, at
+# least one and at most eight.
+proc diodes_needed { partial required } {
+  set target [expr { 1.1 * $partial }]
+  if { $required < 2609 } {
+    set count [expr { 1 + max(0, int(ceil(($target - 2773.9) / 173.9))) }]
+  } else {
+    set count [expr { max(1, int(ceil(($target - $required) / 173.9))) }]
+  }
+  return [expr { min($count, 8) }]
+}
+
+set violating [dict create]
+if { $mode eq "func" } {
+  set antenna_report $::env(REPORTS_DIR)/eco_antennas_input.log
+  file delete $antenna_report
+  set violating_nets [dict create]
+  set count [check_antennas -report_file $antenna_report]
+  if { $count > 0 } {
+    # Pins with a violated ratio: Net:, Pin:, Partial area ratio: and
+    # Required ratio: ... (VIOLATED) lines
+    set file [open $antenna_report]
+    set net_name ""
+    set pin_name ""
+    set partial ""
+    while { [gets $file line] >= 0 } {
+      if { [regexp {^Net: (\S+)} $line -> name] } {
+        set net_name $name
+      } elseif { [regexp {^\s+Pin:\s+(\S+) \(} $line -> name] } {
+        set pin_name $name
+      } elseif { [regexp {^\s+Partial area ratio:\s+([0-9.]+)\s*$} $line -> value] } {
+        set partial $value
+      } elseif { [string match "*(VIOLATED)*" $line] } {
+        if { $net_name eq "" || $pin_name eq "" || $partial eq ""
+             || ![regexp {Required ratio:\s+([0-9.]+) \(([\w ]+) area\)} $line -> required kind] } {
+          utl::error FLW 905 "unparsed antenna report line: $line"
+        }
+        set count_here 1
+        if { $kind eq "Side" } {
+          set count_here [diodes_needed $partial $required]
+        }
+        if { ![dict exists $violating $pin_name]
+             || [lindex [dict get $violating $pin_name] 1] < $count_here } {
+          dict set violating $pin_name [list $net_name $count_here]
+        }
+        dict set violating_nets $net_name 1
+      }
+    }
+    close $file
+  }
+  if { [dict size $violating_nets] != $count } {
+    utl::error FLW 908 "antenna check found $count nets, its report names [dict size $violating_nets]"
+  }
+}
+
+proc place_diodes { violating } {
+  global mode
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes 0
+  dict for {pin_name entry} $violating {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      utl::error FLW 906 "antenna report names $pin_name, not in the design"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+    if { $iterm == "NULL" } {
+      utl::error FLW 906 "antenna report names $pin_name, not in the design"
+    }
+    set net [$iterm getNet]
+    if { [[$inst getMaster] isBlock] || $net == "NULL" } {
+      continue
+    }
+    set index 0
+    for { set k 0 } { $k < [lindex $entry 1] } { incr k } {
+      while { [$block findInst eco_diode_$index] != "NULL" } {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  utl::info FLW 907 "$mode: $diodes diodes at [dict size $violating] pins over the antenna ratio."
+}
+
+# Long nets that the slew repair leaves
+# In run closure-8 the readback net from wire34838 (buf_16) to
+# u_regs/core_rdata_q[14] D ran 886 um, with 21 diodes beside the register,
+# and reached 1.33 ns at ss at its far pins (limit 1 ns); repair_design left
+# it, in the round and again in a probe on the result. Such a net gets one
+# buffer halfway between its driver and the centre of its pins over the
+# limit, and the buffer drives every load nearer that centre than the
+# driver, so each half carries about half the wire and the far pins keep
+# their diodes. Nets whose pins over the limit lie within 100 um of the
+# driver are left to repair_design.
+proc split_slow_nets { } {
+  global mode
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set slow [dict create]
+  set sta_nets [dict create]
+  foreach line [split $report \n] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if { $pin == "NULL" } {
+      utl::error FLW 909 "slew report names $pin_name, not a pin of the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    dict lappend slow $net_name $iterm
+    dict set sta_nets $net_name [get_nets -of_objects $pin]
+  }
+  if { [dict size $slow] == 0 && [sta::max_slew_violation_count] > 0 } {
+    utl::error FLW 935 "[sta::max_slew_violation_count] slew misses, none parsed from the report"
+  }
+  set buffer_cell [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+  set split 0
+  dict for {net_name iterms} $slow {
+    set net [$block findNet $net_name]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set cx 0
+    set cy 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      set cx [expr { $cx + $x / double([llength $iterms]) }]
+      set cy [expr { $cy + $y / double([llength $iterms]) }]
+    }
+    set span [expr { abs($cx - $dx) + abs($cy - $dy) }]
+    if { $span < 100 * [$block getDbUnitsPerMicron] } {
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [dict get $sta_nets $net_name]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || $iterm eq $driver } {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      if { abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy) } {
+        lappend loads $pin
+      }
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set x [expr { ($dx + $cx) / 2.0 / $micron }]
+    set y [expr { ($dy + $cy) / 2.0 / $micron }]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net]
+    set buffer_name [get_full_name $buffer]
+    est::estimate_parasitic_net [sta::find_net $net_name]
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $buffer_name/X]]
+    utl::info FLW 936 [format "%s: %s at (%.1f, %.1f) um drives %d loads of %s\
+      (%d pins over the slew limit, %.0f um from the driver)." $mode $buffer_name $x $y \
+      [llength $loads] $net_name [llength $iterms] [expr { $span / $micron }]]
+    incr split
+  }
+  utl::info FLW 937 "$mode: $split nets split for slew; [sta::max_slew_violation_count] slew misses left\
+    on estimated parasitics."
+}
+
 # Setup at the slow corner, hold at both
 # On a routed design repair_timing builds its buffer trees from the global
 # routes, which the router's guides only partly give after detailed routing
@@ -132,11 +386,16 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_remov
 if { $mode eq "func" } {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -verbose -slew_margin 10 -cap_margin 10
+  split_slow_nets
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename design_is_routed ""
 rename pvd_design_is_routed design_is_routed
+
+if { $mode eq "func" } {
+  place_diodes $violating
+}
 
 # Legalization
 # Every cell that kept its master is locked, so that only new and resized

@@ -102,7 +102,7 @@ input=$1
 output=$2
 [ -f "$input" ] || fail "no routed database $input"
 start=$(date +%s)
-rounds=${PVD_ECO_ROUNDS:-2}
+rounds=${PVD_ECO_ROUNDS:-4}
 
 # One round on a routed database: repair in each mode, route, and the final
 # slack of each mode and corner. Round 1 keeps the plain log names, later
@@ -128,11 +128,12 @@ eco_pass() {
   check_function "$work/${tag}2_shift.odb" "${tag}check" "$logs/5_4_eco_func$suffix.log"
 
   # Routing, antennas and fill
-  # No antenna round by default: in run closure-8 the reroute after the
-  # first round's 140 diodes stalled at 87 markers after its sixth pass, at
-  # two to five minutes a pass (closure-7's came down to 3), and with a
-  # ratio margin of 20% (266 diodes) at 261. The antennas left show in
-  # sign-off.
+  # No stock antenna round by default: in run closure-8 the reroute after
+  # the first round's 140 diodes stalled at 87 markers after its sixth pass,
+  # at two to five minutes a pass (closure-7's came down to 3), and with a
+  # ratio margin of 20% (266 diodes) at 261. The antenna nets that the route
+  # leaves get their diodes in the next round's functional session, with
+  # the unchanged cells locked (eco_repair.tcl).
   # A route session that stops on DRT-1231 is started again, at most twice,
   # with the pins that the error named added to the list that it clears.
   # The list keeps the pins named in the last route log too.
@@ -180,6 +181,10 @@ eco_pass() {
   antennas=$(grep -h "ANT-0002" "$logs/5_4_eco_route$suffix.log" | tail -n 1) ||
     fail "no antenna check in 5_4_eco_route$suffix.log"
   echo "antennas: $antennas"
+  for mode in func shift; do
+    grep -h "^eco slew $mode/final slow " "$logs/5_4_eco_report_${mode}_slow$suffix.log" ||
+      fail "no slew line of $mode in round $round"
+  done
   [ -f "$reports/eco_route_drc.rpt" ] || fail "no marker report $reports/eco_route_drc.rpt"
   echo "routing markers: $(grep -c 'violation type:' "$reports/eco_route_drc.rpt") before the notch patches"
   grep -h "FLW-0982" "$logs/5_4_eco_route$suffix.log" || fail "no notch patch line in 5_4_eco_route$suffix.log"
@@ -202,22 +207,41 @@ round_worst() {
   echo "$values" | tr ' ' '\n' | sort -g | head -n 1
 }
 
+# Antenna nets and slew pins (slow corner, both modes) left after a round
+round_misses() {
+  local suffix=$1 antennas slews
+  antennas=$(grep -h "ANT-0002" "$logs/5_4_eco_route$suffix.log" | tail -n 1 |
+    sed -n 's/.*Found \([0-9]*\) net violations.*/\1/p')
+  [ -n "$antennas" ] || fail "no antenna count in 5_4_eco_route$suffix.log"
+  slews=$(for mode in func shift; do
+    awk -v label="$mode/final" '$1 == "eco" && $2 == "slew" && $3 == label && $4 == "slow" { print $5 }' \
+      "$logs/5_4_eco_report_${mode}_slow$suffix.log"
+  done)
+  [ "$(echo "$slews" | wc -w)" = 2 ] || fail "slew lines missing in round ${suffix:-1}"
+  echo $(( antennas + $(echo "$slews" | sort -n | tail -n 1) ))
+}
+
 # Rounds
 # The repair estimates the nets that it changes from their placement, and
 # their routes can come out longer: in run closure-7 the round's setup
 # repair read +0.052 ns and the routed result -0.290 ns, on a net that the
-# repair had split. A further round repairs again on the extracted result
-# of the last one while setup or hold fails anywhere, and its result is kept
-# only if its worst slack is better.
+# repair had split. The reroute can also leave new antenna nets, which the
+# next round's diodes take. A further round repairs again on the extracted
+# result of the last one while setup or hold fails anywhere, or antenna
+# nets or slew pins are left, and its result is kept only if it is better:
+# fewer antenna nets and slew pins with the worst slack still met or not
+# lower, or a higher worst slack where it failed, with no more of them.
 extract "$input" input slow fast
 eco_pass 1 "$input" input
 result=$work/3_route.odb
 worst=$(round_worst "")
+misses=$(round_misses "")
 round=1
 kept=1
-while [ "$round" -lt "$rounds" ] && awk -v w="$worst" 'BEGIN { exit !(w < 0) }'; do
+while [ "$round" -lt "$rounds" ] &&
+  awk -v w="$worst" -v m="$misses" 'BEGIN { exit !(w < 0 || m > 0) }'; do
   next=$(( round + 1 ))
-  echo "worst slack $worst ns after round $round, round $next follows"
+  echo "worst slack $worst ns, $misses antenna nets and slew pins after round $round, round $next follows"
   spef=final
   [ "$round" -gt 1 ] && spef=r${round}_final
   if ! ( eco_pass "$next" "$result" "$spef" ); then
@@ -225,13 +249,18 @@ while [ "$round" -lt "$rounds" ] && awk -v w="$worst" 'BEGIN { exit !(w < 0) }';
     break
   fi
   next_worst=$(round_worst "_$next")
-  if awk -v a="$next_worst" -v b="$worst" 'BEGIN { exit !(a > b) }'; then
+  next_misses=$(round_misses "_$next")
+  if awk -v a="$next_worst" -v b="$worst" -v m="$next_misses" -v n="$misses" 'BEGIN {
+      fewer = m < n && (a >= 0 || a >= b); higher = b < 0 && a > b && m <= n
+      exit !(fewer || higher) }'; then
     result=$work/r${next}_3_route.odb
     worst=$next_worst
+    misses=$next_misses
     kept=$next
-    echo "round $next kept, worst slack $worst ns"
+    echo "round $next kept, worst slack $worst ns, $misses antenna nets and slew pins"
   else
-    echo "round $next not kept: worst slack $next_worst ns against $worst ns"
+    echo "round $next not kept: worst slack $next_worst ns against $worst ns," \
+      "$next_misses antenna nets and slew pins against $misses"
     break
   fi
   round=$next
