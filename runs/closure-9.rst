@@ -217,7 +217,8 @@ Own checks and hand-off
 -----------------------
 
 ``make signoff`` ran ``make own-checks`` after sign-off, on the final
-database with sign-off's extracted parasitics:
+database with sign-off's extracted parasitics, and exited with status 0
+(sign-off OPEN, every own check passed):
 
 * Scan flush: pass, 8 chains of 1281 to 1282 flops, 2,628 shift cycles.
 * Four-state reset check on the final netlist: pass.
