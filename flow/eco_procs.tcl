@@ -53,3 +53,111 @@ proc eco_report_slack { label } {
     puts $line
   }
 }
+
+# Antenna diodes
+# How many diodes: the kit's side-area rule for met1 to met5 allows 400
+# without diffusion, 2,609 at 0.0225 um2 and 400 more per um2 of diffusion
+# beyond (ANTENNADIFFSIDEAREARATIO PWL in the technology LEF), and a diode_2
+# has 0.4347 um2, so the first diode allows 2,774 and each further one 174
+# more. In a probe after run closure-8 the last two nets of three rounds
+# stood on met4 at 3,648 against 3,478 and 4,685 against 4,373, one diode
+# short each round. A pin gets the diodes that its worst side-area ratio,
+# plus 10% for the reroute, needs against the allowance that it has, at
+# least one and at most eight.
+proc eco_diodes_needed { partial required } {
+  set target [expr { 1.1 * $partial }]
+  if { $required < 2609 } {
+    set count [expr { 1 + max(0, int(ceil(($target - 2773.9) / 173.9))) }]
+  } else {
+    set count [expr { max(1, int(ceil(($target - $required) / 173.9))) }]
+  }
+  return [expr { min($count, 8) }]
+}
+
+# Cell and macro pins over an antenna ratio in the routed wires, from the
+# antenna check's report (written to REPORT): a dict of pin name to
+# {net name, diodes needed}
+proc eco_antenna_pins { report } {
+  file delete $report
+  set violating [dict create]
+  set violating_nets [dict create]
+  set count [check_antennas -report_file $report]
+  if { $count > 0 } {
+    # Net:, Pin:, Partial area ratio: and Required ratio: ... (VIOLATED)
+    set file [open $report]
+    set net_name ""
+    set pin_name ""
+    set partial ""
+    while { [gets $file line] >= 0 } {
+      if { [regexp {^Net: (\S+)} $line -> name] } {
+        set net_name $name
+      } elseif { [regexp {^\s+Pin:\s+(\S+) \(} $line -> name] } {
+        set pin_name $name
+      } elseif { [regexp {^\s+Partial area ratio:\s+([0-9.]+)\s*$} $line -> value] } {
+        set partial $value
+      } elseif { [string match "*(VIOLATED)*" $line] } {
+        if { $net_name eq "" || $pin_name eq "" || $partial eq ""
+             || ![regexp {Required ratio:\s+([0-9.]+) \(([\w ]+) area\)} $line -> required kind] } {
+          utl::error FLW 905 "unparsed antenna report line: $line"
+        }
+        set count_here 1
+        if { $kind eq "Side" } {
+          set count_here [eco_diodes_needed $partial $required]
+        }
+        if { ![dict exists $violating $pin_name]
+             || [lindex [dict get $violating $pin_name] 1] < $count_here } {
+          dict set violating $pin_name [list $net_name $count_here]
+        }
+        dict set violating_nets $net_name 1
+      }
+    }
+    close $file
+  }
+  if { [dict size $violating_nets] != $count } {
+    utl::error FLW 908 "antenna check found $count nets, its report names [dict size $violating_nets]"
+  }
+  return $violating
+}
+
+# Diodes for VIOLATING (eco_antenna_pins) at each cell pin's cell, on the net
+# that the pin is on now, placed for the legalization that follows; macro
+# pins are skipped. With ESTIMATE, each such net's parasitics are estimated
+# again. Returns the nets that got diodes.
+proc eco_place_diodes { violating label estimate } {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes 0
+  set nets {}
+  dict for {pin_name entry} $violating {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      utl::error FLW 906 "antenna report names $pin_name, not in the design"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+    if { $iterm == "NULL" } {
+      utl::error FLW 906 "antenna report names $pin_name, not in the design"
+    }
+    set net [$iterm getNet]
+    if { [[$inst getMaster] isBlock] || $net == "NULL" } {
+      continue
+    }
+    set index 0
+    for { set k 0 } { $k < [lindex $entry 1] } { incr k } {
+      while { [$block findInst eco_diode_$index] != "NULL" } {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+    if { $estimate } {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    lappend nets $net
+  }
+  utl::info FLW 907 "$label: $diodes diodes at [dict size $violating] pins over the antenna ratio."
+  return $nets
+}

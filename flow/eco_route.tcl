@@ -80,6 +80,52 @@ while { [check_antennas] > 0 && $rounds < $::env(PVD_ECO_ANTENNA_ROUNDS) } {
   detailed_route {*}$route_args
   incr rounds
 }
+# Diode passes after the route
+# The route of a round's changed nets can break the antenna rule on nets
+# that were clean before: on run closure-8's routed database the first
+# round's route left 18 such nets, the second 1 and the third 2, each left
+# for the next round's functional session. A pass here gives those pins the
+# diodes that they need (eco_antenna_pins) beside their cells, with every
+# other cell locked, routes the nets that got them again along incremental
+# global routes, and checks again, up to PVD_ECO_DIODE_PASSES times. Pins on
+# macros get no diode, and a pass with none to place ends the passes.
+set passes 0
+while { $passes < $::env(PVD_ECO_DIODE_PASSES) } {
+  set violating [eco_antenna_pins $::env(REPORTS_DIR)/eco_antennas_pass$passes.log]
+  if { [dict size $violating] == 0 } {
+    break
+  }
+  incr passes
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets [eco_place_diodes $violating "route pass $passes" 0]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if { [llength $nets] == 0 } {
+    break
+  }
+  detailed_route {*}$route_args
+}
+utl::info FLW 948 "$passes diode passes after the route."
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Same-net notches at macro pins

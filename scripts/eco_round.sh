@@ -147,7 +147,7 @@ eco_pass() {
     rm -f "$reports/eco_route_drc.rpt"
     if run_session "5_4_eco_route$suffix" "$cores" eco_route.tcl PVD_ECO_INPUT="$work/${tag}2_shift.odb" \
       PVD_ECO_OUTPUT="$work/${tag}3_route.odb" PVD_ECO_NO_ACCESS_PINS="$no_access" \
-      PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-0}"; then
+      PVD_ECO_ANTENNA_ROUNDS="${PVD_ECO_ANTENNA_ROUNDS:-0}" PVD_ECO_DIODE_PASSES="${PVD_ECO_DIODE_PASSES:-2}"; then
       break
     fi
     if [ "$attempt" = 3 ] || ! grep -q 'DRT-1231' "$logs/5_4_eco_route$suffix.log"; then
