@@ -227,13 +227,19 @@ round_misses() {
 # repair read +0.052 ns and the routed result -0.290 ns, on a net that the
 # repair had split. The reroute can also leave new antenna nets, which the
 # next round's diodes take. A further round repairs again on the extracted
-# result of the last one while setup or hold fails anywhere, or antenna
-# nets or slew pins are left, and its result is kept only if it is better:
-# fewer antenna nets and slew pins with the worst slack still met or not
-# lower, or a higher worst slack where it failed, with no more of them.
+# result of the last one while the kept result fails setup or hold
+# anywhere, or has antenna nets or slew pins left, and its result is kept
+# only if it is better than the kept one: fewer antenna nets and slew pins
+# with the worst slack still met or not lower, or a higher worst slack
+# where it failed, with no more of them. A round that is not kept is still
+# the next round's input: in run closure-10 round 2 took the slew pins
+# from 47 to 23 and missed setup by 3 ps on the net that it had split, and
+# stopping there left round 1's 47 slew pins. A round's input is always
+# new, so no round repeats another.
 extract "$input" input slow fast
 eco_pass 1 "$input" input
 result=$work/3_route.odb
+last=$result
 worst=$(round_worst "")
 misses=$(round_misses "")
 round=1
@@ -241,13 +247,15 @@ kept=1
 while [ "$round" -lt "$rounds" ] &&
   awk -v w="$worst" -v m="$misses" 'BEGIN { exit !(w < 0 || m > 0) }'; do
   next=$(( round + 1 ))
-  echo "worst slack $worst ns, $misses antenna nets and slew pins after round $round, round $next follows"
+  echo "worst slack $worst ns, $misses antenna nets and slew pins kept (round $kept)," \
+    "round $next follows on the result of round $round"
   spef=final
   [ "$round" -gt 1 ] && spef=r${round}_final
-  if ! ( eco_pass "$next" "$result" "$spef" ); then
-    echo "round $next failed, the result of round $round stands"
+  if ! ( eco_pass "$next" "$last" "$spef" ); then
+    echo "round $next failed, the result of round $kept stands"
     break
   fi
+  last=$work/r${next}_3_route.odb
   next_worst=$(round_worst "_$next")
   next_misses=$(round_misses "_$next")
   if awk -v a="$next_worst" -v b="$worst" -v m="$next_misses" -v n="$misses" 'BEGIN {
@@ -261,7 +269,6 @@ while [ "$round" -lt "$rounds" ] &&
   else
     echo "round $next not kept: worst slack $next_worst ns against $worst ns," \
       "$next_misses antenna nets and slew pins against $misses"
-    break
   fi
   round=$next
 done
