@@ -32,3 +32,4 @@ ci-10,local .ci/run on 2bf204d (clean clone; empty HOME; beside the run's global
 closure-8,6_final (closure-6's placement; corrected leaf balance; ECO round with notch patch and no antenna round; sign-off --record at c9ac980: SIGNOFF FAIL on four stale pending rows only; open antenna and electrical),+0.006,0,+0.059,3,0 (sign-off routing check),-
 ci-11,local .ci/run on c9ac980 (clean clone; empty HOME; beside the run's sign-off; passed in 22 min 58 s: checks 338 s; iop 354 s; gpl 1024 s; nests 55 s),-,-,-,-,-,-
 closure-9,6_final (clean checkout: make route at 7e1d02a; make signoff at d102611; placement equal to closure-6 and routes byte-identical to closure-8; four ECO rounds with counted diodes at locked legalization; stray diodes removed; slew splits; sign-off --record at d102611: SIGNOFF OPEN; open antenna 1 net),+0.072,0,+0.059,3,0 (sign-off routing check),-
+closure-10,5_4_eco (closure-9's filled database at 45218f2; route-session diode passes; round 2 not kept and the loop stopped; result round 1 with 47 slew pins at ss; no sign-off),+0.001,0,+0.059,3,0 after the notch patch (ECO route check),-

@@ -156,7 +156,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO rounds on the routed database (`make eco`: extracted parasitics; in the functional session diodes far from their net's other pins removed, diodes at each cell pin over the antenna ratio, as many as its ratio needs, and long nets still over the slew limit split by a buffer; setup and hold repair per mode with the unchanged cells locked; incremental routing; a patch for same-net notches at macro pins; in the route session up to two diode passes for the pins that its route breaks; up to four rounds while setup or hold fails or antenna nets or slew pins are left, each kept only if better; the stock antenna rounds only when `PVD_ECO_ANTENNA_ROUNDS` asks for them), then writes the GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO rounds on the routed database (`make eco`: extracted parasitics; in the functional session diodes far from their net's other pins removed, diodes at each cell pin over the antenna ratio, as many as its ratio needs, and long nets still over the slew limit split by a buffer; setup and hold repair per mode with the unchanged cells locked; incremental routing; a patch for same-net notches at macro pins; in the route session up to two diode passes for the pins that its route breaks; up to four rounds while the kept result fails setup or hold or has antenna nets or slew pins, each starting from the last round's result and kept only if better than the kept one; the stock antenna rounds only when `PVD_ECO_ANTENNA_ROUNDS` asks for them), then writes the GDS |
 | `make signoff` | the flow to GDS, `signoff run signoff/pvd.toml` in both modes, then `make own-checks` |
 | `make own-checks` | scan flush through all eight chains of the final netlist, four-state reset simulation, clock skew and insertion per domain, Gray pointer buses (ss and ff), utilization at the start and end |
 | `make own-checks-fail` | each own check on a bad input, which must fail |
