@@ -33,3 +33,5 @@ closure-8,6_final (closure-6's placement; corrected leaf balance; ECO round with
 ci-11,local .ci/run on c9ac980 (clean clone; empty HOME; beside the run's sign-off; passed in 22 min 58 s: checks 338 s; iop 354 s; gpl 1024 s; nests 55 s),-,-,-,-,-,-
 closure-9,6_final (clean checkout: make route at 7e1d02a; make signoff at d102611; placement equal to closure-6 and routes byte-identical to closure-8; four ECO rounds with counted diodes at locked legalization; stray diodes removed; slew splits; sign-off --record at d102611: SIGNOFF OPEN; open antenna 1 net),+0.072,0,+0.059,3,0 (sign-off routing check),-
 closure-10,5_4_eco (closure-9's filled database at 45218f2; route-session diode passes; round 2 not kept and the loop stopped; result round 1 with 47 slew pins at ss; no sign-off),+0.001,0,+0.059,3,0 after the notch patch (ECO route check),-
+ci-13,local .ci/run on 45218f2 (clean clone; empty HOME; beside the ECO run closure-10; passed in 24 min 4 s),-,-,-,-,-,-
+closure-11,6_final (closure-9's filled database; make finish at 93816c3: three ECO rounds with route-session diode passes and the unkept second round as the third's input; make signoff at c7aec65: SIGNOFF PASS; every own check passed),+0.066,0,+0.059,3,0 (sign-off routing check),-

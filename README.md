@@ -10,60 +10,56 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![final layout with fill, run closure-9](runs/closure-9.png)
+![final layout with fill, run closure-11](runs/closure-11.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. The latest run, closure-9 (record
-`runs/closure-9.rst`), is the first from a clean checkout: `make route` in
-a clean clone of commit 7e1d02a, then `make signoff` in the same checkout
-fast-forwarded to commit d725864 (and, before its sign-off step, to
-d102611, which changes only `signoff/pending`); that make left every stage
-up to routing as it was (none of their inputs changed) and ran the ECO
-rounds, the finish stage, sign-off and the own checks. Its placed database is the same as run
-closure-6's, and its routed database is byte-identical to run closure-8's.
-Its sign-off run (`signoff run signoff/pvd.toml --record -j 12`, whose
-figures are in `runs/signoff.csv`) ended **SIGNOFF OPEN**: every check passed
-but antenna, which stays open under its row in `signoff/pending`: one net,
-`net28230` into `u_cache/e4_vector[75]` D, on met1 at a ratio of 497
-against 400, which the fourth ECO round's route broke. The ECO rounds took
-the antenna nets from 125 to 1 and the slew misses at ss from 22 to 0, and
-setup at ss from -0.084 to +0.072 ns; hold passes in both modes, and every
-own check passes (core_clk skew 0.596 ns at ss against 0.6 ns). The flow
-after that run adds diode passes to the ECO route session (commit
-bc928f1), which closed the two nets that the third round left in a probe
-on a trial database that repeats the run's third round; they have not run in a sign-off run. Release
-1.0 (below) records run closure-5.
+The block is **signed off** by run closure-11 (record
+`runs/closure-11.rst`): `make signoff SIGNOFF_JOBS=12` at commit c7aec65
+ended **SIGNOFF PASS** (`signoff run signoff/pvd.toml --record -j 12`,
+signoff 1.6d: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record; its figures are in `runs/signoff.csv`), with `signoff/pending`
+empty, and every own check passed (scan flush, four-state reset check,
+clock skew and insertion per domain at ss and ff, Gray buses at ss and ff,
+utilization). The run is `make finish` at commit 93816c3 and then `make
+signoff` in the clean checkout of run closure-9, which built synthesis to
+the filled database from an empty build folder at commit 7e1d02a; no input
+of those stages has changed since, so neither make redid them. The ECO
+rounds (three, 112 min at 8 threads) took the antenna nets from 125 to 0,
+the slew misses at ss from 22 to 0 and setup at ss from -0.084 to
++0.066 ns; hold passes in both modes at every corner. The margins are thin:
+setup +0.066 ns, core_clk skew 0.593 ns against 0.6 ns (Open items).
+Release 1.0 (below) records run closure-5, which is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
 | start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | bench `+test=latency` in run closure-5's sign-off ([excerpt](runs/bench-closure-5.rst)); run bench-3 |
-| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-9 |
+| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-11 |
 | line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-9 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-11 |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
 | size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan (run closure-1; 46.82% in run closure-9's utilization check); 51.51% at the end | run closure-1; run closure-9 |
-| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-9 |
-| global routing overflow | none | **3** (zero-capacity edges at the FIFO low macro's top edge) | run closure-9 (the same routes as closure-8) |
-| detailed routing | clean | clean in sign-off's routing check; the router left 2 markers at one place (a same-net met4 notch at an SRAM output pin), which the ECO round's notch patch closed; routing stage 59.7 min alone on the machine (closure-8), 84.5 min beside trials (closure-9) | run closure-9 |
-| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.401 ns / 2.295 ns worst lane | own clock report, run closure-9 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.596 ns at ss, 0.184 ns at ff; lanes 0.101 ns worst | own clock report, run closure-9 |
-| routed setup, func, ss | 0 ns | +0.072 ns (stream FIFO `window_data` to decoder `parsed`) | run closure-9 |
-| routed hold, func / shift | 0 ns | func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | run closure-9 |
-| cache read after the falling edge, ss | 0 ns | +1.364 ns | run closure-9 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.943 ns (lane 0's read pointer) and 0.414 ns (lane 2's) worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-9.rst)) | run closure-9 |
-| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 142 mW) | run closure-8 |
-| antennas | clean | **1 net** (`net28230`, met1, ratio 497 against 400; 125 after detailed routing) | run closure-9 |
-| slew, ss / tt | 1 ns | 0 / 0 pins over (sign-off electrical check passed) | run closure-9 |
-| clock-pin slew at tt, port skew (sign-off clocks check) | 150 ps, 0.5 ns | check passed | run closure-9 |
-| DRC, LVS | clean | clean, clean | run closure-8 |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-8 |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-9 |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan (run closure-1; 46.82% in run closure-11's utilization check); 51.51% at the end | run closure-1; run closure-11 |
+| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-11 |
+| global routing overflow | none | **3** (zero-capacity edges at the FIFO low macro's top edge; detailed routing routed them clean) | run closure-9 (the same routes as closure-8 and closure-11) |
+| detailed routing | clean | clean in sign-off's routing check; the router left 2 markers at one place (a same-net met4 notch at an SRAM output pin), which the ECO round's notch patch closed; routing stage 59.7 min alone on the machine (closure-8), 84.5 min beside trials (closure-9) | run closure-11 (check); runs closure-8 and closure-9 (times) |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.398 ns / 2.295 ns worst lane | own clock report, run closure-11 |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.593 ns at ss, 0.184 ns at ff; lanes 0.101 ns worst | own clock report, run closure-11 |
+| routed setup, func, ss | 0 ns | +0.066 ns (stream FIFO `window_data` to decoder `parsed`) | run closure-11 |
+| routed hold, func / shift | 0 ns | func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | run closure-11 |
+| cache read after the falling edge, ss | 0 ns | +1.365 ns | run closure-11 |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.943 ns (lane 0's read pointer) and 0.416 ns (lane 2's) worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-11.rst)) | run closure-11 |
+| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 142 mW) | run closure-11 |
+| antennas | clean | clean (125 nets after detailed routing, 0 after the ECO rounds) | run closure-11 |
+| slew, ss / tt | 1 ns | 0 / 0 pins over (sign-off electrical check passed) | run closure-11 |
+| clock-pin slew at tt, port skew (sign-off clocks check) | 150 ps, 0.5 ns | 132 ps; core_clk port skew 0.195 ns at ss (check passed) | run closure-11 |
+| DRC, LVS | clean | clean, clean | run closure-11 |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-11 |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-11 |
 
 Figures in bold miss their limit. Run bench-3 is the sign-off part of a
 local CI run on commit c8cdf15 (record `runs/bench-3.rst`). The clock and
@@ -84,24 +80,22 @@ from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
-- Antennas: one net over the ratio in run closure-9 (`net28230` into
-  `u_cache/e4_vector[75]` D, met1, 497 against 400). The ECO rounds put
-  diodes at the pins over the ratio with the unchanged cells locked, and
-  each round's route breaks the rule on a few nets that were clean (18,
-  1, 2 and 1 left after rounds 1 to 4); this one the router moved while
-  clearing its markers in round 4. The route session's diode passes
-  (commit bc928f1) close such nets in the same session; a probe of round
-  3's route session with one pass left none, but they have not run in a
-  sign-off run.
 - Reroutes in the decoder box: nets that an ECO round routes again in and
   beside the decoder box (x 1000 to 1450 um, y 1300 to 1500 um) come out
   two to four times their span (the readback net into
   `core_rdata_q[14]`: 1,955 um for 887 um), which put 47 pins over the
-  slew limit after round 1; the slew splits of the later rounds mended
-  them. The box's congestion is the cause and stays.
-- Margins: setup meets by 0.072 ns at ss, on the stream FIFO's
+  slew limit after round 1 in run closure-11; the slew splits of rounds 2
+  and 3 mended them. The box's congestion is the cause and stays.
+- ECO route sessions: each destroys and routes again the 348 reset nets on
+  `sdfrtp_1` in R0 (FLW-0968), and the router moves other nets while it
+  clears their markers; the diode passes mend the antenna breaks that
+  follow, at the cost of rerouting (round 1's session took 46 min, 24 min
+  without the passes). A full pass, synthesis to sign-off, comes to about
+  5 h 22 min (closure-9's stages to the filled database and closure-11's
+  ECO and sign-off), over the aim of five hours.
+- Margins: setup meets by 0.066 ns at ss, on the stream FIFO's
   `window_data` to the decoder's `parsed`; sixteen classes of path are
-  within 0.3 ns (`runs/closure-9.rst`). core_clk skew at ss is 0.596 ns
+  within 0.3 ns (`runs/closure-11.rst`). core_clk skew at ss is 0.593 ns
   against 0.6 ns.
 - Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
   their bars; tb/README.rst lists each survivor, killed, proved or argued
@@ -200,18 +194,18 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run closure-9's database all 850 arcs matched within 6 ps at each
-corner, and each check failed on its bad input (`make handoff-check-fails`).
-The views come from run closure-9, which is not signed off (see Status);
-release 1.0 shipped run closure-5's. In run closure-9 the three models took
-56 to 59 s each, the abstract and netlists 23 s and the checks 66 to 68 s a
-corner (on the final database and sign-off's parasitics, with
-`BUILD` set to a folder of their own beside the run).
+On run closure-11's database, which is signed off, all 850 arcs matched
+within 6 ps at each corner, and each check failed on its bad input (`make
+handoff-check-fails`); release 1.0 shipped run closure-5's views. In run
+closure-11 the three models took 54 to 60 s each, the abstract and
+netlists 22 s and the checks 58 to 61 s a corner (on the final database
+and sign-off's parasitics, with `BUILD` set to a folder of their own
+beside the run).
 The chip-level notes are in `doc/integration.rst`.
 
 ## Records
 
 `runs/runs.csv` lists every run, and each run that decided something has a
 record in `runs/`. `runs/signoff.csv` holds the main figures of run
-closure-9; it is generated by `signoff run signoff/pvd.toml --record`
+closure-11; it is generated by `signoff run signoff/pvd.toml --record`
 (`make signoff`), not edited.
