@@ -111,13 +111,15 @@ freeze, the flow of run closure-5 and that run's record. Its hand-off views
 (below) are built from run closure-5's final database, which is **not
 signed off**. `signoff run signoff/pvd.toml --release` ran on that
 database at the release commit and ended **SIGNOFF FAIL**
-(signoff 1.6d, 25 checks passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults; the record check found the figures of `runs/signoff.csv` again, and slack and clocks passed). The checks that it failed are the misses in Status and
+(signoff 1.6d, 25 checks passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults; the record check found the figures that `runs/signoff.csv` held then, and slack and clocks passed). The checks that it failed were the misses of the release's
 `signoff/pending`: detailed routing (56 markers, 6 shorts), DRC (22 rule breaks), LVS (4 shorts), antennas (119 nets) and slew (136 pins at ss). The last line of that run was:
 
     SIGNOFF FAIL pvd (not signed off): 25 passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The own clock report's core_clk skew miss at ss (0.607 ns against 0.6 ns)
-is not one of sign-off's checks and stands in `signoff/pending` as well.
+is not one of sign-off's checks and stood in that `signoff/pending` as
+well. Run closure-11, after the release, closed all of them (Status); no
+release has been made of it.
 
 ## Building and testing
 
