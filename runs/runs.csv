@@ -35,3 +35,4 @@ closure-9,6_final (clean checkout: make route at 7e1d02a; make signoff at d10261
 closure-10,5_4_eco (closure-9's filled database at 45218f2; route-session diode passes; round 2 not kept and the loop stopped; result round 1 with 47 slew pins at ss; no sign-off),+0.001,0,+0.059,3,0 after the notch patch (ECO route check),-
 ci-13,local .ci/run on 45218f2 (clean clone; empty HOME; beside the ECO run closure-10; passed in 24 min 4 s),-,-,-,-,-,-
 closure-11,6_final (closure-9's filled database; make finish at 93816c3: three ECO rounds with route-session diode passes and the unkept second round as the third's input; make signoff at c7aec65: SIGNOFF PASS; every own check passed),+0.066,0,+0.059,3,0 (sign-off routing check),-
+ci-14,local .ci/run on 22cf05e (clean clone; empty HOME; alone on the machine; passed in 19 min 49 s),-,-,-,-,-,-
