@@ -49,23 +49,24 @@ Size
 
 ``WT_DEPTH`` is the sizing parameter of the waveform tables (8 to 16
 entries per pin). The first synthesis of the complete RTL gave these logic
-cells (buffers and ties left out):
+cells (buffers and ties left out). The row for 8 is the netlist that run
+place-1 placed.
 
-==========  =======  ========  ===========  =======  =====  =====
-WT_DEPTH    total    engine    expander     FIFO     decoder lanes
-==========  =======  ========  ===========  =======  =====  =====
-8           42,146   17,420    5,866        6,333    5,839  5,522
-12          45,034   17,587    7,957        6,333    6,249  5,742
-16          45,803   17,620    9,315        6,376    5,801  5,525
-==========  =======  ========  ===========  =======  =====  =====
+==========  =======  ========  ===========  =======  =======  =====
+WT_DEPTH    total    engine    expander     FIFO     decoder  lanes
+==========  =======  ========  ===========  =======  =======  =====
+8           42,146   17,420    5,866        6,333    5,839    5,522
+12          45,034   17,587    7,957        6,333    6,249    5,742
+16          45,803   17,620    9,315        6,376    5,801    5,525
+==========  =======  ========  ===========  =======  =======  =====
 
 ``WT_DEPTH`` is 8, the nearest to the planned 35,000 cells, and the planned
 size is corrected to about 42,000 cells. Most of the difference is the loop
 engine: each of its eight levels keeps a saved copy of seven descriptors
 (1,920 flops), which the one-cycle pushes of loops that share a first line
-need. A symbol of 8 or more drives the safe value on its pin. The engine's
-later timing changes brought the first synthesis down to 38,974 logic
-cells, 14,547 of them in the engine (run place-4).
+need. A symbol of 8 or more drives the safe value on its pin. After the
+engine's later timing changes, the released RTL synthesizes to 40,271 logic
+cells, 14,628 of them in the engine (run release-1.1).
 
 Lane protocol
 -------------
@@ -471,24 +472,25 @@ Scan
 Every flop is a mux-D scan flop (``sdfrtp`` and its kin), swapped in after
 the floorplan, and ``scan_en`` reaches them through a two-level inverter
 tree. The flow stitches eight chains by location after the first global
-placement. Each lane and the APB domain fill most of one chain, and the core
-domain fills the rest, so five chains change domain twice and three stay in
-the core. A ``dlxtn`` lockup latch, clocked by the launching domain, sits at
-each change of domain. Each chain starts and ends on a core flop, so that the
-scan ports meet only core registers, and a synchronizer's first stage is
+placement. Each lane and the APB domain sit in one chain of their own, and
+the core domain fills the rest, so five chains change domain twice and
+three stay in the core. A ``dlxtn`` lockup latch, clocked by the launching
+domain, sits at each change of domain. Each chain starts and ends on a core
+flop, so that the scan ports meet only core registers, and a synchronizer's first stage is
 always followed by its own second stage, so no chain ends on a first stage.
 The flow writes the order of every chain, and the scan flush simulation
-shifts a pattern through all eight chains of the final netlist.
+shifts a pattern through all eight chains of the final netlist. The table
+gives the chains of run release-1.1.
 
 =====  =====  =======  ========================================
 chain  flops  lockups  domains, in shift order
 =====  =====  =======  ========================================
-0      1264   2        core, lane 0 (653), core
-1      1263   2        core, lane 1 (653), core
-2      1264   2        core, lane 2 (653), core
-3      1264   2        core, lane 3 (653), core
-4      1263   2        core, pclk (91), core
-5-7    1264   0        core
+0      1281   2        core, lane 0 (653), core
+1      1281   2        core, lane 1 (653), core
+2      1281   2        core, lane 2 (653), core
+3      1282   2        core, lane 3 (653), core
+4      1281   2        core, pclk (91), core
+5-7    1281   0        core
 =====  =====  =======  ========================================
 
 In ``shift`` mode ``test_mode`` selects the core clock pin into every domain
@@ -509,23 +511,29 @@ Floorplan
     +--------+------------+-----------+------------------------------------------+---------+
     south: core_clk, sync_strobe, core_rst_n, test and scan
 
-Utilization is standard cells plus SRAMs over the core area, 46% at the
-floorplan on the scan netlist, and the floorplan script derives the outline
-from the synthesized area at an aspect of 1.6:1. The SRAMs take about
+Utilization is standard cells plus SRAMs over the core area, aimed at 46%
+at the floorplan on the scan netlist, and the floorplan script derives the
+outline from the synthesized area at an aspect of 1.6:1. The SRAMs take about
 1.71 mm2 (three of 479.8 x 397.5 um and four of 683.1 x 416.5 um). Each lane's
 receiver, buffer and pointer synchronizers sit in a region beside its pins on
 the west edge, lane 0 northmost. The FIFO macros face their read ports into
 the channel between them. The cache macros form a 2 x 2 block whose rows face
 their port-0 edges outwards: the upper row (MX) north and the lower row (R0)
-south, each into a strip of about 400 um that carries the write data in, the
-read data to the capture registers and on to the slices. The plan had the
+south, each into a strip that carries the write data in, the read data to
+the capture registers and on to the slices. The plan had the
 port-0 edges face one central channel of about 120 um; global routing
 overflowed at that channel's mouths, where all four macros' data pins and
 the west macros' address pins met (run signoff-1; see the design review,
 DR10). The channel between the rows, 60 um or more, holds only the tied pins
 of the unused port 1. A 60 um channel separates the block from the slices.
-All channels between macros carry soft blockages. The ``core_clk`` pin is in
-the middle of the south edge.
+All channels between macros carry soft blockages. The ``core_clk`` pin is on
+the south edge under the gap between the two lower cache macros, so that the
+clock trunk runs up the gap to the hub between the cache rows.
+
+In run release-1.1 the die is 2835.44 x 1781.60 um and the core
+2815.20 x 1759.84 um. Utilization was 46.82% at the floorplan and 51.51% at
+the end. The north strip is 383 um high and the south strip 471 um, and the
+``core_clk`` pin is at x = 1792.39 um.
 
 Power
 -----
