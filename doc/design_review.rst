@@ -7,7 +7,7 @@ severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named as in the testbench (``+test=NAME``), and cases as in
 ``tests/cases``. The status column gives the result of the covering test on the design at
 commit 25bd822 (``signoff run --only lock,design,bench``, all 19 items
-passing), except where a row names its own commit.
+passing), except where a row names its own commit or run.
 
 .. list-table::
    :header-rows: 1
@@ -254,4 +254,6 @@ passing), except where a row names its own commit.
        commit 8acd23a, 39,470 in all against 38,974).
      - ``+test=apb`` and the register unit bench read every table word in a
        random order, back to back
-     - bench passes; not yet placed or routed
+     - bench passes. In run release-1.1 the table read meets setup at ss
+       with +2.124 ns into the group registers, and every
+       ``core_rdata_q`` endpoint with at least +0.088 ns
