@@ -10,16 +10,16 @@ signoff-2,6_final,-1.551,-50.37,-1.035,41,0,2476599,"SIGNOFF FAIL on stale pendi
 hold-1,5_1_grt,+0.083,0,-0.013,91,not routed,-,"shift hold repair on an earlier placement, hold in shift at ff"
 rc-1,rc,-1.536,-85.6,-,-,-,-,"RC fitted to signoff-2, WNS estimated (extracted -1.551)"
 cts-2,4_1_cts,+0.054,-,+0.063,-,not routed,-,core_clk trunk on a copied placement and area not kept
-T1,5_1_grt,-,-,-,52,not routed,-,trial stopped in the repair after global routing and area not logged
-T2,5_1_grt,-0.313,-,-,49,47508,-,"trial: padding 1, met1 0.35, DRC of pass 0"
+T1,5_1_grt,-,-,-,52,not routed,2470879,"trial stopped in the repair after global routing, area of the 4_1_cts database"
+T2,5_1_grt,-0.313,-,-,49,47508,2506124,"trial: padding 1, met1 0.35, DRC of pass 0, area of the 5_1_grt database"
 closure-1,5_1_grt,-0.958,-12.67,+0.050,0,not routed,2318427,"clean checkout, flow repair -0.223 ns (5), WNS by own STA, area at pin placement"
-closure-2,5_1_grt,-1.004,-21.09,+0.050,0,not routed,-,"SRAM output buffers, flow repair -0.139 ns (3), WNS by own STA"
+closure-2,5_1_grt,-1.004,-21.09,+0.050,0,not routed,2528958,"SRAM output buffers, flow repair -0.139 ns (3), WNS by own STA, area of the 5_1_grt database"
 bench-3,bench,-,-,-,-,-,-,CI sign-off part on c8cdf15
 route-c2,5_2_route,-1.004,-21.09,+0.062,0,43876,-,"closure-2's global routes, stopped after pass 2"
 closure-4,5_1_grt,-1.802,-,-,45,not routed,-,"trial: met1 0.45, met2 0.35, stopped in repair at -0.945"
 closure-3,5_2_route,-0.162,-,+0.062,0,254,-,"repair after antennas, stopped after pass 15"
-P5,5_2_route,-0.100,-,+0.091,0,47097,-,"trial: placement density 0.50, stopped after pass 1"
-P6,5_2_route,-0.243,-,+0.061,0,76476,-,"trial: soft blockage at the cache, stopped after pass 0"
+P5,5_2_route,-0.100,-,+0.091,0,47097,2529164,"trial: placement density 0.50, stopped after pass 1, area of the 5_1_grt database"
+P6,5_2_route,-0.243,-,+0.061,0,76476,2529411,"trial: soft blockage at the cache, stopped after pass 0, area of the 5_1_grt database"
 T3,5_1_grt,-,-,-,65,not routed,-,trial: lower capacity in the decoder box
 ci-5,ci,-,-,-,-,-,-,".ci/run on 0f66f83, passed in 27 min 51 s"
 closure-5,6_final,+0.018,0,+0.057,0,56,2531601,"released as 1.0, 20 route passes, DRC after pass 19"
@@ -34,5 +34,6 @@ ci-11,ci,-,-,-,-,-,-,".ci/run on c9ac980, 22 min 58 s (checks 338 s, iop 354 s, 
 closure-9,6_final,+0.072,0,+0.059,3,0,2551398,"clean checkout, SIGNOFF OPEN on 1 antenna net, area before ECO"
 closure-10,5_4_eco,+0.001,0,+0.059,3,0,-,"ECO only, round 2 not kept, no sign-off"
 ci-13,ci,-,-,-,-,-,-,".ci/run on 45218f2, passed in 24 min 4 s"
-closure-11,6_final,+0.066,0,+0.059,3,0,-,"ECO on closure-9's database, SIGNOFF PASS at c7aec65"
+closure-11,6_final,+0.066,0,+0.059,3,0,2552195,"ECO on closure-9's database, SIGNOFF PASS at c7aec65, area of the final database"
 ci-14,ci,-,-,-,-,-,-,".ci/run on 22cf05e, passed in 19 min 49 s"
+release-1.1,6_final,+0.066,0,+0.059,3,0,2552195,"clean build at 4e5cf27 to GDS, final database equal to closure-11, sign-off not run yet"
