@@ -254,6 +254,6 @@ passing), except where a row names its own commit or run.
        commit 8acd23a, 39,470 in all against 38,974).
      - ``+test=apb`` and the register unit bench read every table word in a
        random order, back to back
-     - bench passes. In run release-1.1 the table read meets setup at ss
+     - bench passes. In run closure-11 the table read meets setup at ss
        with +2.124 ns into the group registers, and every
        ``core_rdata_q`` endpoint with at least +0.088 ns

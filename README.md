@@ -10,60 +10,68 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![final layout with fill, run closure-11](runs/closure-11.png)
+![standard cells by unit on the final database, run release-1.1](runs/release-1.1-units.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, and the review table is in `doc/design_review.rst`.
+`doc/interface.rst`, the review table is in `doc/design_review.rst`, and
+the notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
-The block is **signed off** by run closure-11 (record
-`runs/closure-11.rst`): `make signoff SIGNOFF_JOBS=12` at commit c7aec65
-ended **SIGNOFF PASS** (`signoff run signoff/pvd.toml --record -j 12`,
-signoff 1.6d: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record; its figures are in `runs/signoff.csv`), with `signoff/pending`
-empty, and every own check passed (scan flush, four-state reset check,
-clock skew and insertion per domain at ss and ff, Gray buses at ss and ff,
-utilization). The run is `make finish` at commit 93816c3 and then `make
-signoff` in the clean checkout of run closure-9, which built synthesis to
-the filled database from an empty build folder at commit 7e1d02a; no input
-of those stages has changed since, so neither make redid them. The ECO
-rounds (three, 112 min at 8 threads) took the antenna nets from 125 to 0,
-the slew misses at ss from 22 to 0 and setup at ss from -0.084 to
-+0.066 ns; hold passes in both modes at every corner. The margins are thin:
-setup +0.066 ns, core_clk skew 0.593 ns against 0.6 ns (Open items).
-Release 1.0 (below) records run closure-5, which is not signed off.
+The block is **signed off**: run closure-11 ended **SIGNOFF PASS**
+(signoff 1.6d, `SIGNOFF PASS pvd: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`) with `signoff/pending` empty, and every
+own check passed (scan flush, four-state reset check, clock skew and
+insertion per domain at ss and ff, Gray buses at ss and ff, utilization).
+Its record is `runs/closure-11.rst`.
 
-| target | limit | measured | run |
+Release 1.1 is being made from one clean run of that state, run
+release-1.1: `make signoff SIGNOFF_JOBS=12` from an empty build folder at
+commit 4e5cf27, alone on the machine. It wrote the final database, byte
+for byte the one that closure-11 signed off, and the GDS 5 h 38 min after
+its start, and was stopped at the start of its sign-off (record
+`runs/release-1.1.rst`).
+Its sign-off and own checks, the release check (`signoff run --release`),
+the hand-off views from its database and the tag `v1.1` are still to
+come, so the only tagged release is still 1.0, which is not signed off
+(Releases). The runs that led here are in `runs/runs.csv`, with their
+records in `runs/` (`runs/closure-history.rst` compares the closure runs
+since release 1.0).
+
+Setup and hold are met in both modes at every corner. The margins are
+thin in two places: setup at ss meets by 0.066 ns, and core_clk skew at ss
+is 0.593 ns against 0.6 ns (Open items). The figures below are from run
+closure-11 on the final database that run release-1.1 built again.
+
+| target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | bench `+test=workload`, run bench-3 |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | bench `+test=latency` in run closure-5's sign-off ([excerpt](runs/bench-closure-5.rst)); run bench-3 |
-| bench runs | all pass | 19 of 19 items | sign-off bench check, run closure-11 |
-| line and branch coverage | 90% | 98.8% and 98.0% | run bench-3 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | run bench-3; sign-off mutants check passed in run closure-11 |
+| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | sign-off bench, `+test=workload` |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | sign-off bench, `+test=latency` |
+| bench runs | all pass | 19 of 19 items | sign-off bench check |
+| line and branch coverage | 90% | 98.8% and 98.0% | sign-off coverage check |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
-| size | about 35,000 cells | 39,924 logic cells at `WT_DEPTH` 8 | synthesis, run closure-1 |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.1% at the floorplan (run closure-1; 46.82% in run closure-11's utilization check); 51.51% at the end | run closure-1; run closure-11 |
-| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | run closure-11 |
-| global routing overflow | none | **3** (zero-capacity edges at the FIFO low macro's top edge; detailed routing routed them clean) | run closure-9 (the same routes as closure-8 and closure-11) |
-| detailed routing | clean | clean in sign-off's routing check; the router left 2 markers at one place (a same-net met4 notch at an SRAM output pin), which the ECO round's notch patch closed; routing stage 59.7 min alone on the machine (closure-8), 84.5 min beside trials (closure-9) | run closure-11 (check); runs closure-8 and closure-9 (times) |
-| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.398 ns / 2.295 ns worst lane | own clock report, run closure-11 |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.593 ns at ss, 0.184 ns at ff; lanes 0.101 ns worst | own clock report, run closure-11 |
-| routed setup, func, ss | 0 ns | +0.066 ns (stream FIFO `window_data` to decoder `parsed`) | run closure-11 |
-| routed hold, func / shift | 0 ns | func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | run closure-11 |
-| cache read after the falling edge, ss | 0 ns | +1.365 ns | run closure-11 |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.943 ns (lane 0's read pointer) and 0.416 ns (lane 2's) worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-11.rst)) | run closure-11 |
-| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 142 mW) | run closure-11 |
-| antennas | clean | clean (125 nets after detailed routing, 0 after the ECO rounds) | run closure-11 |
-| slew, ss / tt | 1 ns | 0 / 0 pins over (sign-off electrical check passed) | run closure-11 |
-| clock-pin slew at tt, port skew (sign-off clocks check) | 150 ps, 0.5 ns | 132 ps; core_clk port skew 0.195 ns at ss (check passed) | run closure-11 |
-| DRC, LVS | clean | clean, clean | run closure-11 |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | final netlist, run closure-11 |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | run closure-11 |
+| size | about 35,000 cells | 40,271 cells without buffers and ties, at `WT_DEPTH` 8 | sign-off size check |
+| utilization at the floorplan, at the end | 46%, at most 68% | 46.82%, 51.51% | own utilization check |
+| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | sign-off goals |
+| global routing overflow | none | **3** (zero-capacity edges at the FIFO low macro's top edge; detailed routing routes them clean) | global routing |
+| detailed routing | clean | clean in sign-off's routing check; the router leaves 2 markers at one place (a same-net met4 notch at an SRAM output pin), which the ECO round's notch patch closes | detailed routing, sign-off routing check |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.398 ns / 2.295 ns worst lane | own clock report |
+| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.593 ns at ss, 0.184 ns at ff; lanes 0.101 ns worst | own clock report |
+| routed setup, func, ss | 0 ns | +0.066 ns (stream FIFO `window_data` to decoder `parsed`) | sign-off slack check |
+| routed hold, func / shift | 0 ns | func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | sign-off slack check |
+| cache read after the falling edge, ss | 0 ns | +1.365 ns | sign-off endpoint slacks (`sta.tsv`) |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.943 ns (lane 0's read pointer) and 0.416 ns (lane 2's) worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-11.rst)) | own Gray report |
+| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 142.2 mW) | sign-off IR check |
+| antennas | clean | clean (125 nets after detailed routing, 0 after the ECO rounds) | sign-off antenna check |
+| slew, ss / tt | 1 ns | 0 / 0 pins over | sign-off electrical check |
+| clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 132 ps; core_clk port skew 0.195 ns at ss | sign-off clocks check |
+| DRC, LVS | clean | clean, clean | sign-off DRC and LVS checks |
+| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | own checks on the final netlist |
+| equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off checks |
 
-Figures in bold miss their limit. Run bench-3 is the sign-off part of a
-local CI run on commit c8cdf15 (record `runs/bench-3.rst`). The clock and
-Gray figures come from the project's own reports (`scripts/clock_report.tcl`,
+Figures in bold miss their limit. The clock and Gray figures come from the
+project's own reports (`scripts/clock_report.tcl`,
 `scripts/gray_report.tcl`) on the final database with sign-off's extracted
 parasitics. Figures through the SRAMs rest on their typical-only Liberty
 and are estimates.
@@ -80,23 +88,23 @@ from a report, a review finding or a failing test, written in its commit.
 
 ### Open items
 
+- Global routing overflow stays at 3, on zero-capacity edges at the FIFO
+  low macro's top edge. Detailed routing routes them clean.
 - Reroutes in the decoder box: nets that an ECO round routes again in and
   beside the decoder box (x 1000 to 1450 um, y 1300 to 1500 um) come out
   two to four times their span (the readback net into
-  `core_rdata_q[14]`: 1,955 um for 887 um), which put 47 pins over the
-  slew limit after round 1 in run closure-11; the slew splits of rounds 2
-  and 3 mended them. The box's congestion is the cause and stays.
+  `core_rdata_q[14]`: 1,955 um for 887 um), which puts 47 pins over the
+  slew limit after the first ECO round; the slew splits of rounds 2
+  and 3 mend them. The box's congestion is the cause and stays.
 - ECO route sessions: each destroys and routes again the 348 reset nets on
   `sdfrtp_1` in R0 (FLW-0968), and the router moves other nets while it
   clears their markers; the diode passes mend the antenna breaks that
-  follow, at the cost of rerouting (round 1's session took 46 min, 24 min
-  without the passes). A full pass, synthesis to sign-off, comes to about
-  5 h 22 min (closure-9's stages to the filled database and closure-11's
-  ECO and sign-off), over the aim of five hours.
+  follow, at the cost of rerouting (the first round's session takes
+  about twice as long as without the passes).
 - Margins: setup meets by 0.066 ns at ss, on the stream FIFO's
-  `window_data` to the decoder's `parsed`; sixteen classes of path are
-  within 0.3 ns (`runs/closure-11.rst`). core_clk skew at ss is 0.593 ns
-  against 0.6 ns.
+  `window_data` to the decoder's `parsed`, and 69 setup endpoints at ss
+  are within 0.3 ns (sixteen classes of path in run closure-11's record).
+  core_clk skew at ss is 0.593 ns against 0.6 ns.
 - Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
   their bars; tb/README.rst lists each survivor, killed, proved or argued
   unobservable, and the control survivors that are not examined.
@@ -104,22 +112,41 @@ from a report, a review finding or a failing test, written in its commit.
   random-nest comparison (`make nests`) shows that the two agree, not that
   either is right; the compiler rule is exact only until the first replay.
 
-## Release 1.0
+## Releases
+
+| release | tag | commit | contents | signed off |
+|---|---|---|---|---|
+| 1.1 | not yet tagged | - | the frozen RTL, the flow of run closure-11, and the database, views and notes of run release-1.1 | the run ended SIGNOFF PASS; the `--release` check is not run yet |
+| 1.0 | `v1.0` | 0dc6e79 | the frozen RTL, the flow of run closure-5 and views from that run's database | **no**: `--release` ended SIGNOFF FAIL on routing, antenna, DRC, LVS and slew |
+
+### Release 1.1
+
+Release 1.1 ships the state that run closure-11 signed off, built again in
+one clean run. Its commit changes no input of a flow stage, the sign-off
+configuration or the bench after closure-11's sign-off commit c7aec65
+(`git diff --stat c7aec65 4e5cf27` over `rtl/`, `flow/`, `constraints/`,
+`scripts/`, `signoff/`, `tb/`, `tests/`, `design.json` and the Makefiles
+prints nothing). Run release-1.1 has built its final database (Status).
+Still to come before the tag: the rest of `make signoff` in the same
+build folder, `signoff run signoff/pvd.toml --release -j 12 --out
+build/signoff/pvd.release` on its database, and `make handoff`, `make
+handoff-check` and `make handoff-check-fails` on it.
+
+### Release 1.0
 
 Release 1.0 is commit 0dc6e79 (tag `v1.0`): the RTL of the second
 freeze, the flow of run closure-5 and that run's record. Its hand-off views
-(below) are built from run closure-5's final database, which is **not
-signed off**. `signoff run signoff/pvd.toml --release` ran on that
-database at the release commit and ended **SIGNOFF FAIL**
-(signoff 1.6d, 25 checks passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults; the record check found the figures that `runs/signoff.csv` held then, and slack and clocks passed). The checks that it failed were the misses of the release's
-`signoff/pending`: detailed routing (56 markers, 6 shorts), DRC (22 rule breaks), LVS (4 shorts), antennas (119 nets) and slew (136 pins at ss). The last line of that run was:
+are built from run closure-5's final database, which is **not signed off**.
+`signoff run signoff/pvd.toml --release` on that database at the release
+commit ended with this line (signoff 1.6d):
 
     SIGNOFF FAIL pvd (not signed off): 25 passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
 
-The own clock report's core_clk skew miss at ss (0.607 ns against 0.6 ns)
-is not one of sign-off's checks and stood in that `signoff/pending` as
-well. Run closure-11, after the release, closed all of them (Status); no
-release has been made of it.
+The misses were those of that release's `signoff/pending`: detailed
+routing (56 markers, 6 shorts), DRC (22 rule breaks), LVS (4 shorts),
+antennas (119 nets), slew (136 pins at ss) and, in the own clock report,
+core_clk skew at ss (0.607 ns against 0.6 ns). Release 1.1 closes all of
+them (`runs/closure-history.rst`).
 
 ## Building and testing
 
@@ -196,18 +223,22 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run closure-11's database, which is signed off, all 850 arcs matched
-within 6 ps at each corner, and each check failed on its bad input (`make
-handoff-check-fails`); release 1.0 shipped run closure-5's views. In run
-closure-11 the three models took 54 to 60 s each, the abstract and
-netlists 22 s and the checks 58 to 61 s a corner (on the final database
-and sign-off's parasitics, with `BUILD` set to a folder of their own
-beside the run).
+On run closure-11's final database (the one that run release-1.1 built
+again) all 850 arcs matched within 6 ps at each corner, and each check
+failed on its bad input (`make handoff-check-fails`). The three models took
+54 to 60 s each, the abstract and netlists 22 s and the checks 58 to 61 s
+a corner (with `BUILD` set to a folder of their own). Release 1.0 shipped
+run closure-5's views.
 The chip-level notes are in `doc/integration.rst`.
 
 ## Records
 
-`runs/runs.csv` lists every run, and each run that decided something has a
-record in `runs/`. `runs/signoff.csv` holds the main figures of run
+`runs/runs.csv` lists every run with the stage that it reached, WNS, TNS
+and hold in ns, global routing overflow, the DRC or router marker count and
+the area, and each run that decided something has a record in `runs/`. The
+area column (`stdcell_macro_area_um2`) is the placed standard cells and
+SRAM macros as the flow's `report_design_area` prints it, fill left out,
+not the die area (5.05e6 um2 since run closure-5). `runs/signoff.csv` holds the main figures of run
 closure-11; it is generated by `signoff run signoff/pvd.toml --record`
-(`make signoff`), not edited.
+(`make signoff`), not edited. `runs/pictures.py` draws the record pictures
+of a final database (cells by unit, and the core_clk tree).
