@@ -100,8 +100,8 @@ module pvd #(
     logic [3:0]       head_valid;
     logic [3:0][17:0] head_data;
     logic [3:0]       head_pop;
-    logic [3:0][5:0]  eb_level;
-    logic [3:0][5:0]  eb_hwm;
+    logic [3:0][6:0]  eb_level;
+    logic [3:0][6:0]  eb_hwm;
     logic [3:0]       eb_locked;
     logic [3:0]       eb_overflow;
     logic [3:0]       eb_partner_reset;

@@ -29,7 +29,7 @@ module pvd_apb_regs (
     input  logic [3:0]      error_cause,
     input  logic [4:0]      lane_flags,
     input  logic [8:0]      fifo_level,
-    input  logic [3:0][5:0] eb_hwm,
+    input  logic [3:0][6:0] eb_hwm,
     output logic            desc_cs,
     output logic            desc_we,
     output logic [7:0]      desc_addr,
@@ -290,7 +290,7 @@ module pvd_apb_regs (
             4'd4: register_rdata = {23'd0, prefill};
             4'd5: register_rdata = {23'd0, hold_level};
             4'd6: register_rdata = {23'd0, fifo_level};
-            4'd7: register_rdata = {2'd0, eb_hwm[3], 2'd0, eb_hwm[2], 2'd0, eb_hwm[1], 2'd0, eb_hwm[0]};
+            4'd7: register_rdata = {1'b0, eb_hwm[3], 1'b0, eb_hwm[2], 1'b0, eb_hwm[1], 1'b0, eb_hwm[0]};
             4'd8: register_rdata = {28'd0, error_cause};
             4'd9: register_rdata = {27'd0, lane_flags};
             default: register_rdata = 32'd0;

@@ -1,5 +1,5 @@
-// Elastic buffer between a lane clock and the core clock. A 32-entry flop
-// FIFO of tagged lane words with 6-bit Gray pointers, each pointer passed to
+// Elastic buffer between a lane clock and the core clock. A 64-entry flop
+// FIFO of tagged lane words with 7-bit Gray pointers, each pointer passed to
 // the other side through a two-flop synchronizer. Each side's reset reaches
 // the other side through a synchronizer and clears its pointers and flags
 // there synchronously, so nothing is reset across the crossing. The head word
@@ -17,25 +17,25 @@ module pvd_elastic_buffer (
     input  logic        rd_pop,
     output logic        rd_valid,
     output logic [17:0] rd_data,
-    output logic [5:0]  rd_level,
+    output logic [6:0]  rd_level,
     input  logic        rd_hwm_clear,
-    output logic [5:0]  rd_hwm,
+    output logic [6:0]  rd_hwm,
     output logic        rd_locked,
     output logic        rd_overflow,
     output logic        rd_partner_reset
 );
 
-    localparam int Depth = 32;
+    localparam int Depth = 64;
 
     // Gray conversion
-    function automatic logic [5:0] to_gray(input logic [5:0] value);
+    function automatic logic [6:0] to_gray(input logic [6:0] value);
         return value ^ (value >> 1);
     endfunction
 
-    function automatic logic [5:0] to_binary(input logic [5:0] gray);
-        logic [5:0] value;
-        value[5] = gray[5];
-        for (int bit_index = 4; bit_index >= 0; bit_index--) begin
+    function automatic logic [6:0] to_binary(input logic [6:0] gray);
+        logic [6:0] value;
+        value[6] = gray[6];
+        for (int bit_index = 5; bit_index >= 0; bit_index--) begin
             value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
         end
         return value;
@@ -44,7 +44,7 @@ module pvd_elastic_buffer (
     // core reset and read pointer into the lane side
     logic       wr_partner_rst_n;
     logic       wr_clear;
-    logic [5:0] wr_rd_gray;
+    logic [6:0] wr_rd_gray;
 
     pvd_sync #(
         .WIDTH (1)
@@ -57,10 +57,10 @@ module pvd_elastic_buffer (
 
     assign wr_clear = !wr_partner_rst_n;
 
-    logic [5:0] rd_gray_q;
+    logic [6:0] rd_gray_q;
 
     pvd_sync #(
-        .WIDTH (6)
+        .WIDTH (7)
     ) u_rd_pointer_sync (
         .clk   (wr_clk),
         .rst_n (wr_rst_n),
@@ -69,16 +69,16 @@ module pvd_elastic_buffer (
     );
 
     // write pointer
-    logic [5:0] wr_bin_q;
-    logic [5:0] wr_gray_q;
+    logic [6:0] wr_bin_q;
+    logic [6:0] wr_gray_q;
     logic [1:0] wr_overflow_q;
     logic       wr_full;
     logic       wr_write;
-    logic [5:0] wr_bin_next;
+    logic [6:0] wr_bin_next;
 
-    assign wr_full     = (wr_gray_q == {~wr_rd_gray[5:4], wr_rd_gray[3:0]});
+    assign wr_full     = (wr_gray_q == {~wr_rd_gray[6:5], wr_rd_gray[4:0]});
     assign wr_write    = wr_valid && !wr_full && !wr_clear;
-    assign wr_bin_next = wr_bin_q + 6'd1;
+    assign wr_bin_next = wr_bin_q + 7'd1;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
@@ -108,7 +108,7 @@ module pvd_elastic_buffer (
 
     always_ff @(posedge wr_clk) begin
         if (wr_write) begin
-            storage_q[wr_bin_q[4:0]] <= wr_data;
+            storage_q[wr_bin_q[5:0]] <= wr_data;
         end
     end
 
@@ -138,11 +138,11 @@ module pvd_elastic_buffer (
     );
 
     // write pointer and drop count into the core
-    logic [5:0] rd_wr_gray_sync;
+    logic [6:0] rd_wr_gray_sync;
     logic [1:0] rd_overflow_sync;
 
     pvd_sync #(
-        .WIDTH (6)
+        .WIDTH (7)
     ) u_wr_pointer_sync (
         .clk   (rd_clk),
         .rst_n (rd_rst_n),
@@ -163,7 +163,7 @@ module pvd_elastic_buffer (
     // torn value can leave the synchronizer. One more stage here makes the
     // synchronized lane reset arrive no later than that value, and the clear
     // masks it.
-    logic [5:0] rd_wr_bin_q;
+    logic [6:0] rd_wr_bin_q;
     logic [1:0] rd_overflow_q;
     logic [1:0] rd_overflow_seen_q;
 
@@ -184,19 +184,19 @@ module pvd_elastic_buffer (
     // read pointers
     // The read pointer marks the head word and is the one returned to the
     // lane side, so a word keeps its entry until it is popped and the level
-    // still counts at most 32 words. The fetch pointer runs one word ahead of
+    // still counts at most 64 words. The fetch pointer runs one word ahead of
     // it while the head register is full.
-    logic [5:0] rd_bin_q;
-    logic [5:0] rd_bin_next;
-    logic [5:0] rd_fetch_q;
+    logic [6:0] rd_bin_q;
+    logic [6:0] rd_bin_next;
+    logic [6:0] rd_fetch_q;
     logic       rd_head_valid_q;
     logic       rd_read;
     logic       rd_load;
 
-    assign rd_level    = rd_clear ? 6'd0 : (rd_wr_bin_q - rd_bin_q);
+    assign rd_level    = rd_clear ? 7'd0 : (rd_wr_bin_q - rd_bin_q);
     assign rd_read     = rd_pop && rd_head_valid_q;
     assign rd_load     = (rd_fetch_q != rd_wr_bin_q) && (rd_pop || !rd_head_valid_q);
-    assign rd_bin_next = rd_bin_q + 6'd1;
+    assign rd_bin_next = rd_bin_q + 7'd1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
@@ -215,7 +215,7 @@ module pvd_elastic_buffer (
                 rd_gray_q <= to_gray(rd_bin_next);
             end
             if (rd_load) begin
-                rd_fetch_q <= rd_fetch_q + 6'd1;
+                rd_fetch_q <= rd_fetch_q + 7'd1;
             end
             rd_head_valid_q <= rd_load || (rd_head_valid_q && !rd_read);
         end
@@ -231,7 +231,7 @@ module pvd_elastic_buffer (
         if (!rd_rst_n) begin
             rd_head_data_q <= '0;
         end else if (rd_load) begin
-            rd_head_data_q <= storage_q[rd_fetch_q[4:0]];
+            rd_head_data_q <= storage_q[rd_fetch_q[5:0]];
         end
     end
 

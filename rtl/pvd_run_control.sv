@@ -19,7 +19,7 @@ module pvd_run_control (
     input  logic [9:0]      error_clear,
     input  logic [4:0]      lanes_clear,
     input  logic [8:0]      fifo_level,
-    input  logic [3:0][5:0] eb_level,
+    input  logic [3:0][6:0] eb_level,
     input  logic [3:0]      lane_locked,
     input  logic [3:0]      eb_overflow,
     input  logic [3:0]      eb_partner_reset,
@@ -263,12 +263,17 @@ module pvd_run_control (
     end
 
     // source pause
+    // A buffer must still take the 49 words that a source at its limits can
+    // send after the word that reaches this level: about 9 slots until the
+    // rise leaves the block and 40 slots of its reaction. 15 + 49 = 64.
+    localparam logic [6:0] BufferHigh = 7'd15;
+
     logic buffer_high;
 
-    assign buffer_high = (eb_level[0] >= 6'd24)
-                         || (eb_level[1] >= 6'd24)
-                         || (eb_level[2] >= 6'd24)
-                         || (eb_level[3] >= 6'd24);
+    assign buffer_high = (eb_level[0] >= BufferHigh)
+                         || (eb_level[1] >= BufferHigh)
+                         || (eb_level[2] >= BufferHigh)
+                         || (eb_level[3] >= BufferHigh);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

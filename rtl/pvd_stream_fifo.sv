@@ -1,4 +1,4 @@
-// Stream FIFO of 256 x 64 bits in two SRAMs, followed by a 12-word
+// Stream FIFO of 256 x 64 bits in two SRAMs, followed by a 13-word
 // read-ahead window in flops whose first six words feed the decoder.
 // A read is issued only while the window has room for it, counting the read
 // still in flight, and its data is captured into the window at the next edge.
@@ -17,7 +17,7 @@ module pvd_stream_fifo (
     output logic [3:0]   window_count
 );
 
-    localparam int WINDOW_WORDS = 12;
+    localparam int WINDOW_WORDS = 13;
 
     // SRAM pointers and occupancy
     logic [7:0]  write_pointer;
@@ -42,7 +42,7 @@ module pvd_stream_fifo (
 
     // The pop of this cycle frees a slot in time for a read issued now, so it
     // is included. It arrives late from the decoder and only gates cs1.
-    assign window_room = ({1'b0, window_words} + {4'd0, read_pending}) < 5'd12;
+    assign window_room = ({1'b0, window_words} + {4'd0, read_pending}) < 5'(WINDOW_WORDS);
     assign read_issue  = ~flush & ~sram_empty & (window_room | (window_pop != 3'd0));
 
     pvd_sram_256x32 u_low (
