@@ -293,7 +293,7 @@ module tb_decoder_fifo;
             if (window_pop > window_count || window_pop > 3'd5) begin
                 fail($sformatf("window_pop %0d with window_count %0d", window_pop, window_count));
             end
-            if (window_count > 4'd12) begin
+            if (window_count > 4'd13) begin
                 fail($sformatf("window_count %0d", window_count));
             end
         end

@@ -109,8 +109,8 @@ module tb_front_end;
     logic [3:0]       head_valid;
     logic [3:0][17:0] head_data;
     logic [3:0]       head_pop;
-    logic [3:0][5:0]  eb_level;
-    logic [3:0][5:0]  eb_hwm;
+    logic [3:0][6:0]  eb_level;
+    logic [3:0][6:0]  eb_hwm;
     logic [3:0]       eb_locked;
     logic [3:0]       eb_overflow;
     logic [3:0]       eb_partner_reset;
@@ -573,8 +573,8 @@ module tb_front_end;
         while (lane_position[0] < 600) core_cycles(1);
         for (int lane = 0; lane < 4; lane++) begin
             check(overflow_count[lane] > 0, $sformatf("overflow: no flag on lane %0d", lane));
-            check(eb_level[lane] == 32, $sformatf("overflow: lane %0d level %0d", lane, eb_level[lane]));
-            check(eb_hwm[lane] == 32, $sformatf("overflow: lane %0d hwm %0d", lane, eb_hwm[lane]));
+            check(eb_level[lane] == 64, $sformatf("overflow: lane %0d level %0d", lane, eb_level[lane]));
+            check(eb_hwm[lane] == 64, $sformatf("overflow: lane %0d hwm %0d", lane, eb_hwm[lane]));
         end
         $display("overflow: flags %0d %0d %0d %0d, levels %0d %0d %0d %0d",
                  overflow_count[0], overflow_count[1], overflow_count[2], overflow_count[3],
