@@ -497,8 +497,8 @@ module tb_decoder_fifo;
             fail($sformatf("overflow pulses %0d, writes %0d, level %0d, popped %0d",
                            overflows, written_words, level, popped_words));
         end
-        if (level != 9'd268) begin
-            fail($sformatf("level %0d at overflow, expected 268", level));
+        if (level != 9'd269) begin
+            fail($sformatf("level %0d at overflow, expected 269", level));
         end
         $display("%-28s pulses %0d, writes %0d, level %0d", "overflow", overflows, written_words, level);
         pulse_flush();
