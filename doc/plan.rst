@@ -29,9 +29,9 @@ Data flow
 unit                       clock         function
 =========================  ============  ===================================================
 ``pvd_lane_rx`` (x4)       lane_clkN     marker lock, drops IDLE and markers, tags data
-``pvd_elastic_buffer`` x4  lane / core   32 x 18 flop FIFO, 6-bit Gray pointers
+``pvd_elastic_buffer`` x4  lane / core   64 x 18 flop FIFO, 7-bit Gray pointers
 ``pvd_deskew``             core_clk      START hunt, one word per lane per cycle, marker check
-``pvd_stream_fifo``        core_clk      256 x 64 in two 256x32 SRAMs, 12-word read-ahead window
+``pvd_stream_fifo``        core_clk      256 x 64 in two 256x32 SRAMs, 13-word read-ahead window
 ``pvd_token_decoder``      core_clk      token groups, repeat, loop token checks, vector issue
 ``pvd_loop_engine``        core_clk      8-level stack, descriptor table SRAM, next-line decision
 ``pvd_vector_cache``       core_clk      512 x 128 in four 512x32 SRAMs, capture and bypass
@@ -99,8 +99,8 @@ second marker comes before any data word, START takes precedence over ALIGN.
 Elastic buffers and deskew
 --------------------------
 
-Each elastic buffer is a 32 x 18 flop FIFO (16 data bits and the tag) with
-6-bit Gray pointers, written on the lane clock and read on the core clock. A
+Each elastic buffer is a 64 x 18 flop FIFO (16 data bits and the tag) with
+7-bit Gray pointers, written on the lane clock and read on the core clock. A
 write into a full buffer drops the word and sets a sticky overflow flag. Each
 buffer keeps a high-water mark of its core-side level, cleared when a pattern
 is armed.
@@ -156,14 +156,29 @@ behind the others.
 Depth of the elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The buffer must hold eight words of skew plus the words that arrive during the
-pointer round trip and a burst margin. The round trip is three core cycles of
-write-pointer synchronizer, one of the core-side head register, one of deskew
-decision and two lane cycles of synchronizer on the return path, about 83 ns,
-or 8 lane words. The lanes run at 100 MHz against 80 MHz of consumption, so a
-burst of 32 data words grows the level by up to 32 x (1 - 80/100) = 6.4
-words. With 8 + 8 + 7 = 23 words and a margin of about 40%, 32 entries are
-used, which also keeps the Gray pointers a power of two. The head register
+A buffer must take every word that the source may still send once it has
+been asked to pause, with nothing popped: the deskew pops nothing in PARK
+and STOP, and a lane whose head is a START waits in HUNT. ``stream_hold``
+asks for the pause when a buffer holds 15 words. Counted from the slot of
+the word that takes the buffer to 15, the word is written three lane cycles
+after it is launched (input register, receiver output register, write),
+reaches the core-side pointer register after at most four core cycles (two
+into the first synchronizer stage, one of them for a missed edge, then the
+second stage and the binary register) and ``stream_hold`` one core cycle
+later. That is 30 + 62.5 = 92.5 ns, and the source may go on for 400 ns
+after the rise. A source that has paused may send data in all of those
+49 slots (its rule allows 85 in any 100), so the buffer reaches at most
+15 + 49 = 64 words, its depth. The head register holds the oldest word,
+which keeps its entry until it is popped, so it is among the 64.
+
+Lane skew does not add to this. The lane that leads holds the most words
+and reaches 15 first, and the bound counts from there. In RUN the deskew
+pops 80 words per microsecond against at most 100 written, so a running
+buffer stays well below the depth. After an error or an abort the buffers
+are in STOP, hold the rest of the old stream up to the same bound, and the
+next HUNT discards it.
+
+With 64 entries the Gray pointers stay a power of two. The head register
 keeps each buffer's storage out of the deskew's decision, so the storage
 reaches a core flop through the read multiplexer alone.
 
@@ -173,42 +188,72 @@ Stream FIFO, read-ahead window and flow control
 The stream FIFO holds 256 words of 64 bits in two 256x32 SRAMs, port 0 writing
 and port 1 reading. SRAM read data arrives after the falling edge and is
 captured on the next rising edge into the read-ahead window, a shift register
-of 12 words. The FIFO level in the interface document is the number of words
-in the SRAMs plus the words in the window.
+of 13 words. The FIFO level in the interface document is the number of words
+in the SRAMs, in the read in flight and in the window, at most 256 + 13 = 269.
 
-The decoder may consume up to 20 units (five words) in one cycle. A run of
-literals at one vector per cycle consumes 9 units per cycle against a refill
-of 4, so a full window of 12 words (48 units) sustains a run of eight
-literals: after k literals the window holds 48 + 4k - 9k units, which is
-still 13 units, enough for the ninth group's header, at k = 7. The bench
-runs runs of 2 to 8 literals between repeats.
+The decoder parses one group per cycle from the head of the window into its
+two-entry parse register (E1). In a run of one-vector groups it runs one group
+ahead of E2, so each group must be complete in the window two cycles before it
+issues. A refill read is issued in every cycle in which the window has room
+for its word, counting the read in flight and the words popped in that cycle,
+and the word can be parsed two cycles after the read is issued. A full window
+holds 52 units, of which up to 3 of the head word may already be used. A run
+that starts from it gets its first refill word in its third cycle.
 
-``stream_hold`` tells the source to pause. It is registered on the core
-clock, set while the FIFO level is at or above ``HOLD_LEVEL`` (default 160)
-or any elastic buffer holds 24 or more words, and cleared otherwise. The
-source treats it as asynchronous and stops sending data words (IDLE and
-markers stay in their slots) within 400 ns of its rise.
+This gives the rule that a pattern compiler checks. Let a group have u units
+(every PAD, loop token and vector token in it, a LITERAL counting 9) and issue
+v vectors (1 for a LITERAL, N for a REPEAT N). The decoder keeps the engine
+fed at one vector per cycle if, for every run of consecutive groups
+g(i) to g(j),
 
-The source also limits its rate: on each lane, at most 85 of any 100 slots
-carry data. The lanes then deliver at most 85 Mwords/s against 80 Mwords/s
-of deskew pops, so a buffer grows by at most 0.05 x 40 = 2 words in the
-400 ns reaction, plus about 3 words of synchronizer delay on the level, and
-stays below 24 + 2 + 3 + 1 = 30 of 32 entries (the last word is the head
-register). A source at the full lane rate
-would grow a buffer by 8 words in the reaction and overflow it, and a
-buffer threshold low enough for that makes every pause drain the buffer
-before the source resumes. Above the default FIFO level there are 96 free
-words. The deskew writes at most one word per core cycle, so in the worst
-case 32 + 3 words arrive after the rise, and the FIFO keeps more than 60
-words of margin. A pattern that replays from the cache consumes no input,
-so without this output the source would overflow the FIFO in about 3 us, and
-a source whose clock is 200 ppm fast would overflow it after about 8 ms of a
-2:1 pattern.
+.. code-block:: text
 
-At exactly 2:1 the pattern consumes one word per cycle, the deskew's
-maximum rate, so the FIFO level cannot rise after the start and every pause
-of the source costs a few words of it. ``PREFILL`` must cover those losses
-for the length of such a pattern.
+   u(i) + ... + u(j)  <=  4 x (v(i) + ... + v(j-1)) + 45
+
+that is, the 49 units left in a full window and a refill word in each cycle
+but the first. A stream that compresses exactly 2:1 carries 4 units a vector,
+and the rule lets it run up to 45 units ahead of that in any stretch. Eight
+literals take 72 units against 4 x 7 + 45 = 73, so a run of eight literals is
+sustained from any unit offset, whatever groups came before it, and a run of
+nine is not. After a run of eight literals, a REPEAT of at least 10 lets the
+next run of eight follow. The rule assumes that the SRAMs hold the words to
+refill from, which the FIFO level and ``PREFILL`` provide.
+
+``stream_hold`` tells the source to pause. It is registered on the core clock,
+set while the FIFO level is at or above ``HOLD_LEVEL`` (default 160) or any
+elastic buffer holds 15 or more words, and cleared otherwise. The source
+treats it as asynchronous. It stops sending data words (IDLE and markers stay
+in their slots) within 400 ns of the rise and resumes within 50 ns of the fall,
+and it sends at most 85 data words in any 100 slots of a lane, so after a pause
+it may send up to 85 back to back. The lanes then deliver at most 85 Mwords/s
+against 80 Mwords/s of deskew pops over any long stretch.
+
+After the FIFO term rises, the words still to come are those in the buffers
+and receivers and those sent in the reaction. A buffer held under 15 words as
+its level was last seen, plus at most 7 written since, the receivers hold 3
+and the source sends at most 40, so at most 64 words a lane follow. With one
+word in the deskew's output register and one that the registered compare lets
+in, the level peaks at ``HOLD_LEVEL`` + 66, or 226 words by default, 30 below
+the 256 that the SRAMs hold even with an empty window. ``HOLD_LEVEL`` must
+therefore be at most 190. A pattern that replays from the cache consumes no
+input, so without this output the source would overflow the FIFO in about
+3 us, and a source whose clock is 200 ppm fast would overflow it after about
+8 ms of a 2:1 pattern.
+
+At exactly 2:1 the pattern consumes one word per cycle, the deskew's maximum
+rate, so the FIFO level cannot rise after the start, and every cycle in which
+a buffer is empty costs a word of it. The source fills the buffers to the
+pause level, and they drain while it pauses. When ``stream_hold`` falls, each
+buffer holds 13 words (the compare saw 14, and the register falls one pop
+later), which last 12 pops before the head register needs the next word. A
+word sent 50 ns after the fall reaches the core-side pointer register after
+at most 50 + 10 + 30 + 25 + 25 = 140 ns (the rest of its slot, the receiver
+and write, two core cycles into the first synchronizer stage, the second
+stage and the binary register), within the 150 ns of those 12 pops, so a
+pause costs no word when the lanes are aligned. A lane that lags by s words
+gets its words 10s ns later, and a pause then costs up to
+(140 + 10s - 150) / 12.5 words, rounded up: 6 words at 8 words of skew.
+``PREFILL`` must cover those losses for the length of such a pattern.
 
 Tokens
 ------
