@@ -82,7 +82,9 @@ until the pattern ends. ``vec_strobe`` is low and every pin byte is safe from
 the edge after the last vector. After a pattern error or an underrun, the
 vectors issued before the faulting group still reach the pins and nothing
 follows them. Any other error bit (0 and 2 to 6) is set at the same edge
-that makes the pins safe.
+that makes the pins safe. An ABORT of an armed or running pattern makes every
+pin safe, with ``vec_strobe`` low, before its write ends, and the vectors in
+flight are dropped.
 
 APB
 ---
@@ -94,8 +96,11 @@ side not ready) ends in its first access cycle, two pclk cycles in all, with
 ``pslverr`` high. The
 address is a byte address; bits 1:0 are ignored. An access to an unmapped
 address, or one made while the core or APB side of the bridge is in reset,
-ends with ``pslverr`` high, writes nothing and reads zero. An access in flight
-when either side is reset ends with ``pslverr``.
+ends with ``pslverr`` high, writes nothing and reads zero. An access set up
+while ``presetn`` is low is held until ``presetn`` rises and then ends with
+``pslverr``. An access that the core side has not yet carried out when either
+side is reset ends with ``pslverr``. One that it has carried out keeps its
+effect and may end normally.
 
 Register map
 ~~~~~~~~~~~~
@@ -117,6 +122,9 @@ address      name          type  content
 0x800-0x9FC  WT            RW    pin p, entries 4k to 4k+3 at 0x800 + 16p + 4k; entry 4k+j in bits 8j+7:8j
 ===========  ============  ====  =======================================================
 
+A CTRL write with both ARM and ABORT set arms the block. If that arm is
+refused, the ABORT acts.
+
 STATUS:
 
 ====  ======================================================
@@ -125,7 +133,7 @@ bit   meaning
 0     ARMED: armed and not started
 1     PRIMED: a strobe now would start the pattern
 2     RUNNING: vectors are being driven
-3     DONE: the last pattern ended with HALT
+3     DONE: the last pattern ended with HALT, cleared when the next arm is taken
 7:4   lane N locked, in bit 4+N
 8     deskew is hunting for START
 9     deskew is parked at the next START
@@ -186,9 +194,9 @@ code   cause
 =====  =========================================================
 
 Descriptor word: bits 8:0 start line, 17:9 body length minus one, 29:18 count
-minus one, 31:30 zero. Waveform table entries are pin bytes as above. Entries
-at or above ``WT_DEPTH`` are not stored: writes to them are ignored, and they
-read zero.
+minus one, 31:30 stored and read back, ignored by the engine. Waveform table
+entries are pin bytes as above. Entries at or above ``WT_DEPTH`` are not
+stored: writes to them are ignored, and they read zero.
 
 Where requests meet
 -------------------
@@ -196,22 +204,24 @@ Where requests meet
 =====================================================  ===============================================================
 requests                                               outcome
 =====================================================  ===============================================================
-APB write to a descriptor while a pattern runs          the engine may use the old or the new value; order is free.
+APB write to a descriptor while a pattern runs         the engine may use the old or the new value; order is free.
                                                        Software writes descriptors only while no pattern is armed.
-APB write to a waveform table while a pattern runs      the new entry applies to every vector that enters E6 from the
-                                                       second core edge after the write's acknowledge is raised; the
-                                                       vector in flight may see either value
-APB read of a table or descriptor while running         returns the value stored at the core-side access cycle
-FIFO write and read on one cycle                        a word written at edge t can be read from edge t+1; the level
+APB write to a waveform table while a pattern runs     every vector that enters E6 after the write's ``pready`` rises
+                                                       uses the new entry, and a vector in flight during the write may
+                                                       see either value
+APB read of a table or descriptor while running        returns the value stored at the core-side access cycle
+FIFO write and read on one cycle                       a word written at edge t can be read from edge t+1; the level
                                                        counts it from edge t+1
-cache write and replay read                             never on one cycle: the engine either streams (writes) or
+cache write and replay read                            never on one cycle: the engine either streams (writes) or
                                                        replays (reads) in a cycle
-ARM while a pattern runs                                the pattern is aborted and the block re-armed, unless refused
-ARM while the deskew hunts                              refused, ERROR bit 9; the armed pattern goes on hunting
-ABORT and an error on one edge                          the error bit is set and the pattern ends
-APB access during a reset of either bridge side         ``pslverr``, nothing written
-APB access in the first pclk cycle after presetn ends   ``pslverr`` until the core side has left reset and reported
+ARM while a pattern runs                               the pattern is aborted and the block re-armed, unless refused
+ARM while the deskew hunts                             refused, ERROR bit 9; the armed pattern goes on hunting
+ABORT and an error on one edge                         the error bit is set and the pattern ends
+APB access during a reset of either bridge side        ``pslverr``, nothing written, unless the core side has already
+                                                       carried it out, in which case it keeps its effect and may end
+                                                       normally
+APB access in the first pclk cycle after presetn ends  ``pslverr`` until the core side has left reset and reported
                                                        ready, then normal
-lane words during lane or core reset                    dropped
-strobe during reset of the core                         ignored
+lane words during lane or core reset                   dropped
+strobe during reset of the core                        ignored
 =====================================================  ===============================================================

@@ -75,14 +75,14 @@ Each lane carries a 16-bit word and a flag, ``lane_markN``, launched on the
 lane's own recovered clock. A word with the flag low is a data word. A word
 with the flag high is a control word:
 
-==========  =========  ==========================================================
-code        name       meaning
-==========  =========  ==========================================================
+============  =======  ==============================================================
+code          name     meaning
+============  =======  ==============================================================
 ``16'h0F0F``  IDLE     no data; dropped
 ``16'hA55A``  ALIGN    alignment marker; dropped, the next data word is tagged
 ``16'hA5F0``  START    start-of-pattern marker; dropped, the next data word is tagged
-other       invalid    a code error; the lane loses lock
-==========  =========  ==========================================================
+other         invalid  a code error; the lane loses lock
+============  =======  ==============================================================
 
 The source sends a marker (ALIGN or START) in every 256th word slot of a lane,
 counting every word, idles included. Markers are sent on all four lanes in the
@@ -255,7 +255,7 @@ bits     field
 8:0      start line in the vector cache
 17:9     body length minus one (1 to 512 lines)
 29:18    count minus one (1 to 4096 passes)
-31:30    zero
+31:30    stored and read back, ignored by the engine
 =======  ===============================================
 
 Every vector issued while at least one loop is open and the engine streams
@@ -371,9 +371,11 @@ first core clock edge at which ``sync_strobe`` is sampled high while the block
 is armed. If the primed flag is set at that edge, the engine takes the first
 vector at edge t+1 and the first vector is on ``pin_out``, with
 ``vec_strobe`` high, from edge t+4 on. From then on one vector is driven per
-cycle until the pattern ends. If the block is not primed at edge t, it sets
-the sticky start error and keeps the outputs safe. Every ASIC on a card
-therefore either starts on the same vector or reports that it could not.
+cycle until the pattern ends. A pattern whose first group is HALT primes, and
+its strobe ends it with ``STATUS.DONE`` and no vector. If the block is not
+primed at edge t, it sets the sticky start error and keeps the outputs safe.
+Every ASIC on a card therefore either starts on the same vector or reports
+that it could not.
 
 The least time from lane lock to the strobe is the time to receive the
 START, fill ``PREFILL`` words and prime the decoder: at 2:1 with four lanes
@@ -392,15 +394,15 @@ stream FIFO overflow, a marker error and a pattern error.
 
 A pattern error and an underrun end the pattern at the group that shows
 them: every vector issued before that group reaches the pins, and none
-after it. The decoder stops at a faulting group and holds its cause. The
-error is reported when the engine reaches that point, that is when it needs
-the next streamed vector and finds the decoder stopped, and it is then
-counted as a pattern error with the decoder's cause rather than an
-underrun. A decoder fault found while the block is armed and not yet
-running is reported at once. The stream errors (lock, buffer reset and
-overflow, FIFO overflow, marker) come from outside the vector flow, so the
-east output register takes the safe value at the edge that sets their
-error bit, and the vectors still in the pipeline are dropped.
+after it. The decoder stops at a faulting group and holds its cause. A
+decoder fault in the first group is reported at once while the block is
+armed. A decoder fault in a later group is reported when the engine reaches
+it, that is when it needs the next streamed vector and finds the decoder
+stopped, and it is then counted as a pattern error with the decoder's cause
+rather than an underrun. The stream errors (lock, buffer reset and overflow,
+FIFO overflow, marker) come from outside the vector flow, so the east output
+register takes the safe value at the edge that sets their error bit, and the
+vectors still in the pipeline are dropped.
 
 The safe value of a pin is drive 0, drive enable 0, expect 0, mask 1 and
 edge set 0, and ``vec_strobe`` is low. A symbol at or above ``WT_DEPTH``
@@ -437,10 +439,10 @@ reset          what it clears                                                   
 =============  ======================================================================  =======
 lane_rst_nN    lane N receiver and lock, both sides of buffer N; during a pattern      50 ns
                it is a stream error
-core_rst_n     all core logic, the core side of every buffer and of the bridge, and    80 ns
-               through synchronizers the lane side of every buffer and the APB side
-               of the bridge
-presetn        APB registers and both sides of the bridge                              80 ns
+core_rst_n     all core logic including ``PREFILL`` and ``HOLD_LEVEL``, the core side  80 ns
+               of every buffer and of the bridge, and through synchronizers the lane
+               side of every buffer and the APB side of the bridge
+presetn        ``PREFILL``, ``HOLD_LEVEL`` and both sides of the bridge                80 ns
 =============  ======================================================================  =======
 
 Each minimum is four periods of the slowest clock that the reset must reach,
