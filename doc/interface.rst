@@ -114,8 +114,8 @@ address      name          type  content
 0x00C        ERROR         W1C   sticky error bits, see below
 0x010        PREFILL       RW    bits 8:0, words; reset 64
 0x014        HOLD_LEVEL    RW    bits 8:0, words; reset 160
-0x018        FIFO_LEVEL    RO    bits 8:0, stream FIFO words including the window
-0x01C        EB_HWM        RO    lane N high-water mark in bits 8N+5:8N; cleared at arm
+0x018        FIFO_LEVEL    RO    bits 8:0, stream FIFO words including the window (0 to 269)
+0x01C        EB_HWM        RO    lane N high-water mark in bits 8N+6:8N (0 to 64 words); cleared at arm
 0x020        CAUSE         RO    bits 3:0, cause of the first pattern error; cleared with ERROR bit 7
 0x024        LANES         W1C   lane flags that refuse an arm, see below; bits 3:0 read 1 after reset
 0x400-0x7FC  DESC[n]       RW    descriptor n at 0x400 + 4n
