@@ -19,6 +19,10 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -CFLAGS -O0 \
 
 "$build/obj/tb_decoder_fifo" | tee "$build/sim.log"
 grep -q '^PASS$' "$build/sim.log"
+if ! grep -q '^rule checker rejects' "$build/sim.log"; then
+    echo "the window rule checker saw no stream past the rule"
+    exit 1
+fi
 
 # the checker must reject a corrupted expectation
 if "$build/obj/tb_decoder_fifo" +corrupt > "$build/corrupt.log"; grep -q '^PASS$' "$build/corrupt.log"; then
@@ -26,3 +30,13 @@ if "$build/obj/tb_decoder_fifo" +corrupt > "$build/corrupt.log"; grep -q '^PASS$
     exit 1
 fi
 echo "corrupted expectation rejected"
+
+# every stream past the window rule must starve the engine
+"$build/obj/tb_decoder_fifo" +window_break > "$build/window_break.log" || true
+streams=$(grep -c '^rule checker rejects window break' "$build/window_break.log" || true)
+starved=$(grep -c '^FAIL [0-9]*: window break.*cycles without a vector$' "$build/window_break.log" || true)
+if [ "$streams" -eq 0 ] || [ "$starved" -ne "$streams" ] || grep -q '^PASS$' "$build/window_break.log"; then
+    echo "streams past the window rule: $starved of $streams starved the engine"
+    exit 1
+fi
+sed -n 's/^FAIL [0-9]*: \(window break.*\)$/\1, as expected/p' "$build/window_break.log"

@@ -230,6 +230,8 @@ module tb_decoder_fifo;
         write_hold = 1'b1;
         failures = 0;
         corrupt = $test$plusargs("corrupt");
+        window_break = $test$plusargs("window_break");
+        window_trace = 1'b0;
     end
 
     assign issue_take = issue_valid & take_enable;
@@ -280,6 +282,11 @@ module tb_decoder_fifo;
             end
             if (taking && take_percent == 100 && halts == 0 && errors == 0 && !issue_valid) begin
                 gaps++;
+                if (window_trace && window_gap_prints < 4) begin
+                    window_gap_prints++;
+                    $display("  gap at %0t: window %0d words, read in flight %0b, offset %0d, parse entries %b",
+                             $time, window_count, u_fifo.read_pending, u_decoder.offset, u_decoder.parsed_valid);
+                end
             end
             if (error) begin
                 errors++;
@@ -433,6 +440,303 @@ module tb_decoder_fifo;
         pulse_flush();
     endtask
 
+    // window rule
+    // A run of groups g(i)..g(j) may hold at most 4 units per vector of
+    // g(i)..g(j-1) plus 45, a LITERAL counting 9 units.
+    localparam int WINDOW_AHEAD = 45;
+    localparam int WINDOW_STREAMS = 40;
+
+    typedef struct {
+        int excess;
+        int first;
+        int last;
+        int run_units;
+        int run_vectors;
+        int tight;
+    } window_run_t;
+
+    int  window_tight_runs[4];
+    int  window_long_runs[4];
+    int  window_gap_prints;
+    int  window_tight_groups;
+    bit  window_trace;
+    bit  window_break;
+
+    // Groups are recovered from the units alone, so the check does not share
+    // its bookkeeping with the generator.
+    function automatic window_run_t window_check(bit count_runs);
+        window_run_t worst;
+        int group_units[$];
+        int group_vectors[$];
+        int group_start[$];
+        bit group_literal[$];
+        int end_excess[$];
+        int start;
+
+        start = 0;
+        for (int k = 0; k < units.size(); k++) begin
+            logic [3:0] opcode;
+
+            opcode = units[k][15:12];
+            if (opcode == 4'd1 || opcode == 4'd2 || opcode == 4'd5) begin
+                if (opcode == 4'd1) begin
+                    k += 8;
+                end
+                group_units.push_back(k + 1 - start);
+                group_vectors.push_back(opcode == 4'd1 ? 1 : opcode == 4'd2 ? int'(units[k][11:0]) : 0);
+                group_start.push_back(start);
+                group_literal.push_back(opcode == 4'd1);
+                start = k + 1;
+                if (opcode == 4'd5) begin
+                    break;
+                end
+            end
+        end
+
+        // worst run overall and worst run ending at each group
+        worst.excess = -1000000;
+        worst.tight = 0;
+        for (int j = 0; j < group_units.size(); j++) begin
+            int run_units;
+            int run_vectors;
+            int excess;
+            end_excess.push_back(-1000000);
+            run_units = 0;
+            run_vectors = 0;
+            for (int i = j; i >= 0; i--) begin
+                run_units += group_units[i];
+                if (i < j) begin
+                    run_vectors += group_vectors[i];
+                end
+                excess = run_units - 4 * run_vectors - WINDOW_AHEAD;
+                if (excess > end_excess[j]) begin
+                    end_excess[j] = excess;
+                end
+                if (excess > worst.excess) begin
+                    worst.excess = excess;
+                    worst.first = i;
+                    worst.last = j;
+                    worst.run_units = run_units;
+                    worst.run_vectors = run_vectors;
+                end
+            end
+            if (end_excess[j] == 0) begin
+                worst.tight++;
+            end
+        end
+
+        // literal runs that reach the limit, by the unit offset of their first group
+        if (count_runs) begin
+            for (int j = 0; j < group_units.size(); j++) begin
+                if (group_literal[j] && (j == 0 || !group_literal[j-1])) begin
+                    int length;
+                    bit tight;
+                    length = 0;
+                    tight = 1'b0;
+                    for (int k = j; k < group_units.size() && group_literal[k]; k++) begin
+                        length++;
+                        tight |= (end_excess[k] == 0);
+                    end
+                    if (tight && length >= 2) begin
+                        window_tight_runs[group_start[j] % 4]++;
+                    end
+                    if (tight && length >= 7) begin
+                        window_long_runs[group_start[j] % 4]++;
+                    end
+                end
+            end
+        end
+        return worst;
+    endfunction
+
+    // group of prefix tokens and one vector token, literal when count is 0
+    function automatic int window_group(int carry, int prefix, int count);
+        int ahead;
+        put_loop_tokens(prefix);
+        if (count == 0) begin
+            put_literal(random_vector());
+            ahead = carry + prefix + 9 - 4;
+        end else begin
+            put_repeat(count);
+            ahead = carry + prefix + 1 - 4 * count;
+        end
+        return ahead > 0 ? ahead : 0;
+    endfunction
+
+    // prefix that is either the largest the rule allows or a short random one
+    function automatic int window_prefix(int room, int largest);
+        if (room < 0) begin
+            return -1;
+        end
+        if (room <= largest && $urandom_range(1) == 0) begin
+            return room;
+        end
+        if ($urandom_range(3) == 0) begin
+            return $urandom_range(room < largest ? room : largest);
+        end
+        return $urandom_range(room < 2 ? room : 2);
+    endfunction
+
+    // Random groups that meet the rule, many of them exactly at it. carry is
+    // the most that a run ending at the last group holds beyond 4 units per
+    // vector, its last group's vectors included, so the next group may hold
+    // 45 less carry.
+    function automatic void build_window(int limit_units);
+        int carry;
+        int budget;
+        int prefix;
+
+        stream_clear();
+        carry = window_group(0, $urandom_range(11), 0);
+        while (units.size() < limit_units) begin
+            budget = WINDOW_AHEAD - carry;
+            case ($urandom_range(19))
+                // A run of k literals ends carry + 5k + 4 units ahead plus its
+                // prefix tokens, which are shared out to end exactly at 45.
+                0, 1, 2: begin
+                    int lengths[$];
+                    int length;
+                    int spare;
+                    for (int k = 3; k <= 8; k++) begin
+                        spare = 41 - 5 * k - carry;
+                        if (spare >= 0 && spare <= 11 * k) begin
+                            lengths.push_back(k);
+                        end
+                    end
+                    if (lengths.size() > 0) begin
+                        length = lengths[$urandom_range(lengths.size() - 1)];
+                        spare = 41 - 5 * length - carry;
+                        for (int k = 0; k < length; k++) begin
+                            int rest;
+                            rest = 11 * (length - k - 1);
+                            prefix = $urandom_range(spare > rest ? spare - rest : 0, spare < 11 ? spare : 11);
+                            spare -= prefix;
+                            carry = window_group(carry, prefix, 0);
+                        end
+                    end
+                end
+
+                // literal
+                3, 4, 5, 6, 7, 8, 9, 10: begin
+                    prefix = window_prefix(budget - 9, 11);
+                    if (prefix >= 0) begin
+                        carry = window_group(carry, prefix, 0);
+                    end
+                end
+
+                // repeats of 1, a few and many vectors
+                11, 12, 13, 14: begin
+                    carry = window_group(carry, window_prefix(budget - 1, 19), 1);
+                end
+                15, 16, 17: begin
+                    carry = window_group(carry, window_prefix(budget - 1, 19), $urandom_range(2, 9));
+                end
+                default: begin
+                    carry = window_group(carry, window_prefix(budget - 1, 19), $urandom_range(10, 60));
+                end
+            endcase
+        end
+
+        budget = WINDOW_AHEAD - carry;
+        put_loop_tokens($urandom_range(budget - 1 < 3 ? budget - 1 : 3));
+        put_halt();
+        pack_words();
+    endfunction
+
+    // LITERAL, REPEAT 40, REPEAT 1 ones times, a run of literals, two short
+    // tails and HALT. Pads ahead of the REPEAT 40 place the run's first group
+    // at the offset, and extra pads open that group.
+    function automatic void build_literal_run(int ones, int offset, int literals, int extra);
+        stream_clear();
+        put_literal(random_vector());
+        repeat ((offset - 10 - ones + 40) % 4) put_pad();
+        put_repeat(40);
+        repeat (ones) put_repeat(1);
+        repeat (extra) put_pad();
+        repeat (literals) put_literal(random_vector());
+        put_repeat(20);
+        put_literal(random_vector());
+        put_literal(random_vector());
+        put_repeat(20);
+        put_halt();
+        pack_words();
+    endfunction
+
+    // rule verdict on the stream built last
+    function automatic void window_judge(string name, bit breaks, bit count_runs);
+        window_run_t worst;
+        worst = window_check(count_runs);
+        if (breaks && worst.excess <= 0) begin
+            fail($sformatf("%s: rule checker accepts it, worst excess %0d", name, worst.excess));
+        end else if (breaks) begin
+            $display("rule checker rejects %s: groups %0d to %0d hold %0d units for %0d vectors, %0d over",
+                     name, worst.first, worst.last, worst.run_units, worst.run_vectors, worst.excess);
+        end else if (worst.excess > 0) begin
+            fail($sformatf("%s: groups %0d to %0d hold %0d units for %0d vectors, %0d over the rule",
+                           name, worst.first, worst.last, worst.run_units, worst.run_vectors, worst.excess));
+        end
+        window_tight_groups += worst.tight;
+    endfunction
+
+    // whole stream in the FIFO before the engine takes, then a vector every cycle
+    task automatic run_window(string name, bit breaks);
+        window_judge(name, breaks, !breaks);
+        if (words.size() > 256) begin
+            fail($sformatf("%s: %0d words do not fit the FIFO", name, words.size()));
+        end
+
+        write_hold = 1'b0;
+        take_percent = 100;
+        write_percent = 100;
+        while (words.size() > 0) begin
+            @(posedge clk);
+        end
+        repeat (4) @(posedge clk);
+        write_hold = 1'b1;
+
+        window_trace = 1'b1;
+        window_gap_prints = 0;
+        run_stream(name, 20000);
+        window_trace = 1'b0;
+        if (overflows != 0) begin
+            fail($sformatf("%s: %0d overflow pulses", name, overflows));
+        end
+        if (gaps != 0) begin
+            fail($sformatf("%s: %0d cycles without a vector", name, gaps));
+        end
+        pulse_flush();
+    endtask
+
+    // Streams past the rule from a full window at offset 3, where the rule
+    // is exact, so each must starve the engine for a cycle.
+    localparam int WINDOW_BREAKS = 3;
+
+    function automatic string build_window_break(int index);
+        case (index)
+            0: begin
+                build_literal_run(2, 3, 9, 0);
+                return "window break, nine at 3";
+            end
+            1: begin
+                build_literal_run(2, 3, 8, 2);
+                return "window break, eight+2 pads at 3";
+            end
+            default: begin
+                build_literal_run(3, 0, 9, 0);
+                return "window break, REPEAT 1 at 3, nine";
+            end
+        endcase
+    endfunction
+
+    task automatic finish_run();
+        if (failures == 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAILED %0d checks", failures);
+        end
+        $finish;
+    endtask
+
     int run_length;
 
     initial begin
@@ -440,6 +744,14 @@ module tb_decoder_fifo;
         repeat (3) @(posedge clk);
         rst_n = 1'b1;
         repeat (2) @(posedge clk);
+
+        // streams past the window rule, alone
+        if (window_break) begin
+            for (int index = 0; index < WINDOW_BREAKS; index++) begin
+                run_window(build_window_break(index), 1'b1);
+            end
+            finish_run();
+        end
 
         // random streams, every take and random take stalls
         for (int seed = 0; seed < 4; seed++) begin
@@ -483,6 +795,42 @@ module tb_decoder_fifo;
             fail($sformatf("literal runs: %0d cycles without issue_valid", gaps));
         end
         pulse_flush();
+
+        // random streams at the window rule
+        window_tight_groups = 0;
+        for (int stream = 0; stream < WINDOW_STREAMS; stream++) begin
+            int tight_before;
+            tight_before = window_tight_groups;
+            build_window(840);
+            run_window($sformatf("window rule %0d", stream), 1'b0);
+            if (window_tight_groups == tight_before) begin
+                fail($sformatf("window rule %0d: no run of groups reaches the limit", stream));
+            end
+        end
+        $display("window rule: %0d streams, %0d groups end a run at the limit", WINDOW_STREAMS, window_tight_groups);
+        for (int offset = 0; offset < 4; offset++) begin
+            $display("window rule offset %0d: %0d literal runs at the limit, %0d of 7 or more literals",
+                     offset, window_tight_runs[offset], window_long_runs[offset]);
+            if (window_tight_runs[offset] == 0 || window_long_runs[offset] == 0) begin
+                fail($sformatf("window rule: no literal run at the limit from offset %0d", offset));
+            end
+        end
+
+        // eight literals after REPEAT 40 and zero to three REPEAT 1, at every offset
+        for (int ones = 0; ones < 4; ones++) begin
+            for (int offset = 0; offset < 4; offset++) begin
+                for (int extra = 0; extra < 2; extra++) begin
+                    build_literal_run(ones, offset, 8, extra);
+                    run_window($sformatf("eight, %0d REPEAT 1, at %0d%s", ones, offset, extra ? "+pad" : ""), 1'b0);
+                end
+            end
+        end
+
+        // the rule checker on streams past the rule
+        for (int index = 0; index < WINDOW_BREAKS; index++) begin
+            window_judge(build_window_break(index), 1'b1, 1'b0);
+            stream_clear();
+        end
 
         // overflow: no reads, no pause
         build_random(400);
@@ -537,12 +885,7 @@ module tb_decoder_fifo;
         run_stream("halt then invalid units", 2000);
         pulse_flush();
 
-        if (failures == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAILED %0d checks", failures);
-        end
-        $finish;
+        finish_run();
     end
 
 endmodule
