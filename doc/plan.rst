@@ -213,10 +213,12 @@ g(i) to g(j),
 that is, the 49 units left in a full window and a refill word in each cycle
 but the first. A stream that compresses exactly 2:1 carries 4 units a vector,
 and the rule lets it run up to 45 units ahead of that in any stretch. Eight
-literals take 72 units against 4 x 7 + 45 = 73, so a run of eight literals is
-sustained from any unit offset, whatever groups came before it, and a run of
-nine is not. After a run of eight literals, a REPEAT of at least 10 lets the
-next run of eight follow. The rule assumes that the SRAMs hold the words to
+literals take 72 units against 4 x 7 + 45 = 73, so a run of eight literals
+keeps the rule on its own at any unit offset, and a run of nine does not. The
+groups before the run count as well, since the rule covers every stretch that
+ends in it. Runs of eight literals that alternate with REPEATs keep the rule
+when every REPEAT is at least 11, since each run and its REPEAT then carry
+73 units for 19 vectors. The rule assumes that the SRAMs hold the words to
 refill from, which the FIFO level and ``PREFILL`` provide.
 
 ``stream_hold`` tells the source to pause. It is registered on the core clock,
