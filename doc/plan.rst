@@ -65,8 +65,9 @@ size is corrected to about 42,000 cells. Most of the difference is the loop
 engine: each of its eight levels keeps a saved copy of seven descriptors
 (1,920 flops), which the one-cycle pushes of loops that share a first line
 need. A symbol of 8 or more drives the safe value on its pin. After the
-engine's later timing changes, the released RTL synthesizes to 40,271 logic
-cells, 14,628 of them in the engine (run release-1.1).
+engine's later timing changes and the 64-entry elastic buffers, the RTL
+synthesizes to 43,496 logic cells, 14,521 of them in the engine and 8,895 in
+the four buffers (run pacing-1).
 
 Lane protocol
 -------------
@@ -427,8 +428,9 @@ that it could not.
 The least time from lane lock to the strobe is the time to receive the
 START, fill ``PREFILL`` words and prime the decoder: at 2:1 with four lanes
 at full rate, 64 words take 64 core cycles, plus about 12 cycles of
-synchronizers and pipeline, so software waits for ``STATUS.PRIMED`` or at
-least 1 us after the START has been sent.
+synchronizers and pipeline, and a lane that lags by eight words delivers its
+START 80 ns later. Software therefore waits for ``STATUS.PRIMED`` or at least
+1.1 us after the START has been sent.
 
 Errors
 ------
@@ -505,8 +507,8 @@ Crossings
 ===============================================  ===================================
 from, to                                         scheme and bound
 ===============================================  ===================================
-lane write pointer (Gray, 6 bits), to core       two-flop synchronizer, 8 ns, skew 1 ns
-core read pointer (Gray, 6 bits), to lane        two-flop synchronizer, 8 ns, skew 1 ns
+lane write pointer (Gray, 7 bits), to core       two-flop synchronizer, 8 ns, skew 1 ns
+core read pointer (Gray, 7 bits), to lane        two-flop synchronizer, 8 ns, skew 1 ns
 buffer storage, to core read mux                 qualified by the synchronized pointer, 8 ns
 lane lock and overflow flags, to core            synchronizer, 8 ns
 APB request toggle and held data, to core        synchronizer and qualified, 8 ns
@@ -529,17 +531,19 @@ flop, so that the scan ports meet only core registers, and a synchronizer's firs
 always followed by its own second stage, so no chain ends on a first stage.
 The flow writes the order of every chain, and the scan flush simulation
 shifts a pattern through all eight chains of the final netlist. The table
-gives the chains of run release-1.1.
+gives the chains of run pacing-1.
 
 =====  =====  =======  ========================================
 chain  flops  lockups  domains, in shift order
 =====  =====  =======  ========================================
-0      1281   2        core, lane 0 (653), core
-1      1281   2        core, lane 1 (653), core
-2      1281   2        core, lane 2 (653), core
-3      1282   2        core, lane 3 (653), core
-4      1281   2        core, pclk (91), core
-5-7    1281   0        core
+0      1583   2        core, lane 0 (1233), core
+1      1582   2        core, lane 1 (1233), core
+2      1583   2        core, lane 2 (1233), core
+3      1583   2        core, lane 3 (1233), core
+4      1582   2        core, pclk (91), core
+5      1583   0        core
+6      1582   0        core
+7      1583   0        core
 =====  =====  =======  ========================================
 
 In ``shift`` mode ``test_mode`` selects the core clock pin into every domain
@@ -561,8 +565,9 @@ Floorplan
     south: core_clk, sync_strobe, core_rst_n, test and scan
 
 Utilization is standard cells plus SRAMs over the core area, aimed at 46%
-at the floorplan on the scan netlist, and the floorplan script derives the
-outline from the synthesized area at an aspect of 1.6:1. The SRAMs take about
+at the floorplan on the scan netlist. The outline is fixed at an aspect of
+1.6:1 and a die within the sign-off goal of 5.10e6 um2, and the 64-entry
+elastic buffers fill 47.8% of its core, within two points of the aim. The SRAMs take about
 1.71 mm2 (three of 479.8 x 397.5 um and four of 683.1 x 416.5 um). Each lane's
 receiver, buffer and pointer synchronizers sit in a region beside its pins on
 the west edge, lane 0 northmost. The FIFO macros face their read ports into
