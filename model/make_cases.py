@@ -694,8 +694,11 @@ def build_cases(depth):
     return cases
 
 
+HEADER = "// written by model/make_cases.py from the reference model, do not edit\n"
+
+
 def write_lines(path, values, digits):
-    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+    path.write_text(HEADER + "".join(f"{value:0{digits}x}\n" for value in values))
 
 
 def write_case(directory, case):

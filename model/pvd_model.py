@@ -637,7 +637,8 @@ def pin_words(vectors, wt, depth):
 # Case directories
 
 def read_hex(path):
-    return [int(line, 16) for line in Path(path).read_text().split()]
+    lines = Path(path).read_text().splitlines()
+    return [int(line, 16) for line in lines if line.strip() and not line.startswith("//")]
 
 
 def expected_outcome(words, table, wt, depth):

@@ -253,8 +253,9 @@ def test_wrong_expectation_caught():
         directory = Path(folder) / case.name
         make_cases.write_case(directory, case)
         assert model.check_case(directory)[0] == []
-        lines = (directory / "expect.hex").read_text().split()
-        lines[5] = lines[5][:-1] + ("0" if lines[5][-1] != "0" else "1")
+        lines = (directory / "expect.hex").read_text().splitlines()
+        vector = [index for index, line in enumerate(lines) if not line.startswith("//")][5]
+        lines[vector] = lines[vector][:-1] + ("0" if lines[vector][-1] != "0" else "1")
         (directory / "expect.hex").write_text("\n".join(lines) + "\n")
         assert model.check_case(directory)[0] != []
 
