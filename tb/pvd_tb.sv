@@ -72,9 +72,15 @@ module pvd_tb;
     localparam logic [1:0] SLOT_ALIGN = 2'd2;
     localparam logic [1:0] SLOT_START = 2'd3;
 
-    // idle placement
-    localparam int IDLE_RANDOM = 1;
-    localparam int IDLE_BURST  = 2;
+    // source limits of the PVD integration notes, section Pacing the source
+    localparam int  WINDOW_SLOTS = 100;
+    localparam int  WINDOW_DATA  = 85;
+    localparam real REACTION_NS  = 400.0;
+    localparam real RESUME_NS    = 50.0;
+
+    // elastic buffer entries and the buffer term of stream_hold
+    localparam int BUFFER_DEPTH = 32;
+    localparam int BUFFER_HOLD  = 24;
 
     // ports
     logic           lane_clk [4];
@@ -147,13 +153,14 @@ module pvd_tb;
 
     string  test_name = "workload";
     int     fail_count = 0;
+    int     fail_limit = 12;
     real    watchdog_ns = 1.5e6;
     logic [31:0] rng_state = 32'h2545_F491;
 
     function automatic void fail(input string message);
         fail_count++;
         $display("BENCH FAIL: %0.3f ns, core edge %0d: %s", $realtime, edge_count, message);
-        if (fail_count >= 12) begin
+        if (fail_count >= fail_limit) begin
             $display("BENCH FAIL: stopping after %0d failures", fail_count);
             $finish;
         end
@@ -244,11 +251,12 @@ module pvd_tb;
     // The four lanes share one schedule of word slots, so every lane sends
     // the same kind of word in the same slot of its own count. A lane with a
     // skew of k words reaches each slot k lane cycles after an unskewed one.
-    // The first lane to reach a slot decides it, and stream_hold is sampled
-    // then.
+    // The first lane to reach a slot decides it, and the pause is judged at
+    // that lane's launch time.
 
     logic [1:0] ring_kind [RING];
     int         ring_index [RING];
+    realtime    ring_launch [RING];
     longint     decided_slot = -1;
     longint     lane_slot [4] = '{-40, -40, -40, -40};
     int         lane_skew [4] = '{0, 0, 0, 0};
@@ -261,25 +269,22 @@ module pvd_tb;
     bit      src_sending = 0;
     int      src_next = 0;
     int      src_limit = 1 << 30;
-    int      idle_mode = IDLE_RANDOM;
     int      idle_permille = 0;
     int      idle_override = -1;
-    int      rate_permille = 850;
-    int      burst_cap = 4;
+    int      sparse_permille = 0;
     int      credit = 0;
-    int      burst_data = 32;
-    int      burst_idle = 8;
-    int      burst_position = 0;
-    int      hold_lag = 20;
+    int      window_data = 0;
+    real     reaction_ns = REACTION_NS;
+    real     resume_ns = RESUME_NS;
     bit      hold_ignored = 0;
-    logic [63:0] hold_history = '1;
+    bit      hold_high = 0;
+    realtime hold_rise = 0.0;
+    realtime resume_at = 0.0;
     longint  start_slot = -1;
     longint  start_edge = 0;
     int      hold_blocked = 0;
     int      hold_rises = 0;
     logic    hold_previous = 1'b0;
-
-    always @(posedge lane_clk[0]) hold_history <= {hold_history[62:0], stream_hold};
 
     always @(posedge core_clk) begin
         if (stream_hold === 1'b1 && hold_previous === 1'b0)
@@ -287,61 +292,64 @@ module pvd_tb;
         hold_previous <= stream_hold;
     end
 
-    function automatic bit hold_seen();
-        logic value;
+    // stream_hold is asynchronous at the source, so its edges are timed as
+    // they come. A pause begins reaction_ns after a rise and ends resume_ns
+    // after the fall. A hold that falls sooner than reaction_ns after its
+    // rise pauses nothing.
+    always @(stream_hold) begin
+        if (stream_hold === 1'b1 && !hold_high) begin
+            hold_high = 1'b1;
+            hold_rise = $realtime;
+        end else if (stream_hold !== 1'b1 && hold_high) begin
+            hold_high = 1'b0;
+            if ($realtime >= hold_rise + reaction_ns)
+                resume_at = $realtime + resume_ns;
+        end
+    end
+
+    function automatic bit source_paused(input realtime launch);
         if (hold_ignored)
             return 1'b0;
-        if (hold_lag == 0)
-            value = stream_hold;
-        else
-            value = hold_history[hold_lag - 1];
-        return value !== 1'b0;
+        if (hold_high && launch >= hold_rise + reaction_ns)
+            return 1'b1;
+        return launch < resume_at;
     endfunction
 
-    // The lanes carry 100 Mwords/s but the deskew pops 80 Mwords/s, so a
-    // source at full rate fills the elastic buffers and is paced by the
-    // buffer term of stream_hold alone, with no margin for the 400 ns the
-    // source may take to stop. The source therefore sends at most
-    // rate_permille of its slots as data, in bursts of up to burst_cap.
+    // A sparse source sends one word at a time at a fixed share of its slots.
     function automatic bit idle_now();
-        bit idle;
-        if (idle_mode == IDLE_BURST) begin
-            idle = burst_position >= burst_data;
-            burst_position = (burst_position + 1) % (burst_data + burst_idle);
-        end else begin
-            credit = credit + rate_permille;
-            if (credit > 1000 * burst_cap)
-                credit = 1000 * burst_cap;
-            idle = credit < 1000;
-            if (!idle)
-                credit = credit - 1000;
-            if (!idle && (rnd() % 1000) < (idle_override >= 0 ? idle_override : idle_permille))
-                idle = 1'b1;
+        if (sparse_permille > 0) begin
+            credit = credit + sparse_permille;
+            if (credit < 1000)
+                return 1'b1;
+            credit = credit - 1000;
+            return 1'b0;
         end
-        return idle;
+        return (rnd() % 1000) < (idle_override >= 0 ? idle_override : idle_permille);
     endfunction
 
+    // window_data counts the data words of the 99 slots before the one
+    // decided, so no 100 slots carry more than WINDOW_DATA of them.
     function automatic void decide_upto(input longint slot);
         int position;
         while (decided_slot < slot) begin
             decided_slot++;
             position = int'(decided_slot % RING);
             ring_index[position] = 0;
+            ring_launch[position] = $realtime + LANE_LAUNCH_NS;
             if (decided_slot % MARKER_GAP == 0) begin
                 if (src_pending) begin
                     ring_kind[position] = SLOT_START;
                     src_pending = 1'b0;
                     src_sending = 1'b1;
                     src_next = 0;
-                    burst_position = 0;
                     credit = 0;
                     start_slot = decided_slot;
                     start_edge = edge_count;
                 end else begin
                     ring_kind[position] = SLOT_ALIGN;
                 end
-            end else if (src_sending && src_next < src_words && src_next < src_limit) begin
-                if (hold_seen()) begin
+            end else if (src_sending && src_next < src_words && src_next < src_limit && window_data < WINDOW_DATA) begin
+                if (source_paused($realtime + LANE_LAUNCH_NS)) begin
                     ring_kind[position] = SLOT_IDLE;
                     hold_blocked++;
                 end else if (idle_now()) begin
@@ -354,6 +362,40 @@ module pvd_tb;
             end else begin
                 ring_kind[position] = SLOT_IDLE;
             end
+
+            if (ring_kind[position] == SLOT_DATA)
+                window_data++;
+            if (decided_slot >= WINDOW_SLOTS - 1 && ring_kind[int'((decided_slot - WINDOW_SLOTS + 1) % RING)] == SLOT_DATA)
+                window_data--;
+        end
+    endfunction
+
+    // Source rules seen at the pins: data words in the last 100 words of
+    // each lane, and how long after a stream_hold rise a data word on a pin
+    // was decided.
+    bit  pin_recent [4][WINDOW_SLOTS];
+    int  pin_data [4] = '{0, 0, 0, 0};
+    int  pin_words [4] = '{0, 0, 0, 0};
+    int  window_most = 0;
+    real reaction_latest = -1.0;
+
+    function automatic void watch_source(input int lane, input longint slot, input bit data);
+        int  position;
+        real after;
+        position = pin_words[lane] % WINDOW_SLOTS;
+        pin_words[lane]++;
+        pin_data[lane] += int'(data) - int'(pin_recent[lane][position]);
+        pin_recent[lane][position] = data;
+        if (pin_data[lane] > window_most)
+            window_most = pin_data[lane];
+        if (pin_data[lane] > WINDOW_DATA)
+            fail($sformatf("lane %0d sent %0d data words in 100 slots", lane, pin_data[lane]));
+        if (data && hold_high && !hold_ignored) begin
+            after = ring_launch[int'(slot % RING)] - hold_rise;
+            if (after > reaction_latest)
+                reaction_latest = after;
+            if (after >= REACTION_NS)
+                fail($sformatf("lane %0d sent a data word %0.1f ns after stream_hold rose", lane, after));
         end
     endfunction
 
@@ -406,6 +448,8 @@ module pvd_tb;
             if (!lanes_on_core) begin
                 lane_data[lane] = word;
                 lane_mark[lane] = mark;
+                if (slot >= 0)
+                    watch_source(lane, slot, !mark);
             end
         end
     end
@@ -1016,10 +1060,12 @@ module pvd_tb;
         if ((error & ~allowed_error) !== wanted_error) begin
             logic [31:0] marks;
             logic [31:0] level;
+            logic [31:0] flags;
             apb_read(ADDR_EB_HWM, marks);
             apb_read(ADDR_FIFO_LEVEL, level);
-            $display("    STATUS %08h, EB_HWM %0d %0d %0d %0d, FIFO_LEVEL %0d, strobe at edge %0d, START sent at edge %0d",
-                     status, marks[5:0], marks[13:8], marks[21:16], marks[29:24], level, strobe_edge, start_edge);
+            apb_read(ADDR_LANES, flags);
+            $display("    STATUS %08h, LANES %02h, EB_HWM %0d %0d %0d %0d, FIFO_LEVEL %0d, strobe at edge %0d, START sent at edge %0d",
+                     status, flags, marks[5:0], marks[13:8], marks[21:16], marks[29:24], level, strobe_edge, start_edge);
         end
     endtask
 
@@ -1229,8 +1275,7 @@ module pvd_tb;
     task automatic test_workload();
         real rate;
         real expected_rate;
-        idle_mode = IDLE_RANDOM;
-        idle_permille = 20;
+        idle_permille = 0;
         run_case("workload");
         rate = (got - 1) * 1000.0 / (last_time - first_time);
         expected_rate = 1000.0 / (2.0 * core_half);
@@ -1238,7 +1283,7 @@ module pvd_tb;
         $display("FIGURE cycles %0d", last_edge - strobe_edge + 1);
         if (rate < expected_rate * 0.999)
             fail($sformatf("%0.3f Mvectors/s, %0.3f expected", rate, expected_rate));
-        $display("covered: workload case, %0d vectors, 2%% random idles, %0d slots held back by stream_hold", got, hold_blocked);
+        $display("covered: workload case, %0d vectors, source at the limits, %0d slots held back by stream_hold", got, hold_blocked);
     endtask
 
     bit trial_started = 0;
@@ -1367,7 +1412,6 @@ module pvd_tb;
                   "dr1_counts", "dr1_stale", "dr1_queue", "dr1_early_jumps", "dr1_passed_copies",
                   "dr3_loop_tokens", "dr3_group_edges", "dr1_level_jumps", "dr1_restart_reads", "dr8_body_511",
                   "dr8_body_512"};
-        idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         run_case_list(names);
         $display("covered: %0d loop cases, every vector compared, no strobe hole", names.size());
@@ -1441,7 +1485,6 @@ module pvd_tb;
         bit lanes [4];
         logic [31:0] status;
         logic [31:0] error;
-        idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         write_desc(200, 32'h0001_2345);
 
@@ -1657,7 +1700,6 @@ module pvd_tb;
         // resets from random points of the bench's own traffic
         for (int seed = 0; seed < 3; seed++) begin
             rng_state = 32'h1357_9BDF + 32'(seed) * 32'h0101_0101;
-            idle_mode = IDLE_RANDOM;
             idle_permille = rnd_range(0, 100);
             load_case(seed % 2 == 0 ? "workload" : "long_2to1");
             prepare_pattern(case_words, case_vectors, 1'b1);
@@ -1741,30 +1783,30 @@ module pvd_tb;
         wait_lock();
         apb_write(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b1;
-        src_launch(64);
-        send_upto(32);
+        src_launch(2 * BUFFER_DEPTH);
+        send_upto(BUFFER_DEPTH);
         read_expect(ADDR_LANES, 32'h0);
-        send_upto(33);
+        send_upto(BUFFER_DEPTH + 1);
         read_expect(ADDR_LANES, LANES_LOST);
         apb_write(ADDR_LANES, LANES_LOST);
         read_expect(ADDR_LANES, 32'h0);
-        send_upto(34);
+        send_upto(BUFFER_DEPTH + 2);
         read_expect(ADDR_LANES, LANES_LOST);
         apb_write(ADDR_LANES, LANES_LOST);
-        send_upto(35);
+        send_upto(BUFFER_DEPTH + 3);
         read_expect(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b0;
         src_abandon();
         recover_lanes();
     endtask
 
-    // A lane reset clears both pointers of every buffer, so all 32 entries
-    // must be free for the words that follow it, before any pop.
+    // A lane reset clears both pointers of every buffer, so every entry must
+    // be free for the words that follow it, before any pop.
     task automatic check_cleared_room();
         recover_lanes();
         hold_ignored = 1'b1;
-        src_launch(64);
-        send_upto(32);
+        src_launch(2 * BUFFER_DEPTH);
+        send_upto(BUFFER_DEPTH);
         read_expect(ADDR_LANES, 32'h0);
         hold_ignored = 1'b0;
         src_abandon();
@@ -1782,17 +1824,17 @@ module pvd_tb;
         wait_lock();
         apb_write(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b1;
-        src_launch(64);
-        send_upto(32);
+        src_launch(2 * BUFFER_DEPTH);
+        send_upto(BUFFER_DEPTH);
         read_expect(ADDR_LANES, 32'h0);
 
-        src_limit = 33;
+        src_limit = BUFFER_DEPTH + 1;
         found = 1'b0;
         while (!found) begin
             @(posedge lane_clk[2]);
             #(LANE_LAUNCH_NS + 1.0);
             slot = lane_slot[2] - 1;
-            found = ring_kind[int'(slot % RING)] == SLOT_DATA && ring_index[int'(slot % RING)] == 32;
+            found = ring_kind[int'(slot % RING)] == SLOT_DATA && ring_index[int'(slot % RING)] == BUFFER_DEPTH;
         end
         @(negedge lane_clk[2]);
         #(1.0);
@@ -1815,20 +1857,22 @@ module pvd_tb;
     // Lane 2 leads the other lanes by 60 slots (12 data words) with the
     // deskew stopped, so its buffer reaches the hold level while the others
     // hold 12 words less. Its own term of stream_hold must stop the source
-    // there, and every lane later receives the same words, so a hold that
-    // comes late overflows all four buffers.
+    // there, within 8 words, since a hold from another lane would come 12
+    // words later. The source is sparse here (20% of slots, one word at a
+    // time) and reacts in 40 ns, because the check counts the words at which
+    // lane 2's own term stops it.
     task automatic check_lead_hold();
         logic [31:0] marks;
-        int saved [4];
-        saved = '{idle_permille, rate_permille, burst_cap, hold_lag};
+        int  saved_idle;
+        real saved_reaction;
+        saved_idle = idle_permille;
+        saved_reaction = reaction_ns;
         set_skews(60, 60, 0, 60);
         apb_write(ADDR_CTRL, 32'h2);
         apb_write(ADDR_LANES, LANES_LOST);
-        idle_mode = IDLE_RANDOM;
         idle_permille = 0;
-        rate_permille = 200;
-        burst_cap = 1;
-        hold_lag = 4;
+        sparse_permille = 200;
+        reaction_ns = 40.0;
         src_launch(64);
         wait (start_slot >= 0);
         wait_all_slots(start_slot + 600);
@@ -1837,12 +1881,11 @@ module pvd_tb;
         apb_read(ADDR_EB_HWM, marks);
         $display("  lane 2 ahead by 60 slots: %0d words sent, high-water marks %0d %0d %0d %0d",
                  src_next, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
-        if (src_next < 24 || src_next >= 32)
-            fail($sformatf("%0d words sent, the hold should come from lane 2 at 24 words", src_next));
-        idle_permille = saved[0];
-        rate_permille = saved[1];
-        burst_cap = saved[2];
-        hold_lag = saved[3];
+        if (src_next < BUFFER_HOLD || src_next >= BUFFER_HOLD + 8)
+            fail($sformatf("%0d words sent, the hold should come from lane 2 at %0d words", src_next, BUFFER_HOLD));
+        idle_permille = saved_idle;
+        sparse_permille = 0;
+        reaction_ns = saved_reaction;
         src_abandon();
         set_skews(0, 0, 0, 0);
         recover_lanes();
@@ -1866,10 +1909,7 @@ module pvd_tb;
         after_start_error(start_slot >= 0);
         $display("  strobe before primed: START error, no vector");
 
-        // bursty traffic at the largest skew
-        idle_mode = IDLE_BURST;
-        burst_data = 32;
-        burst_idle = 8;
+        // source at the limits with the largest skew
         for (int pass = 0; pass < 2; pass++) begin
             for (int lane = 0; lane < 4; lane++) begin
                 set_lane_ppm(lane, pass == 0 ? 200 : -200);
@@ -1881,16 +1921,15 @@ module pvd_tb;
                 set_skews(8, 4, 1, 0);
             run_case(pass == 0 ? "workload" : "dr1_body_lengths");
             apb_read(ADDR_EB_HWM, marks);
-            $display("  skew 8, 32 data / 8 idle, %0d ppm: high-water marks %0d %0d %0d %0d",
+            $display("  skew 8, source at the limits, %0d ppm: high-water marks %0d %0d %0d %0d",
                      lane_ppm[0], marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
             for (int lane = 0; lane < 4; lane++)
-                if (marks[8 * lane +: 8] > 32)
+                if (marks[8 * lane +: 8] > BUFFER_DEPTH)
                     fail($sformatf("lane %0d high-water mark %0d", lane, marks[8 * lane +: 8]));
         end
         for (int lane = 0; lane < 4; lane++)
             set_lane_ppm(lane, 0);
         set_skews(0, 0, 0, 0);
-        idle_mode = IDLE_RANDOM;
         idle_permille = 10;
 
         // lock loss: lane 2 sends a bad code in its next marker slot
@@ -1908,9 +1947,13 @@ module pvd_tb;
         corrupt_slot[2] = -1;
         $display("  bad marker on lane 2: LOCK after %0d vectors, safe outputs", got);
 
-        // the source goes on, so lanes 0, 1 and 3 overflow between patterns; the next pattern must not see it
+        // The source goes on deaf to stream_hold, so lanes 0, 1 and 3
+        // overflow between patterns whatever the buffer depth. The next
+        // pattern must not see it.
+        hold_ignored = 1'b1;
         repeat (400) @(posedge lane_clk[0]);
         src_abandon();
+        hold_ignored = 1'b0;
         read_expect(ADDR_LANES, LANES_LOST);
         clean_short_pattern();
 
@@ -1959,17 +2002,14 @@ module pvd_tb;
         run_case("short_literal");
         $display("  lane 2 ahead of the others holds the source by its own buffer level");
         test_arm_checks();
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, lane 2 alone at the hold level, refused arms");
+        $display("covered: START error, skew 8 with the source at the limits at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, lane 2 alone at the hold level, refused arms");
     endtask
 
     task automatic test_long();
         real rate;
         int  early;
         int  late;
-        idle_mode = IDLE_RANDOM;
-        idle_permille = 5;
-        rate_permille = 820;
-        hold_lag = 30;
+        idle_permille = 0;
         prefill_override = 150;
         sample_fifo = 1'b1;
         for (int pass = 0; pass < 2; pass++) begin
@@ -2001,7 +2041,7 @@ module pvd_tb;
             if (hold_rises == 0 || hold_blocked == 0)
                 fail("stream_hold never held the source back");
         end
-        $display("covered: long_2to1 at +200 and -200 ppm with markers, stream_hold with 300 ns reaction");
+        $display("covered: long_2to1 at +200 and -200 ppm with markers, source at the limits, stream_hold with %0.0f ns reaction", reaction_ns);
     endtask
 
     // Shift mode with scan_en low and pclk stopped. The APB domain then runs
@@ -2531,12 +2571,18 @@ module pvd_tb;
         logic [31:0] status;
         logic [31:0] error;
         logic [31:0] level;
+        realtime     limit;
         make_full_fifo_case(words, design_depth);
         apb_write(ADDR_HOLD_LEVEL, 32'h1FF);
         prepare_pattern(case_words, case_vectors, 1'b0);
         arm_and_launch(case_words);
-        while (src_pending || src_next < src_words)
+        limit = $realtime + 40000.0;
+        while ((src_pending || src_next < src_words) && $realtime < limit)
             @(posedge lane_clk[0]);
+        if (src_next < src_words) begin
+            apb_read(ADDR_ERROR, error);
+            fail($sformatf("case %s: %0d of %0d words sent after 40 us, ERROR %03h", case_name, src_next, src_words, error));
+        end
         repeat (20) @(posedge lane_clk[0]);
         repeat (200) @(posedge core_clk);
         apb_read(ADDR_FIFO_LEVEL, level);
@@ -2551,8 +2597,7 @@ module pvd_tb;
     endtask
 
     task automatic test_literal_runs();
-        idle_mode = IDLE_RANDOM;
-        idle_permille = 10;
+        idle_permille = 0;
         run_case("literal_runs");
         $display("covered: literal_runs case, %0d vectors, no strobe hole", got);
         run_full_fifo(FULL_FIFO_WORDS);
@@ -2684,11 +2729,13 @@ module pvd_tb;
             core_half = period / 2.0;
         if ($value$plusargs("idle_permille=%d", idle_override))
             ;
-        if ($value$plusargs("rate_permille=%d", rate_permille))
-            ;
         if ($value$plusargs("skew=%d", debug_skew))
             ;
-        if ($value$plusargs("hold_lag=%d", hold_lag))
+        if ($value$plusargs("fail_limit=%d", fail_limit))
+            ;
+        if ($value$plusargs("reaction_ns=%f", reaction_ns))
+            ;
+        if ($value$plusargs("resume_ns=%f", resume_ns))
             ;
         if ($value$plusargs("seed=%d", seed))
             rng_state = 32'(seed) ^ 32'h2545_F491;
@@ -2706,6 +2753,11 @@ module pvd_tb;
 
         repeat (20) @(posedge core_clk);
         $display("run %s: %0d vectors, %0d APB accesses, %0.1f us simulated", test_name, total_vectors, apb_accesses, $realtime / 1000.0);
+        if (reaction_latest < 0.0)
+            $display("  source: at most %0d data words in 100 slots of a lane, none while stream_hold was high", window_most);
+        else
+            $display("  source: at most %0d data words in 100 slots of a lane, data up to %0.1f ns after a stream_hold rise",
+                     window_most, reaction_latest);
         if (short_accesses > 0)
             $display("  %0d APB accesses without pslverr shorter than three pclk cycles", short_accesses);
         if (fail_count == 0)
