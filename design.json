@@ -55,7 +55,8 @@
       "+test=long",
       "+test=apb",
       "+test=symbols",
-      "+test=literal_runs"
+      "+test=literal_runs",
+      "+test=pacing"
     ]
   },
   "spec": "doc/plan.rst",

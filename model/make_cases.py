@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import math
 import random
 import re
 import sys
@@ -30,6 +31,7 @@ class Case:
     depth: int
     program: list = None
     start_line: int = 0
+    tables: str = None
 
 
 class Vectors:
@@ -157,6 +159,63 @@ def literal_runs(vectors):
         program += vectors.run(run)
         program.append(("repeat", rng.randint(12, 16)))
     return program
+
+
+def group_ratio(run, vectors):
+    return 8 * vectors / (run * model.LITERAL_UNITS + 1)
+
+
+def paced_run(vectors, total=6001, ratio=2.2):
+    # Each repeat brings the stream so far to the ratio, rounded up to a
+    # whole vector. The last two groups are chosen to land on the total.
+    rng = vectors.rng
+    program = [vectors.one()]
+    units = model.LITERAL_UNITS
+    count = 1
+    while total - count > 42:
+        run = rng.randint(2, 8)
+        units += run * model.LITERAL_UNITS + 1
+        repeat = math.ceil(ratio * units / 8) - count - run
+        program += vectors.run(run) + [("repeat", repeat)]
+        count += run + repeat
+
+    left = total - count
+    best = None
+    for first in range(2, 9):
+        first_vectors = round(ratio * (first * model.LITERAL_UNITS + 1) / 8)
+        for second in range(2, 9):
+            second_vectors = left - first_vectors
+            if second_vectors - second < refill_repeat(second):
+                continue
+            miss = max(abs(group_ratio(first, first_vectors) - ratio), abs(group_ratio(second, second_vectors) - ratio))
+            if best is None or miss < best[0]:
+                best = (miss, first, first_vectors, second, second_vectors)
+    _, first, first_vectors, second, second_vectors = best
+    program += vectors.run(first) + [("repeat", first_vectors - first)]
+    program += vectors.run(second) + [("repeat", second_vectors - second)]
+    return program
+
+
+def parked_first(vectors):
+    v = vectors.one
+    return [v(), ("loop", 600, [v(), v(), v()]), v()]
+
+
+def parked_next(vectors):
+    program = []
+    for _ in range(25):
+        program += vectors.run(2) + [("repeat", 3)]
+    return program
+
+
+def window_run(vectors, offset, ones):
+    """The run of eight literals starts on unit offset of its word, after the given number of REPEAT 1 groups."""
+    v = vectors.one
+    program = [v(), ("repeat", 40), *[("repeat", 1)] * ones, *vectors.run(8),
+               ("repeat", 20), v(), v(), ("repeat", 20)]
+    tokens, _ = model.program_tokens(program)
+    pads = (offset - model.LITERAL_UNITS - 1 - ones) % 4
+    return program, tokens[:1] + [("raw", model.PAD)] * pads + tokens[1:]
 
 
 def short_literal(vectors):
@@ -691,6 +750,22 @@ def build_cases(depth):
     range_depth = min(depth, SYMBOL_RANGE_DEPTH)
     program = symbol_range(vectors("symbol_range", range_depth))
     cases.append(legal("symbol_range", program, range_depth))
+
+    cases.append(legal("paced_run", paced_run(vectors("paced_run")), depth))
+    cases.append(legal("parked_first", parked_first(vectors("parked_first")), depth))
+    cases.append(legal("parked_next", parked_next(vectors("parked_next")), depth))
+
+    # A hundred bare literals outrun the read-ahead window, so the bench
+    # primes this stream and never strobes it.
+    literals = vectors("skew_prime")
+    tokens = [("literal", literals.one()) for _ in range(100)] + [("halt",)]
+    cases.append(Case("skew_prime", tokens, [0] * model.TABLE_SIZE, depth))
+
+    for offset in range(4):
+        for ones in range(4):
+            name = f"window_u{offset}_r{ones}"
+            program, tokens = window_run(vectors(name), offset, ones)
+            cases.append(Case(name, tokens, model.encode(program).table, depth, program, tables="window"))
     return cases
 
 
@@ -703,7 +778,7 @@ def write_lines(path, values, digits):
 
 def write_case(directory, case):
     words = model.pack_words(model.token_units(case.tokens))
-    wt = waveform_tables(random.Random(f"pvd-wt-{case.name}"))
+    wt = waveform_tables(random.Random(f"pvd-wt-{case.tables or case.name}"))
     result = model.run(words, case.table)
     if case.program is not None:
         model.check_program(case.program, case.start_line)

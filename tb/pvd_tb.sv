@@ -238,6 +238,7 @@ module pvd_tb;
     logic [31:0]  meta [8];
 
     string       case_name = "";
+    int          case_base = 0;
     int          case_words = 0;
     int          case_vectors = 0;
     int          case_desc_count = 0;
@@ -264,11 +265,15 @@ module pvd_tb;
     bit         lanes_on_core = 0;
     logic [15:0] corrupt_code [4] = '{CODE_BAD, CODE_BAD, CODE_BAD, CODE_BAD};
 
+    int      src_base = 0;
     int      src_words = 0;
     bit      src_pending = 0;
     bit      src_sending = 0;
     int      src_next = 0;
     int      src_limit = 1 << 30;
+    bit      follow_pending = 0;
+    int      follow_base = 0;
+    int      follow_words = 0;
     int      idle_permille = 0;
     int      idle_override = -1;
     int      sparse_permille = 0;
@@ -337,6 +342,12 @@ module pvd_tb;
             ring_index[position] = 0;
             ring_launch[position] = $realtime + LANE_LAUNCH_NS;
             if (decided_slot % MARKER_GAP == 0) begin
+                if (follow_pending && src_sending && src_next >= src_words) begin
+                    src_base = follow_base;
+                    src_words = follow_words;
+                    follow_pending = 1'b0;
+                    src_pending = 1'b1;
+                end
                 if (src_pending) begin
                     ring_kind[position] = SLOT_START;
                     src_pending = 1'b0;
@@ -356,7 +367,7 @@ module pvd_tb;
                     ring_kind[position] = SLOT_IDLE;
                 end else begin
                     ring_kind[position] = SLOT_DATA;
-                    ring_index[position] = src_next;
+                    ring_index[position] = src_base + src_next;
                     src_next++;
                 end
             end else begin
@@ -455,16 +466,27 @@ module pvd_tb;
     end
 
     task automatic src_launch(input int words);
+        src_base = 0;
         src_words = words;
         src_limit = 1 << 30;
         src_sending = 1'b0;
         src_pending = 1'b1;
+        follow_pending = 1'b0;
         start_slot = -1;
+    endtask
+
+    // The next stream's START goes in the first marker slot after the last
+    // data word of the one being sent.
+    task automatic src_follow(input int words, input int base);
+        follow_base = base;
+        follow_words = words;
+        follow_pending = 1'b1;
     endtask
 
     task automatic src_abandon();
         src_pending = 1'b0;
         src_sending = 1'b0;
+        follow_pending = 1'b0;
     endtask
 
     // Moving a lane's slot count makes its receiver lose lock, so skews
@@ -778,7 +800,7 @@ module pvd_tb;
         highest = -1;
         unit_index = 0;
         while (unit_index < units) begin
-            unit = stream_mem[unit_index / 4][16 * (unit_index % 4) +: 16];
+            unit = stream_mem[case_base + unit_index / 4][16 * (unit_index % 4) +: 16];
             if (unit[15:12] == 4'd1) begin
                 unit_index += 9;
             end else begin
@@ -793,15 +815,18 @@ module pvd_tb;
         return highest + 1;
     endfunction
 
-    task automatic load_case(input string name);
+    // A case may be loaded above word 0 of stream_mem, so that a second
+    // stream can follow the first on the lanes.
+    task automatic load_case(input string name, input int base = 0);
         string directory;
         directory = {"tests/cases/", name, "/"};
         for (int n = 0; n < 8; n++)
             meta[n] = 32'hDEAD_BEEF;
         $readmemh({directory, "meta.hex"}, meta);
-        if (meta[0] === 32'hDEAD_BEEF || meta[0] == 0 || meta[0] > STREAM_MAX || meta[1] > VECTOR_MAX || $isunknown(meta[1]))
+        if (meta[0] === 32'hDEAD_BEEF || meta[0] == 0 || base + meta[0] > STREAM_MAX || meta[1] > VECTOR_MAX || $isunknown(meta[1]))
             $fatal(1, "BENCH FAIL: case %s: meta.hex missing or out of range", name);
         case_name = name;
+        case_base = base;
         case_words = int'(meta[0]);
         case_vectors = int'(meta[1]);
         case_error = meta[2];
@@ -812,9 +837,9 @@ module pvd_tb;
             $finish;
         end
 
-        stream_mem[case_words - 1] = 'x;
-        $readmemh({directory, "stream.hex"}, stream_mem);
-        if ($isunknown(stream_mem[case_words - 1]))
+        stream_mem[base + case_words - 1] = 'x;
+        $readmemh({directory, "stream.hex"}, stream_mem, base);
+        if ($isunknown(stream_mem[base + case_words - 1]))
             $fatal(1, "BENCH FAIL: case %s: stream.hex shorter than %0d words", name, case_words);
         desc_mem[255] = 'x;
         $readmemh({directory, "desc.hex"}, desc_mem);
@@ -1003,7 +1028,7 @@ module pvd_tb;
     bit sample_fifo = 0;
 
     // Wait for the pattern to end, then for the pipeline to drain.
-    task automatic wait_end(input real limit_ns = 400000.0);
+    task automatic wait_end(input real limit_ns = 400000.0, input bit stop_source = 1'b1);
         logic [31:0] status;
         logic [31:0] level;
         realtime limit;
@@ -1035,7 +1060,8 @@ module pvd_tb;
         for (int wait_cycles = 0; wait_cycles < 64 && got < exp_count && !dropped; wait_cycles++)
             @(posedge core_clk);
         repeat (16) @(posedge core_clk);
-        src_abandon();
+        if (stop_source)
+            src_abandon();
     endtask
 
     // Check the vector count, ERROR, CAUSE and STATUS after a pattern.
@@ -2596,12 +2622,122 @@ module pvd_tb;
         apb_write(ADDR_HOLD_LEVEL, 32'd160);
     endtask
 
+    // Eight literals after a repeat of 40, which leaves the read-ahead window
+    // full, with the run on each unit offset of its word and zero to three
+    // one-unit groups before it. The stream is all in the FIFO at the strobe.
+    task automatic run_window_cases();
+        prefill_override = 13;
+        for (int offset = 0; offset < 4; offset++)
+            for (int ones = 0; ones < 4; ones++)
+                run_case($sformatf("window_u%0d_r%0d", offset, ones));
+        prefill_override = -1;
+    endtask
+
     task automatic test_literal_runs();
         idle_permille = 0;
         run_case("literal_runs");
         $display("covered: literal_runs case, %0d vectors, no strobe hole", got);
         run_full_fifo(FULL_FIFO_WORDS);
         $display("covered: bench-made literal stream of %0d words held in a full FIFO until the strobe", FULL_FIFO_WORDS);
+        run_window_cases();
+        $display("covered: eight literals from a full window on each unit offset, after zero to three REPEAT 1 groups");
+    endtask
+
+    // ------------------------------------------------------------------
+    // pacing: the source at the limits of the integration notes
+
+    localparam int FOLLOW_BASE = 16384;
+
+    // A pattern that replays from the cache, with the next pattern's START in
+    // the marker slot after its last word. The deskew parks on that START,
+    // and the next stream waits in the buffers, paced by stream_hold alone,
+    // until it is armed.
+    task automatic run_parked();
+        logic [31:0] status;
+        logic [31:0] error;
+        int next_words;
+
+        load_case("parked_next", FOLLOW_BASE);
+        next_words = case_words;
+        load_case("parked_first");
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        arm_and_launch(case_words);
+        src_follow(next_words, FOLLOW_BASE);
+        wait_primed(status, error);
+        if (status[ST_PRIMED])
+            strobe();
+        wait_end(400000.0, 1'b0);
+        check_end(case_error, 32'h0, int'(case_cause));
+
+        // parked and clean a while after the first pattern
+        repeat (200) @(posedge core_clk);
+        apb_read(ADDR_STATUS, status);
+        if (status[9] !== 1'b1)
+            fail($sformatf("deskew not parked on the next START after %s, STATUS %08h", case_name, status));
+        read_expect(ADDR_LANES, 32'h0);
+        read_expect(ADDR_ERROR, 32'h0);
+
+        // LANES is not cleared, since the START of this stream is already sent
+        load_case("parked_next", FOLLOW_BASE);
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_primed(status, error);
+        if (status[ST_PRIMED])
+            strobe();
+        wait_end();
+        check_end(case_error, 32'h0, int'(case_cause));
+        recover_lanes();
+    endtask
+
+    // Lanes 1 to 3 lag lane 0 by 8 words, and only the buffer term of
+    // stream_hold paces the source. The block must prime with no error. A
+    // hundred bare literals outrun the window, so the pattern is aborted
+    // instead of strobed.
+    task automatic run_skew_prime();
+        logic [31:0] status;
+        logic [31:0] error;
+        logic [31:0] level;
+        logic [31:0] marks;
+        set_skews(0, 8, 8, 8);
+        apb_write(ADDR_HOLD_LEVEL, 32'h1FF);
+        prefill_override = 200;
+        load_case("skew_prime");
+        prepare_pattern(case_words, 0, 1'b0);
+        arm_and_launch(case_words);
+        wait_primed(status, error);
+        apb_read(ADDR_FIFO_LEVEL, level);
+        apb_read(ADDR_EB_HWM, marks);
+        $display("  case %-18s primed %b, ERROR %03h, FIFO_LEVEL %0d, EB_HWM %0d %0d %0d %0d",
+                 case_name, status[ST_PRIMED], error, level, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
+        if (!status[ST_PRIMED] || error != 0)
+            fail($sformatf("case %s: ERROR %03h before PRIMED, FIFO_LEVEL %0d", case_name, error, level));
+        apb_write(ADDR_CTRL, 32'h2);
+        src_abandon();
+        read_expect(ADDR_ERROR, 32'h0);
+        read_expect(ADDR_LANES, 32'h0);
+        prefill_override = -1;
+        apb_write(ADDR_HOLD_LEVEL, 32'd160);
+        set_skews(0, 0, 0, 0);
+        recover_lanes();
+    endtask
+
+    task automatic test_pacing();
+        idle_permille = 0;
+        hold_blocked = 0;
+        run_case("paced_run");
+        $display("covered: paced_run, %0d vectors at 2.2:1 with the source at the limits, %0d slots held back by stream_hold",
+                 got, hold_blocked);
+        run_parked();
+        $display("covered: parked_first ran from the cache while parked_next waited parked, then parked_next");
+        set_skews(0, 8, 8, 8);
+        run_parked();
+        set_skews(0, 0, 0, 0);
+        $display("covered: the same with lane 0 leading by 8 words");
+        run_skew_prime();
+        $display("covered: skew_prime primed with lane 0 leading by 8 words and HOLD_LEVEL 511");
+        if (window_most < WINDOW_DATA || reaction_latest < REACTION_NS - 10.0)
+            fail($sformatf("source below its limits: %0d data words in 100 slots, data up to %0.1f ns after a rise",
+                           window_most, reaction_latest));
     endtask
 
     // Each run has its own process, which keeps every generated function
@@ -2697,6 +2833,14 @@ module pvd_tb;
         end
     end
 
+    initial begin
+        wait (run_started);
+        if (test_name == "pacing") begin
+            test_pacing();
+            run_finished = 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------
     // main
 
@@ -2741,7 +2885,7 @@ module pvd_tb;
             rng_state = 32'(seed) ^ 32'h2545_F491;
         for (int lane = 0; lane < 4; lane++)
             lane_phase[lane] = rnd_range(0, 9999) / 1000.0;
-        if (!(test_name inside {"workload", "latency", "loops", "body_errors", "resets", "reset_phase", "errors", "long", "apb", "symbols", "literal_runs"}))
+        if (!(test_name inside {"workload", "latency", "loops", "body_errors", "resets", "reset_phase", "errors", "long", "apb", "symbols", "literal_runs", "pacing"}))
             $fatal(1, "BENCH FAIL: unknown test %s", test_name);
         if (test_name == "latency")
             watchdog_ns = 3.0e6;
