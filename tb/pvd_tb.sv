@@ -72,9 +72,15 @@ module pvd_tb;
     localparam logic [1:0] SLOT_ALIGN = 2'd2;
     localparam logic [1:0] SLOT_START = 2'd3;
 
-    // idle placement
-    localparam int IDLE_RANDOM = 1;
-    localparam int IDLE_BURST  = 2;
+    // source limits of the PVD integration notes, section Pacing the source
+    localparam int  WINDOW_SLOTS = 100;
+    localparam int  WINDOW_DATA  = 85;
+    localparam real REACTION_NS  = 400.0;
+    localparam real RESUME_NS    = 50.0;
+
+    // elastic buffer entries and the buffer term of stream_hold
+    localparam int BUFFER_DEPTH = 32;
+    localparam int BUFFER_HOLD  = 24;
 
     // ports
     logic           lane_clk [4];
@@ -147,13 +153,14 @@ module pvd_tb;
 
     string  test_name = "workload";
     int     fail_count = 0;
+    int     fail_limit = 12;
     real    watchdog_ns = 1.5e6;
     logic [31:0] rng_state = 32'h2545_F491;
 
     function automatic void fail(input string message);
         fail_count++;
         $display("BENCH FAIL: %0.3f ns, core edge %0d: %s", $realtime, edge_count, message);
-        if (fail_count >= 12) begin
+        if (fail_count >= fail_limit) begin
             $display("BENCH FAIL: stopping after %0d failures", fail_count);
             $finish;
         end
@@ -231,6 +238,7 @@ module pvd_tb;
     logic [31:0]  meta [8];
 
     string       case_name = "";
+    int          case_base = 0;
     int          case_words = 0;
     int          case_vectors = 0;
     int          case_desc_count = 0;
@@ -244,11 +252,12 @@ module pvd_tb;
     // The four lanes share one schedule of word slots, so every lane sends
     // the same kind of word in the same slot of its own count. A lane with a
     // skew of k words reaches each slot k lane cycles after an unskewed one.
-    // The first lane to reach a slot decides it, and stream_hold is sampled
-    // then.
+    // The first lane to reach a slot decides it, and the pause is judged at
+    // that lane's launch time.
 
     logic [1:0] ring_kind [RING];
     int         ring_index [RING];
+    realtime    ring_launch [RING];
     longint     decided_slot = -1;
     longint     lane_slot [4] = '{-40, -40, -40, -40};
     int         lane_skew [4] = '{0, 0, 0, 0};
@@ -256,30 +265,31 @@ module pvd_tb;
     bit         lanes_on_core = 0;
     logic [15:0] corrupt_code [4] = '{CODE_BAD, CODE_BAD, CODE_BAD, CODE_BAD};
 
+    int      src_base = 0;
     int      src_words = 0;
     bit      src_pending = 0;
     bit      src_sending = 0;
     int      src_next = 0;
     int      src_limit = 1 << 30;
-    int      idle_mode = IDLE_RANDOM;
+    bit      follow_pending = 0;
+    int      follow_base = 0;
+    int      follow_words = 0;
     int      idle_permille = 0;
     int      idle_override = -1;
-    int      rate_permille = 850;
-    int      burst_cap = 4;
+    int      sparse_permille = 0;
     int      credit = 0;
-    int      burst_data = 32;
-    int      burst_idle = 8;
-    int      burst_position = 0;
-    int      hold_lag = 20;
+    int      window_data = 0;
+    real     reaction_ns = REACTION_NS;
+    real     resume_ns = RESUME_NS;
     bit      hold_ignored = 0;
-    logic [63:0] hold_history = '1;
+    bit      hold_high = 0;
+    realtime hold_rise = 0.0;
+    realtime resume_at = 0.0;
     longint  start_slot = -1;
     longint  start_edge = 0;
     int      hold_blocked = 0;
     int      hold_rises = 0;
     logic    hold_previous = 1'b0;
-
-    always @(posedge lane_clk[0]) hold_history <= {hold_history[62:0], stream_hold};
 
     always @(posedge core_clk) begin
         if (stream_hold === 1'b1 && hold_previous === 1'b0)
@@ -287,73 +297,116 @@ module pvd_tb;
         hold_previous <= stream_hold;
     end
 
-    function automatic bit hold_seen();
-        logic value;
+    // stream_hold is asynchronous at the source, so its edges are timed as
+    // they come. A pause begins reaction_ns after a rise and ends resume_ns
+    // after the fall. A hold that falls sooner than reaction_ns after its
+    // rise pauses nothing.
+    always @(stream_hold) begin
+        if (stream_hold === 1'b1 && !hold_high) begin
+            hold_high = 1'b1;
+            hold_rise = $realtime;
+        end else if (stream_hold !== 1'b1 && hold_high) begin
+            hold_high = 1'b0;
+            if ($realtime >= hold_rise + reaction_ns)
+                resume_at = $realtime + resume_ns;
+        end
+    end
+
+    function automatic bit source_paused(input realtime launch);
         if (hold_ignored)
             return 1'b0;
-        if (hold_lag == 0)
-            value = stream_hold;
-        else
-            value = hold_history[hold_lag - 1];
-        return value !== 1'b0;
+        if (hold_high && launch >= hold_rise + reaction_ns)
+            return 1'b1;
+        return launch < resume_at;
     endfunction
 
-    // The lanes carry 100 Mwords/s but the deskew pops 80 Mwords/s, so a
-    // source at full rate fills the elastic buffers and is paced by the
-    // buffer term of stream_hold alone, with no margin for the 400 ns the
-    // source may take to stop. The source therefore sends at most
-    // rate_permille of its slots as data, in bursts of up to burst_cap.
+    // A sparse source sends one word at a time at a fixed share of its slots.
     function automatic bit idle_now();
-        bit idle;
-        if (idle_mode == IDLE_BURST) begin
-            idle = burst_position >= burst_data;
-            burst_position = (burst_position + 1) % (burst_data + burst_idle);
-        end else begin
-            credit = credit + rate_permille;
-            if (credit > 1000 * burst_cap)
-                credit = 1000 * burst_cap;
-            idle = credit < 1000;
-            if (!idle)
-                credit = credit - 1000;
-            if (!idle && (rnd() % 1000) < (idle_override >= 0 ? idle_override : idle_permille))
-                idle = 1'b1;
+        if (sparse_permille > 0) begin
+            credit = credit + sparse_permille;
+            if (credit < 1000)
+                return 1'b1;
+            credit = credit - 1000;
+            return 1'b0;
         end
-        return idle;
+        return (rnd() % 1000) < (idle_override >= 0 ? idle_override : idle_permille);
     endfunction
 
+    // window_data counts the data words of the 99 slots before the one
+    // decided, so no 100 slots carry more than WINDOW_DATA of them.
     function automatic void decide_upto(input longint slot);
         int position;
         while (decided_slot < slot) begin
             decided_slot++;
             position = int'(decided_slot % RING);
             ring_index[position] = 0;
+            ring_launch[position] = $realtime + LANE_LAUNCH_NS;
             if (decided_slot % MARKER_GAP == 0) begin
+                if (follow_pending && src_sending && src_next >= src_words) begin
+                    src_base = follow_base;
+                    src_words = follow_words;
+                    follow_pending = 1'b0;
+                    src_pending = 1'b1;
+                end
                 if (src_pending) begin
                     ring_kind[position] = SLOT_START;
                     src_pending = 1'b0;
                     src_sending = 1'b1;
                     src_next = 0;
-                    burst_position = 0;
                     credit = 0;
                     start_slot = decided_slot;
                     start_edge = edge_count;
                 end else begin
                     ring_kind[position] = SLOT_ALIGN;
                 end
-            end else if (src_sending && src_next < src_words && src_next < src_limit) begin
-                if (hold_seen()) begin
+            end else if (src_sending && src_next < src_words && src_next < src_limit && window_data < WINDOW_DATA) begin
+                if (source_paused($realtime + LANE_LAUNCH_NS)) begin
                     ring_kind[position] = SLOT_IDLE;
                     hold_blocked++;
                 end else if (idle_now()) begin
                     ring_kind[position] = SLOT_IDLE;
                 end else begin
                     ring_kind[position] = SLOT_DATA;
-                    ring_index[position] = src_next;
+                    ring_index[position] = src_base + src_next;
                     src_next++;
                 end
             end else begin
                 ring_kind[position] = SLOT_IDLE;
             end
+
+            if (ring_kind[position] == SLOT_DATA)
+                window_data++;
+            if (decided_slot >= WINDOW_SLOTS - 1 && ring_kind[int'((decided_slot - WINDOW_SLOTS + 1) % RING)] == SLOT_DATA)
+                window_data--;
+        end
+    endfunction
+
+    // Source rules seen at the pins: data words in the last 100 words of
+    // each lane, and how long after a stream_hold rise a data word on a pin
+    // was decided.
+    bit  pin_recent [4][WINDOW_SLOTS];
+    int  pin_data [4] = '{0, 0, 0, 0};
+    int  pin_words [4] = '{0, 0, 0, 0};
+    int  window_most = 0;
+    real reaction_latest = -1.0;
+
+    function automatic void watch_source(input int lane, input longint slot, input bit data);
+        int  position;
+        real after;
+        position = pin_words[lane] % WINDOW_SLOTS;
+        pin_words[lane]++;
+        pin_data[lane] += int'(data) - int'(pin_recent[lane][position]);
+        pin_recent[lane][position] = data;
+        if (pin_data[lane] > window_most)
+            window_most = pin_data[lane];
+        if (pin_data[lane] > WINDOW_DATA)
+            fail($sformatf("lane %0d sent %0d data words in 100 slots", lane, pin_data[lane]));
+        if (data && hold_high && !hold_ignored) begin
+            after = ring_launch[int'(slot % RING)] - hold_rise;
+            if (after > reaction_latest)
+                reaction_latest = after;
+            if (after >= REACTION_NS)
+                fail($sformatf("lane %0d sent a data word %0.1f ns after stream_hold rose", lane, after));
         end
     endfunction
 
@@ -406,21 +459,34 @@ module pvd_tb;
             if (!lanes_on_core) begin
                 lane_data[lane] = word;
                 lane_mark[lane] = mark;
+                if (slot >= 0)
+                    watch_source(lane, slot, !mark);
             end
         end
     end
 
     task automatic src_launch(input int words);
+        src_base = 0;
         src_words = words;
         src_limit = 1 << 30;
         src_sending = 1'b0;
         src_pending = 1'b1;
+        follow_pending = 1'b0;
         start_slot = -1;
+    endtask
+
+    // The next stream's START goes in the first marker slot after the last
+    // data word of the one being sent.
+    task automatic src_follow(input int words, input int base);
+        follow_base = base;
+        follow_words = words;
+        follow_pending = 1'b1;
     endtask
 
     task automatic src_abandon();
         src_pending = 1'b0;
         src_sending = 1'b0;
+        follow_pending = 1'b0;
     endtask
 
     // Moving a lane's slot count makes its receiver lose lock, so skews
@@ -734,7 +800,7 @@ module pvd_tb;
         highest = -1;
         unit_index = 0;
         while (unit_index < units) begin
-            unit = stream_mem[unit_index / 4][16 * (unit_index % 4) +: 16];
+            unit = stream_mem[case_base + unit_index / 4][16 * (unit_index % 4) +: 16];
             if (unit[15:12] == 4'd1) begin
                 unit_index += 9;
             end else begin
@@ -749,15 +815,18 @@ module pvd_tb;
         return highest + 1;
     endfunction
 
-    task automatic load_case(input string name);
+    // A case may be loaded above word 0 of stream_mem, so that a second
+    // stream can follow the first on the lanes.
+    task automatic load_case(input string name, input int base = 0);
         string directory;
         directory = {"tests/cases/", name, "/"};
         for (int n = 0; n < 8; n++)
             meta[n] = 32'hDEAD_BEEF;
         $readmemh({directory, "meta.hex"}, meta);
-        if (meta[0] === 32'hDEAD_BEEF || meta[0] == 0 || meta[0] > STREAM_MAX || meta[1] > VECTOR_MAX || $isunknown(meta[1]))
+        if (meta[0] === 32'hDEAD_BEEF || meta[0] == 0 || base + meta[0] > STREAM_MAX || meta[1] > VECTOR_MAX || $isunknown(meta[1]))
             $fatal(1, "BENCH FAIL: case %s: meta.hex missing or out of range", name);
         case_name = name;
+        case_base = base;
         case_words = int'(meta[0]);
         case_vectors = int'(meta[1]);
         case_error = meta[2];
@@ -768,9 +837,9 @@ module pvd_tb;
             $finish;
         end
 
-        stream_mem[case_words - 1] = 'x;
-        $readmemh({directory, "stream.hex"}, stream_mem);
-        if ($isunknown(stream_mem[case_words - 1]))
+        stream_mem[base + case_words - 1] = 'x;
+        $readmemh({directory, "stream.hex"}, stream_mem, base);
+        if ($isunknown(stream_mem[base + case_words - 1]))
             $fatal(1, "BENCH FAIL: case %s: stream.hex shorter than %0d words", name, case_words);
         desc_mem[255] = 'x;
         $readmemh({directory, "desc.hex"}, desc_mem);
@@ -959,7 +1028,7 @@ module pvd_tb;
     bit sample_fifo = 0;
 
     // Wait for the pattern to end, then for the pipeline to drain.
-    task automatic wait_end(input real limit_ns = 400000.0);
+    task automatic wait_end(input real limit_ns = 400000.0, input bit stop_source = 1'b1);
         logic [31:0] status;
         logic [31:0] level;
         realtime limit;
@@ -991,7 +1060,8 @@ module pvd_tb;
         for (int wait_cycles = 0; wait_cycles < 64 && got < exp_count && !dropped; wait_cycles++)
             @(posedge core_clk);
         repeat (16) @(posedge core_clk);
-        src_abandon();
+        if (stop_source)
+            src_abandon();
     endtask
 
     // Check the vector count, ERROR, CAUSE and STATUS after a pattern.
@@ -1016,10 +1086,12 @@ module pvd_tb;
         if ((error & ~allowed_error) !== wanted_error) begin
             logic [31:0] marks;
             logic [31:0] level;
+            logic [31:0] flags;
             apb_read(ADDR_EB_HWM, marks);
             apb_read(ADDR_FIFO_LEVEL, level);
-            $display("    STATUS %08h, EB_HWM %0d %0d %0d %0d, FIFO_LEVEL %0d, strobe at edge %0d, START sent at edge %0d",
-                     status, marks[5:0], marks[13:8], marks[21:16], marks[29:24], level, strobe_edge, start_edge);
+            apb_read(ADDR_LANES, flags);
+            $display("    STATUS %08h, LANES %02h, EB_HWM %0d %0d %0d %0d, FIFO_LEVEL %0d, strobe at edge %0d, START sent at edge %0d",
+                     status, flags, marks[5:0], marks[13:8], marks[21:16], marks[29:24], level, strobe_edge, start_edge);
         end
     endtask
 
@@ -1229,8 +1301,7 @@ module pvd_tb;
     task automatic test_workload();
         real rate;
         real expected_rate;
-        idle_mode = IDLE_RANDOM;
-        idle_permille = 20;
+        idle_permille = 0;
         run_case("workload");
         rate = (got - 1) * 1000.0 / (last_time - first_time);
         expected_rate = 1000.0 / (2.0 * core_half);
@@ -1238,7 +1309,7 @@ module pvd_tb;
         $display("FIGURE cycles %0d", last_edge - strobe_edge + 1);
         if (rate < expected_rate * 0.999)
             fail($sformatf("%0.3f Mvectors/s, %0.3f expected", rate, expected_rate));
-        $display("covered: workload case, %0d vectors, 2%% random idles, %0d slots held back by stream_hold", got, hold_blocked);
+        $display("covered: workload case, %0d vectors, source at the limits, %0d slots held back by stream_hold", got, hold_blocked);
     endtask
 
     bit trial_started = 0;
@@ -1367,7 +1438,6 @@ module pvd_tb;
                   "dr1_counts", "dr1_stale", "dr1_queue", "dr1_early_jumps", "dr1_passed_copies",
                   "dr3_loop_tokens", "dr3_group_edges", "dr1_level_jumps", "dr1_restart_reads", "dr8_body_511",
                   "dr8_body_512"};
-        idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         run_case_list(names);
         $display("covered: %0d loop cases, every vector compared, no strobe hole", names.size());
@@ -1441,7 +1511,6 @@ module pvd_tb;
         bit lanes [4];
         logic [31:0] status;
         logic [31:0] error;
-        idle_mode = IDLE_RANDOM;
         idle_permille = 10;
         write_desc(200, 32'h0001_2345);
 
@@ -1657,7 +1726,6 @@ module pvd_tb;
         // resets from random points of the bench's own traffic
         for (int seed = 0; seed < 3; seed++) begin
             rng_state = 32'h1357_9BDF + 32'(seed) * 32'h0101_0101;
-            idle_mode = IDLE_RANDOM;
             idle_permille = rnd_range(0, 100);
             load_case(seed % 2 == 0 ? "workload" : "long_2to1");
             prepare_pattern(case_words, case_vectors, 1'b1);
@@ -1741,30 +1809,30 @@ module pvd_tb;
         wait_lock();
         apb_write(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b1;
-        src_launch(64);
-        send_upto(32);
+        src_launch(2 * BUFFER_DEPTH);
+        send_upto(BUFFER_DEPTH);
         read_expect(ADDR_LANES, 32'h0);
-        send_upto(33);
+        send_upto(BUFFER_DEPTH + 1);
         read_expect(ADDR_LANES, LANES_LOST);
         apb_write(ADDR_LANES, LANES_LOST);
         read_expect(ADDR_LANES, 32'h0);
-        send_upto(34);
+        send_upto(BUFFER_DEPTH + 2);
         read_expect(ADDR_LANES, LANES_LOST);
         apb_write(ADDR_LANES, LANES_LOST);
-        send_upto(35);
+        send_upto(BUFFER_DEPTH + 3);
         read_expect(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b0;
         src_abandon();
         recover_lanes();
     endtask
 
-    // A lane reset clears both pointers of every buffer, so all 32 entries
-    // must be free for the words that follow it, before any pop.
+    // A lane reset clears both pointers of every buffer, so every entry must
+    // be free for the words that follow it, before any pop.
     task automatic check_cleared_room();
         recover_lanes();
         hold_ignored = 1'b1;
-        src_launch(64);
-        send_upto(32);
+        src_launch(2 * BUFFER_DEPTH);
+        send_upto(BUFFER_DEPTH);
         read_expect(ADDR_LANES, 32'h0);
         hold_ignored = 1'b0;
         src_abandon();
@@ -1782,17 +1850,17 @@ module pvd_tb;
         wait_lock();
         apb_write(ADDR_LANES, LANES_LOST);
         hold_ignored = 1'b1;
-        src_launch(64);
-        send_upto(32);
+        src_launch(2 * BUFFER_DEPTH);
+        send_upto(BUFFER_DEPTH);
         read_expect(ADDR_LANES, 32'h0);
 
-        src_limit = 33;
+        src_limit = BUFFER_DEPTH + 1;
         found = 1'b0;
         while (!found) begin
             @(posedge lane_clk[2]);
             #(LANE_LAUNCH_NS + 1.0);
             slot = lane_slot[2] - 1;
-            found = ring_kind[int'(slot % RING)] == SLOT_DATA && ring_index[int'(slot % RING)] == 32;
+            found = ring_kind[int'(slot % RING)] == SLOT_DATA && ring_index[int'(slot % RING)] == BUFFER_DEPTH;
         end
         @(negedge lane_clk[2]);
         #(1.0);
@@ -1815,20 +1883,22 @@ module pvd_tb;
     // Lane 2 leads the other lanes by 60 slots (12 data words) with the
     // deskew stopped, so its buffer reaches the hold level while the others
     // hold 12 words less. Its own term of stream_hold must stop the source
-    // there, and every lane later receives the same words, so a hold that
-    // comes late overflows all four buffers.
+    // there, within 8 words, since a hold from another lane would come 12
+    // words later. The source is sparse here (20% of slots, one word at a
+    // time) and reacts in 40 ns, because the check counts the words at which
+    // lane 2's own term stops it.
     task automatic check_lead_hold();
         logic [31:0] marks;
-        int saved [4];
-        saved = '{idle_permille, rate_permille, burst_cap, hold_lag};
+        int  saved_idle;
+        real saved_reaction;
+        saved_idle = idle_permille;
+        saved_reaction = reaction_ns;
         set_skews(60, 60, 0, 60);
         apb_write(ADDR_CTRL, 32'h2);
         apb_write(ADDR_LANES, LANES_LOST);
-        idle_mode = IDLE_RANDOM;
         idle_permille = 0;
-        rate_permille = 200;
-        burst_cap = 1;
-        hold_lag = 4;
+        sparse_permille = 200;
+        reaction_ns = 40.0;
         src_launch(64);
         wait (start_slot >= 0);
         wait_all_slots(start_slot + 600);
@@ -1837,12 +1907,11 @@ module pvd_tb;
         apb_read(ADDR_EB_HWM, marks);
         $display("  lane 2 ahead by 60 slots: %0d words sent, high-water marks %0d %0d %0d %0d",
                  src_next, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
-        if (src_next < 24 || src_next >= 32)
-            fail($sformatf("%0d words sent, the hold should come from lane 2 at 24 words", src_next));
-        idle_permille = saved[0];
-        rate_permille = saved[1];
-        burst_cap = saved[2];
-        hold_lag = saved[3];
+        if (src_next < BUFFER_HOLD || src_next >= BUFFER_HOLD + 8)
+            fail($sformatf("%0d words sent, the hold should come from lane 2 at %0d words", src_next, BUFFER_HOLD));
+        idle_permille = saved_idle;
+        sparse_permille = 0;
+        reaction_ns = saved_reaction;
         src_abandon();
         set_skews(0, 0, 0, 0);
         recover_lanes();
@@ -1866,10 +1935,7 @@ module pvd_tb;
         after_start_error(start_slot >= 0);
         $display("  strobe before primed: START error, no vector");
 
-        // bursty traffic at the largest skew
-        idle_mode = IDLE_BURST;
-        burst_data = 32;
-        burst_idle = 8;
+        // source at the limits with the largest skew
         for (int pass = 0; pass < 2; pass++) begin
             for (int lane = 0; lane < 4; lane++) begin
                 set_lane_ppm(lane, pass == 0 ? 200 : -200);
@@ -1881,16 +1947,15 @@ module pvd_tb;
                 set_skews(8, 4, 1, 0);
             run_case(pass == 0 ? "workload" : "dr1_body_lengths");
             apb_read(ADDR_EB_HWM, marks);
-            $display("  skew 8, 32 data / 8 idle, %0d ppm: high-water marks %0d %0d %0d %0d",
+            $display("  skew 8, source at the limits, %0d ppm: high-water marks %0d %0d %0d %0d",
                      lane_ppm[0], marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
             for (int lane = 0; lane < 4; lane++)
-                if (marks[8 * lane +: 8] > 32)
+                if (marks[8 * lane +: 8] > BUFFER_DEPTH)
                     fail($sformatf("lane %0d high-water mark %0d", lane, marks[8 * lane +: 8]));
         end
         for (int lane = 0; lane < 4; lane++)
             set_lane_ppm(lane, 0);
         set_skews(0, 0, 0, 0);
-        idle_mode = IDLE_RANDOM;
         idle_permille = 10;
 
         // lock loss: lane 2 sends a bad code in its next marker slot
@@ -1908,9 +1973,13 @@ module pvd_tb;
         corrupt_slot[2] = -1;
         $display("  bad marker on lane 2: LOCK after %0d vectors, safe outputs", got);
 
-        // the source goes on, so lanes 0, 1 and 3 overflow between patterns; the next pattern must not see it
+        // The source goes on deaf to stream_hold, so lanes 0, 1 and 3
+        // overflow between patterns whatever the buffer depth. The next
+        // pattern must not see it.
+        hold_ignored = 1'b1;
         repeat (400) @(posedge lane_clk[0]);
         src_abandon();
+        hold_ignored = 1'b0;
         read_expect(ADDR_LANES, LANES_LOST);
         clean_short_pattern();
 
@@ -1959,17 +2028,14 @@ module pvd_tb;
         run_case("short_literal");
         $display("  lane 2 ahead of the others holds the source by its own buffer level");
         test_arm_checks();
-        $display("covered: START error, skew 8 with 32/8 bursts at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, lane 2 alone at the hold level, refused arms");
+        $display("covered: START error, skew 8 with the source at the limits at +200 and -200 ppm, lock loss with overflow between patterns, underrun, START error during HUNT, relock after a missing marker, single drops, lane 2 alone at the hold level, refused arms");
     endtask
 
     task automatic test_long();
         real rate;
         int  early;
         int  late;
-        idle_mode = IDLE_RANDOM;
-        idle_permille = 5;
-        rate_permille = 820;
-        hold_lag = 30;
+        idle_permille = 0;
         prefill_override = 150;
         sample_fifo = 1'b1;
         for (int pass = 0; pass < 2; pass++) begin
@@ -2001,7 +2067,7 @@ module pvd_tb;
             if (hold_rises == 0 || hold_blocked == 0)
                 fail("stream_hold never held the source back");
         end
-        $display("covered: long_2to1 at +200 and -200 ppm with markers, stream_hold with 300 ns reaction");
+        $display("covered: long_2to1 at +200 and -200 ppm with markers, source at the limits, stream_hold with %0.0f ns reaction", reaction_ns);
     endtask
 
     // Shift mode with scan_en low and pclk stopped. The APB domain then runs
@@ -2531,12 +2597,18 @@ module pvd_tb;
         logic [31:0] status;
         logic [31:0] error;
         logic [31:0] level;
+        realtime     limit;
         make_full_fifo_case(words, design_depth);
         apb_write(ADDR_HOLD_LEVEL, 32'h1FF);
         prepare_pattern(case_words, case_vectors, 1'b0);
         arm_and_launch(case_words);
-        while (src_pending || src_next < src_words)
+        limit = $realtime + 40000.0;
+        while ((src_pending || src_next < src_words) && $realtime < limit)
             @(posedge lane_clk[0]);
+        if (src_next < src_words) begin
+            apb_read(ADDR_ERROR, error);
+            fail($sformatf("case %s: %0d of %0d words sent after 40 us, ERROR %03h", case_name, src_next, src_words, error));
+        end
         repeat (20) @(posedge lane_clk[0]);
         repeat (200) @(posedge core_clk);
         apb_read(ADDR_FIFO_LEVEL, level);
@@ -2550,13 +2622,122 @@ module pvd_tb;
         apb_write(ADDR_HOLD_LEVEL, 32'd160);
     endtask
 
+    // Eight literals after a repeat of 40, which leaves the read-ahead window
+    // full, with the run on each unit offset of its word and zero to three
+    // one-unit groups before it. The stream is all in the FIFO at the strobe.
+    task automatic run_window_cases();
+        prefill_override = 13;
+        for (int offset = 0; offset < 4; offset++)
+            for (int ones = 0; ones < 4; ones++)
+                run_case($sformatf("window_u%0d_r%0d", offset, ones));
+        prefill_override = -1;
+    endtask
+
     task automatic test_literal_runs();
-        idle_mode = IDLE_RANDOM;
-        idle_permille = 10;
+        idle_permille = 0;
         run_case("literal_runs");
         $display("covered: literal_runs case, %0d vectors, no strobe hole", got);
         run_full_fifo(FULL_FIFO_WORDS);
         $display("covered: bench-made literal stream of %0d words held in a full FIFO until the strobe", FULL_FIFO_WORDS);
+        run_window_cases();
+        $display("covered: eight literals from a full window on each unit offset, after zero to three REPEAT 1 groups");
+    endtask
+
+    // ------------------------------------------------------------------
+    // pacing: the source at the limits of the integration notes
+
+    localparam int FOLLOW_BASE = 16384;
+
+    // A pattern that replays from the cache, with the next pattern's START in
+    // the marker slot after its last word. The deskew parks on that START,
+    // and the next stream waits in the buffers, paced by stream_hold alone,
+    // until it is armed.
+    task automatic run_parked();
+        logic [31:0] status;
+        logic [31:0] error;
+        int next_words;
+
+        load_case("parked_next", FOLLOW_BASE);
+        next_words = case_words;
+        load_case("parked_first");
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        arm_and_launch(case_words);
+        src_follow(next_words, FOLLOW_BASE);
+        wait_primed(status, error);
+        if (status[ST_PRIMED])
+            strobe();
+        wait_end(400000.0, 1'b0);
+        check_end(case_error, 32'h0, int'(case_cause));
+
+        // parked and clean a while after the first pattern
+        repeat (200) @(posedge core_clk);
+        apb_read(ADDR_STATUS, status);
+        if (status[9] !== 1'b1)
+            fail($sformatf("deskew not parked on the next START after %s, STATUS %08h", case_name, status));
+        read_expect(ADDR_LANES, 32'h0);
+        read_expect(ADDR_ERROR, 32'h0);
+
+        // LANES is not cleared, since the START of this stream is already sent
+        load_case("parked_next", FOLLOW_BASE);
+        prepare_pattern(case_words, case_vectors, 1'b0);
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_primed(status, error);
+        if (status[ST_PRIMED])
+            strobe();
+        wait_end();
+        check_end(case_error, 32'h0, int'(case_cause));
+        recover_lanes();
+    endtask
+
+    // Lanes 1 to 3 lag lane 0 by 8 words, and only the buffer term of
+    // stream_hold paces the source. The block must prime with no error. A
+    // hundred bare literals outrun the window, so the pattern is aborted
+    // instead of strobed.
+    task automatic run_skew_prime();
+        logic [31:0] status;
+        logic [31:0] error;
+        logic [31:0] level;
+        logic [31:0] marks;
+        set_skews(0, 8, 8, 8);
+        apb_write(ADDR_HOLD_LEVEL, 32'h1FF);
+        prefill_override = 200;
+        load_case("skew_prime");
+        prepare_pattern(case_words, 0, 1'b0);
+        arm_and_launch(case_words);
+        wait_primed(status, error);
+        apb_read(ADDR_FIFO_LEVEL, level);
+        apb_read(ADDR_EB_HWM, marks);
+        $display("  case %-18s primed %b, ERROR %03h, FIFO_LEVEL %0d, EB_HWM %0d %0d %0d %0d",
+                 case_name, status[ST_PRIMED], error, level, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
+        if (!status[ST_PRIMED] || error != 0)
+            fail($sformatf("case %s: ERROR %03h before PRIMED, FIFO_LEVEL %0d", case_name, error, level));
+        apb_write(ADDR_CTRL, 32'h2);
+        src_abandon();
+        read_expect(ADDR_ERROR, 32'h0);
+        read_expect(ADDR_LANES, 32'h0);
+        prefill_override = -1;
+        apb_write(ADDR_HOLD_LEVEL, 32'd160);
+        set_skews(0, 0, 0, 0);
+        recover_lanes();
+    endtask
+
+    task automatic test_pacing();
+        idle_permille = 0;
+        hold_blocked = 0;
+        run_case("paced_run");
+        $display("covered: paced_run, %0d vectors at 2.2:1 with the source at the limits, %0d slots held back by stream_hold",
+                 got, hold_blocked);
+        run_parked();
+        $display("covered: parked_first ran from the cache while parked_next waited parked, then parked_next");
+        set_skews(0, 8, 8, 8);
+        run_parked();
+        set_skews(0, 0, 0, 0);
+        $display("covered: the same with lane 0 leading by 8 words");
+        run_skew_prime();
+        $display("covered: skew_prime primed with lane 0 leading by 8 words and HOLD_LEVEL 511");
+        if (window_most < WINDOW_DATA || reaction_latest < REACTION_NS - 10.0)
+            fail($sformatf("source below its limits: %0d data words in 100 slots, data up to %0.1f ns after a rise",
+                           window_most, reaction_latest));
     endtask
 
     // Each run has its own process, which keeps every generated function
@@ -2652,6 +2833,14 @@ module pvd_tb;
         end
     end
 
+    initial begin
+        wait (run_started);
+        if (test_name == "pacing") begin
+            test_pacing();
+            run_finished = 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------
     // main
 
@@ -2684,17 +2873,19 @@ module pvd_tb;
             core_half = period / 2.0;
         if ($value$plusargs("idle_permille=%d", idle_override))
             ;
-        if ($value$plusargs("rate_permille=%d", rate_permille))
-            ;
         if ($value$plusargs("skew=%d", debug_skew))
             ;
-        if ($value$plusargs("hold_lag=%d", hold_lag))
+        if ($value$plusargs("fail_limit=%d", fail_limit))
+            ;
+        if ($value$plusargs("reaction_ns=%f", reaction_ns))
+            ;
+        if ($value$plusargs("resume_ns=%f", resume_ns))
             ;
         if ($value$plusargs("seed=%d", seed))
             rng_state = 32'(seed) ^ 32'h2545_F491;
         for (int lane = 0; lane < 4; lane++)
             lane_phase[lane] = rnd_range(0, 9999) / 1000.0;
-        if (!(test_name inside {"workload", "latency", "loops", "body_errors", "resets", "reset_phase", "errors", "long", "apb", "symbols", "literal_runs"}))
+        if (!(test_name inside {"workload", "latency", "loops", "body_errors", "resets", "reset_phase", "errors", "long", "apb", "symbols", "literal_runs", "pacing"}))
             $fatal(1, "BENCH FAIL: unknown test %s", test_name);
         if (test_name == "latency")
             watchdog_ns = 3.0e6;
@@ -2706,6 +2897,11 @@ module pvd_tb;
 
         repeat (20) @(posedge core_clk);
         $display("run %s: %0d vectors, %0d APB accesses, %0.1f us simulated", test_name, total_vectors, apb_accesses, $realtime / 1000.0);
+        if (reaction_latest < 0.0)
+            $display("  source: at most %0d data words in 100 slots of a lane, none while stream_hold was high", window_most);
+        else
+            $display("  source: at most %0d data words in 100 slots of a lane, data up to %0.1f ns after a stream_hold rise",
+                     window_most, reaction_latest);
         if (short_accesses > 0)
             $display("  %0d APB accesses without pslverr shorter than three pclk cycles", short_accesses);
         if (fail_count == 0)
