@@ -79,8 +79,8 @@ module pvd_tb;
     localparam real RESUME_NS    = 50.0;
 
     // elastic buffer entries and the buffer term of stream_hold
-    localparam int BUFFER_DEPTH = 32;
-    localparam int BUFFER_HOLD  = 24;
+    localparam int BUFFER_DEPTH = 64;
+    localparam int BUFFER_HOLD  = 15;
 
     // ports
     logic           lane_clk [4];
@@ -1091,7 +1091,7 @@ module pvd_tb;
             apb_read(ADDR_FIFO_LEVEL, level);
             apb_read(ADDR_LANES, flags);
             $display("    STATUS %08h, LANES %02h, EB_HWM %0d %0d %0d %0d, FIFO_LEVEL %0d, strobe at edge %0d, START sent at edge %0d",
-                     status, flags, marks[5:0], marks[13:8], marks[21:16], marks[29:24], level, strobe_edge, start_edge);
+                     status, flags, marks[6:0], marks[14:8], marks[22:16], marks[30:24], level, strobe_edge, start_edge);
         end
     endtask
 
@@ -1839,7 +1839,7 @@ module pvd_tb;
         recover_lanes();
     endtask
 
-    // Lane 2 misses the one rising edge that would take its 33rd word, with
+    // Lane 2 misses the one rising edge that would take its 65th word, with
     // its pin clock held low from the falling edge before. The other lanes
     // drop that word and lane 2 must not. LANES is read before lane 2's next
     // marker, where the missing edge costs it the lock.
@@ -1882,15 +1882,21 @@ module pvd_tb;
 
     // Lane 2 leads the other lanes by 60 slots (12 data words) with the
     // deskew stopped, so its buffer reaches the hold level while the others
-    // hold 12 words less. Its own term of stream_hold must stop the source
-    // there, within 8 words, since a hold from another lane would come 12
-    // words later. The source is sparse here (20% of slots, one word at a
-    // time) and reacts in 40 ns, because the check counts the words at which
-    // lane 2's own term stops it.
+    // hold 12 words less. The source sends one word in every fifth slot and
+    // reacts in 40 ns, so that the word count shows which lane stopped it.
+    //
+    // stream_hold rises 67.5 to 92.5 ns after the slot of the word that takes
+    // lane 2 to BUFFER_HOLD words (three lane cycles, then two to four core
+    // cycles to the pointer register and one more). Slots that start less
+    // than 40 ns after the rise still carry data, which is 10 to 13 slots
+    // after that word. The next word always goes, five slots on, and the
+    // one after it goes unless a marker pushes it past slot 10. A hold
+    // from another lane would come 12 words later.
     task automatic check_lead_hold();
-        logic [31:0] marks;
         int  saved_idle;
         real saved_reaction;
+        longint hold_slot;
+        realtime hold_slot_edge;
         saved_idle = idle_permille;
         saved_reaction = reaction_ns;
         set_skews(60, 60, 0, 60);
@@ -1901,14 +1907,30 @@ module pvd_tb;
         reaction_ns = 40.0;
         src_launch(64);
         wait (start_slot >= 0);
+
+        hold_slot = -1;
+        while (hold_slot < 0) begin
+            @(posedge lane_clk[2]);
+            #(LANE_LAUNCH_NS + 1.0);
+            if (ring_kind[int'((lane_slot[2] - 1) % RING)] == SLOT_DATA
+                && ring_index[int'((lane_slot[2] - 1) % RING)] == BUFFER_HOLD - 1) begin
+                hold_slot = lane_slot[2] - 1;
+                hold_slot_edge = ring_launch[int'(hold_slot % RING)] - LANE_LAUNCH_NS;
+            end
+        end
+
         wait_all_slots(start_slot + 600);
         repeat (10) @(posedge core_clk);
         read_expect(ADDR_LANES, 32'h0);
-        apb_read(ADDR_EB_HWM, marks);
-        $display("  lane 2 ahead by 60 slots: %0d words sent, high-water marks %0d %0d %0d %0d",
-                 src_next, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
-        if (src_next < BUFFER_HOLD || src_next >= BUFFER_HOLD + 8)
-            fail($sformatf("%0d words sent, the hold should come from lane 2 at %0d words", src_next, BUFFER_HOLD));
+        if (hold_rise > hold_slot_edge)
+            $display("  lane 2 ahead by 60 slots: %0d words sent, stream_hold rose %0.1f ns after the slot of word %0d",
+                     src_next, hold_rise - hold_slot_edge, BUFFER_HOLD);
+        else
+            $display("  lane 2 ahead by 60 slots: %0d words sent, stream_hold did not rise after the slot of word %0d",
+                     src_next, BUFFER_HOLD);
+        if (src_next < BUFFER_HOLD + 1 || src_next > BUFFER_HOLD + 2)
+            fail($sformatf("%0d words sent, lane 2's own hold should stop the source after %0d or %0d words",
+                           src_next, BUFFER_HOLD + 1, BUFFER_HOLD + 2));
         idle_permille = saved_idle;
         sparse_permille = 0;
         reaction_ns = saved_reaction;
@@ -1948,7 +1970,7 @@ module pvd_tb;
             run_case(pass == 0 ? "workload" : "dr1_body_lengths");
             apb_read(ADDR_EB_HWM, marks);
             $display("  skew 8, source at the limits, %0d ppm: high-water marks %0d %0d %0d %0d",
-                     lane_ppm[0], marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
+                     lane_ppm[0], marks[6:0], marks[14:8], marks[22:16], marks[30:24]);
             for (int lane = 0; lane < 4; lane++)
                 if (marks[8 * lane +: 8] > BUFFER_DEPTH)
                     fail($sformatf("lane %0d high-water mark %0d", lane, marks[8 * lane +: 8]));
@@ -2020,7 +2042,7 @@ module pvd_tb;
         check_single_drops();
         check_cleared_room();
         run_case("short_literal");
-        $display("  32 words fill each buffer, also right after a lane reset, and each of three single drops sets LANES");
+        $display("  %0d words fill each buffer, also right after a lane reset, and each of three single drops sets LANES", BUFFER_DEPTH);
         check_missed_edge();
         run_case("short_literal");
         $display("  a word whose lane 2 clock edge is held back is not taken");
@@ -2534,13 +2556,13 @@ module pvd_tb;
     endtask
 
     // bench-made stream of literals, each repeated three times, that fills
-    // the stream FIFO to exactly its 256 SRAM words and 12 window words
-    // The decoder takes 4 words before the strobe, so the stream is 272 words.
+    // the stream FIFO to exactly its 256 SRAM words and 13 window words
+    // The decoder takes 4 words before the strobe, so the stream is 273 words.
     // Each literal is followed by a repeat because the SRAM delivers one word
     // per cycle and a bare literal takes more than two.
 
-    localparam int FIFO_CAPACITY = 268;
-    localparam int FULL_FIFO_WORDS = 272;
+    localparam int FIFO_CAPACITY = 269;
+    localparam int FULL_FIFO_WORDS = 273;
 
     task automatic make_full_fifo_case(input int words, input int depth);
         int unit_index;
@@ -2708,7 +2730,7 @@ module pvd_tb;
         apb_read(ADDR_FIFO_LEVEL, level);
         apb_read(ADDR_EB_HWM, marks);
         $display("  case %-18s primed %b, ERROR %03h, FIFO_LEVEL %0d, EB_HWM %0d %0d %0d %0d",
-                 case_name, status[ST_PRIMED], error, level, marks[5:0], marks[13:8], marks[21:16], marks[29:24]);
+                 case_name, status[ST_PRIMED], error, level, marks[6:0], marks[14:8], marks[22:16], marks[30:24]);
         if (!status[ST_PRIMED] || error != 0)
             fail($sformatf("case %s: ERROR %03h before PRIMED, FIFO_LEVEL %0d", case_name, error, level));
         apb_write(ADDR_CTRL, 32'h2);
