@@ -33,7 +33,7 @@ if { [string match "*-allow_congestion*" $::env(GLOBAL_ROUTE_ARGS)] } {
 proc pvd_reroute_changed { congestion } {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -resistance_aware {*}$congestion
+  global_route -end_incremental {*}$congestion
   estimate_parasitics -global_routing
 }
 proc pvd_slack_note { id label } {

@@ -27,12 +27,14 @@ utl::info FLW 942 "Non-default rules taken off $ruled nets."
 # Incremental reroutes under overflow, and layers by resistance
 # The stock stage ends its incremental reroutes without -allow_congestion,
 # which stops a run whose first global route ended with overflow.
-# Every route also assigns layers by resistance. In run pacing-1 the hub
-# nets of the core_clk trunk, up to 2 mm from the hub to their region's
-# root, came out of the first route with up to 0.85 mm on met1 and 1.2 mm
-# on met2 (the platform's clock layer range did not hold them), and the
-# longest reached its region 3.1 ns late: setup -2.16 ns at ss. The same
-# route with -resistance_aware kept every hub net on met3 and met4.
+# The first route also assigns layers by resistance. In run pacing-1 the
+# hub nets of the core_clk trunk, up to 2 mm from the hub to their region's
+# root, came out of it with up to 0.85 mm on met1 and 1.2 mm on met2 (the
+# platform's clock layer range did not hold them), and the longest reached
+# its region 3.1 ns late: setup -2.16 ns at ss. The same route with
+# -resistance_aware kept every hub net on met3 and met4. The mode is then
+# switched off, since the resizer's incremental reroutes stopped with it on
+# (GRT-0183, heap underflow during 3D maze routing).
 if { [info commands ::pvd_stock_global_route] == "" } {
   rename ::global_route ::pvd_stock_global_route
   proc ::global_route { args } {
@@ -40,9 +42,11 @@ if { [info commands ::pvd_stock_global_route] == "" } {
          && [string match "*-allow_congestion*" $::env(GLOBAL_ROUTE_ARGS)] } {
       lappend args -allow_congestion
     }
-    if { "-start_incremental" ni $args && "-resistance_aware" ni $args } {
-      lappend args -resistance_aware
+    if { "-start_incremental" in $args || "-end_incremental" in $args } {
+      return [uplevel 1 [list ::pvd_stock_global_route {*}$args]]
     }
-    return [uplevel 1 [list ::pvd_stock_global_route {*}$args]]
+    set result [uplevel 1 [list ::pvd_stock_global_route {*}$args -resistance_aware]]
+    grt::set_resistance_aware 0
+    return $result
   }
 }
