@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and again
-after the specification was written. Each row gives the failing case, its
+after the specification was written. Rows R13 and R14 are faults found at the
+ports of the frozen RTL with a source at the pacing limits. Their mend (64-entry
+elastic buffers, a 13-word window and the window rule) was reviewed in the
+changed specification in the same way, which gave rows R15 and R16. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named as in the testbench (``+test=NAME``), and cases as in
 ``tests/cases``. The status column gives the result of the covering test on the design at
@@ -60,10 +63,12 @@ passing), except where a row names its own commit or run.
      - A 16-entry elastic buffer overflows at 8 words of skew with bursts of
        24 data words.
      - high
-     - 32 entries with 6-bit Gray pointers, depth derived in the
-       specification, sticky overflow, high-water marks.
-     - ``+test=errors`` (skew 8, bursts of 32 data and 8 idle words)
-     - passes, high-water mark 15 of 32
+     - Sticky overflow and high-water marks, and a depth derived in the
+       specification: 32 entries first, 64 with 7-bit Gray pointers since
+       R13.
+     - ``+test=errors`` (skew 8 with the source at its limits, single drops
+       at the 65th word)
+     - passes (R13)
    * - DR6
      - A lane reset or lost lock during a pattern splices the stream.
      - high
@@ -154,9 +159,9 @@ passing), except where a row names its own commit or run.
        literals: after k literals it holds 32 + 4k - 9k units, too few for
        the sixth.
      - medium
-     - Twelve words, derived in the specification.
+     - Twelve words first, thirteen since R14, derived in the specification.
      - ``+test=literal_runs``
-     - passes
+     - passes (R14)
    * - R6
      - An APB access in the first cycles after ``presetn`` ends, while the
        core side still sees the synchronized reset, would be dropped and
@@ -257,3 +262,61 @@ passing), except where a row names its own commit or run.
      - bench passes. In run closure-11 the table read meets setup at ss
        with +2.124 ns into the group registers, and every
        ``core_rdata_q`` endpoint with at least +0.088 ns
+   * - R13
+     - A source that keeps the pacing rules overflows the 32-entry buffers.
+       The pause at 24 words left 8 entries, but after the rise the source
+       may send 40 slots of data (85 in any 100 is a window rule) and the
+       level reaches the compare about four core cycles late. A 2.2:1
+       pattern ended after 125 of 6,001 vectors with ``EB_OVF`` and
+       ``EB_HWM`` at 32 on every lane, a pattern with the next one parked
+       behind it after 163 of 1,802, and a lane leading by eight words
+       overflowed before the FIFO reached ``PREFILL`` 200.
+     - high
+     - 64 entries with 7-bit Gray pointers and the pause at 15 words, derived
+       in the specification from the 49 slots that may follow the word that
+       reaches the pause level. The source resumes within 50 ns of the fall.
+     - ``+test=pacing`` (paced_run, parked_first and parked_next with and
+       without skew, skew_prime), bench source at the limits in every run
+     - passes at commit 91445fc (sign-off bench, 20 of 20
+       items)
+   * - R14
+     - The parse register runs one group ahead of E2 once a REPEAT ends, and
+       a refill read lands two edges after the pop that frees its slot, so k
+       literal cycles bring k - 1 words. After LITERAL, REPEAT 40 and three
+       REPEAT 1, a run of eight literals from unit 1 of the head word
+       underran after 51 of 94 vectors with a 12-word window.
+     - high
+     - A 13-word window, and a rule per group in units that a pattern
+       compiler checks, derived in the specification. The rule is exact from
+       a full window at offset 3: a stream one unit over starves one cycle.
+     - window cases of ``+test=literal_runs`` (offsets 0 to 3 after zero to
+       three REPEAT 1); decoder and FIFO unit bench, 40 random streams at the
+       rule's limit and 32 directed ones, and three past it that must starve
+     - passes at commit 91445fc; unit bench 0 gaps at the
+       limit, one gap one unit past it
+   * - R15
+     - At exactly 2:1 with a lane that lags by eight words, every pause costs
+       FIFO words: the buffers hold 13 words when ``stream_hold`` falls, and
+       the lagging lane's next word comes 220 ns after the fall against
+       150 ns of pops. A cycle model of the specification lost 5 words a
+       pause, about 4.8 words per microsecond, so a pattern at 2:1 to about
+       2.13:1 runs for about 13 us on ``PREFILL`` 64 before it underruns.
+     - high
+     - None in this outline. A loss-free pause at eight words of skew needs
+       the pause level at 21 and 128 entries, whose area the die goal does
+       not hold, or a source that stops within 340 ns, a rule narrower than
+       the integration notes give. The specification states the loss per
+       pause, and ``PREFILL`` must cover it. With aligned lanes a pause
+       costs no word.
+     - ``+test=long`` (long_2to1, aligned lanes, source at the limits); no
+       bench run of a long 2:1 pattern with skew
+     - open, listed in the README
+   * - R16
+     - Software waits at least 1 us after START before the strobe, but a
+       lane that lags by eight words delivers its START 80 ns later, and
+       64 + 12 core cycles after it end at about 1.03 us.
+     - medium
+     - The wait is 1.1 us, or ``STATUS.PRIMED`` on every ASIC.
+     - ``+test=latency`` (the strobe stepped onto the first cycle that
+       starts, skews 0 to 8)
+     - passes at commit 91445fc, 4 cycles in every trial
