@@ -33,8 +33,11 @@ utl::info FLW 942 "Non-default rules taken off $ruled nets."
 # platform's clock layer range did not hold them), and the longest reached
 # its region 3.1 ns late: setup -2.16 ns at ss. The same route with
 # -resistance_aware kept every hub net on met3 and met4. The mode is then
-# switched off, since the resizer's incremental reroutes stopped with it on
-# (GRT-0183, heap underflow during 3D maze routing).
+# switched off. After such a route the stock repair's incremental reroutes
+# stopped on GRT-0183 (heap underflow during 3D maze routing), with the mode
+# on and off, so this stage skips that repair and leaves it to the routing
+# stage, which repairs the saved global routes in a session of its own
+# (pre_detail_route.tcl).
 if { [info commands ::pvd_stock_global_route] == "" } {
   rename ::global_route ::pvd_stock_global_route
   proc ::global_route { args } {
@@ -50,3 +53,4 @@ if { [info commands ::pvd_stock_global_route] == "" } {
     return $result
   }
 }
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
