@@ -584,10 +584,11 @@ All channels between macros carry soft blockages. The ``core_clk`` pin is on
 the south edge under the gap between the two lower cache macros, so that the
 clock trunk runs up the gap to the hub between the cache rows.
 
-In run release-1.1 the die is 2835.44 x 1781.60 um and the core
-2815.20 x 1759.84 um. Utilization is 46.82% at the floorplan and 51.51% at
-the end (run closure-11's own check, on the same databases). The north strip is 383 um high and the south strip 471 um, and the
-``core_clk`` pin is at x = 1792.39 um.
+In run pacing-1 the die is 2849.24 x 1789.76 um and the core
+2829.00 x 1768.00 um, and the cells and SRAMs take 47.8% of the core at the
+floorplan (the floorplan script's figure). The north strip is 391 um high
+and the south strip 471 um, the lane strip 260 um wide, and the
+``core_clk`` pin is at x = 1806.19 um.
 
 Power
 -----
