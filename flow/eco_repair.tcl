@@ -54,7 +54,11 @@ foreach net [$block getNets] {
 # The nets into the descriptor table SRAM's din0 already carry diodes from
 # the repair after global routing, so repair_antennas skips them (GRT-0243).
 # A buffer just outside the macro gives the pin a short net of its own and
-# moves the long met4 wire onto the buffer's input.
+# moves the long met4 wire onto the buffer's input. A pin on a tie net gets a
+# tie cell of its own there instead: in run pacing-1 the tied address pins
+# of the cache macros' unused port broke the rule, and a buffer driven by a
+# tie cell has no delay, so the next repair stopped on STA-1350 (gate delay
+# input variable is NaN).
 proc outside_pin { iterm master } {
   set pin [$iterm getBBox]
   set macro [[$iterm getInst] getBBox]
@@ -71,7 +75,16 @@ proc outside_pin { iterm master } {
 }
 
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set antenna_buffers 0
+proc tie_output { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
 suppress_message ANT 1
 suppress_message ANT 2
 foreach inst [$block getInsts] {
@@ -82,6 +95,24 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
          || [$net getWire] == "NULL" || [check_antennas -net [$net getName]] == 0 } {
+      continue
+    }
+    set tie [tie_output $net]
+    if { $tie ne "" } {
+      set index 0
+      while { [$block findInst eco_antenna_tie_$index] != "NULL" } {
+        incr index
+      }
+      set cell [odb::dbInst_create $block $tie_master eco_antenna_tie_$index]
+      set output [odb::dbNet_create $block eco_antenna_tie_net_$index]
+      $output setSigType [$net getSigType]
+      $iterm disconnect
+      $iterm connect $output
+      [$cell findITerm $tie] connect $output
+      $cell setLocation {*}[outside_pin $iterm $tie_master]
+      $cell setPlacementStatus PLACED
+      utl::info FLW 966 "$mode: eco_antenna_tie_$index drives [$iterm getName] ($tie) for the antenna rule."
+      incr antenna_buffers
       continue
     }
     set index 0
