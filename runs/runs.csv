@@ -37,3 +37,8 @@ ci-13,ci,-,-,-,-,-,-,".ci/run on 45218f2, passed in 24 min 4 s"
 closure-11,6_final,+0.066,0,+0.059,3,0,2552195,"ECO on closure-9's database, SIGNOFF PASS at c7aec65, area of the final database"
 ci-14,ci,-,-,-,-,-,-,".ci/run on 22cf05e, passed in 19 min 49 s"
 release-1.1,6_final,+0.066,0,+0.059,3,0,2552195,"clean build at 4e5cf27 to GDS, final database equal to closure-11, sign-off not run yet"
+pacing-1-grt1,5_1_grt,-2.164,-1203.4,-0.078,0,not routed,-,"64-entry buffers; core_clk hub nets detoured on met1 and met2"
+pacing-1-grt2,5_1_grt,-,-,-,0,not routed,-,"resistance-aware route; stock repair stopped on GRT-0183"
+pacing-1-t1,3_5_place_dp,-0.451,-0.75,0.173,-,not routed,-,"trial: lane strip density 0.65; ideal clocks; not kept"
+ci-15,ci,-,-,-,-,-,-,".ci/run on cbc07de, passed in 16 min 4 s"
+pacing-1,5_2_route,-0.715,-7.10,+0.043,0,41,2684199,"64-entry buffers, resistance-aware first route; own extraction; ECO stopped on STA-1350"

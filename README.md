@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![standard cells by unit on the final database, run release-1.1](runs/release-1.1-units.png)
+![standard cells by unit on the routed database of run pacing-1](runs/pacing-1-units.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is in `doc/design_review.rst`, and
@@ -18,96 +18,94 @@ the notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
-The block is **signed off**: run closure-11 ended **SIGNOFF PASS**
-(signoff 1.6d, `SIGNOFF PASS pvd: 29 passed; not applicable: frozen,
-rebuilt, levels, faults, record`) with `signoff/pending` empty, and every
-own check passed (scan flush, four-state reset check, clock skew and
-insertion per domain at ss and ff, Gray buses at ss and ff, utilization).
-Its record is `runs/closure-11.rst`.
+The RTL now mends two faults that a pattern source at the documented pacing
+limits showed at the ports (review rows R13 and R14): the elastic buffers
+hold 64 words and ask the source to pause at 15, and the read-ahead window
+holds 13 words, with a rule per group that a pattern compiler checks
+(specification, section Stream FIFO, read-ahead window and flow control).
+The bench's source now runs at those limits in every run that reports
+throughput or buffer behaviour (`tb/README.rst` names the few checks that
+need another source, and why), and the sign-off bench, coverage and mutant
+checks pass on the mended RTL.
 
-Release 1.1 is being made from one clean run of that state, run
-release-1.1: `make signoff SIGNOFF_JOBS=12` from an empty build folder at
-commit 4e5cf27, alone on the machine. It wrote the final database, byte
-for byte the one that closure-11 signed off, and the GDS 5 h 38 min after
-its start, and was stopped at the start of its sign-off (record
-`runs/release-1.1.rst`).
-Its sign-off and own checks, the release check (`signoff run --release`),
-the hand-off views from its database and the tag `v1.1` are still to
-come, so the only tagged release is still 1.0, which is not signed off
-(Releases). The runs that led here are in `runs/runs.csv`, with their
-records in `runs/` (`runs/closure-history.rst` compares the closure runs
-since release 1.0).
-
-Setup and hold are met in both modes at every corner. The margins are
-thin in two places: setup at ss meets by 0.066 ns, and core_clk skew at ss
-is 0.593 ns against 0.6 ns (Open items). The figures below are from run
-closure-11 on the final database that run release-1.1 built again.
+The mended RTL is **not signed off**. Its layout, run pacing-1 (record
+`runs/pacing-1.rst`), reached detailed routing: after a change to global
+routing for the core_clk hub nets, the routed database had 41 router
+markers, setup -0.715 ns at ss (TNS -7.10 ns, the stream FIFO's window
+words) and 200 antenna nets, and its first ECO session stopped on
+STA-1350. With that fixed (commit eb38a63) the ECO rounds were started
+again, and they had not ended when this was written, so no final database,
+sign-off or own check of the mended RTL exists yet. The last signed-off layout is
+run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the RTL frozen
+at cc2fb4a, which has the faults of rows R13 and R14. In the table, rows
+whose source names the bench or run pacing-1 are of the mended RTL, and
+rows marked closure-11 are of that earlier RTL and layout, kept as the last
+signed-off figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | sign-off bench, `+test=workload` |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | sign-off bench, `+test=latency` |
-| bench runs | all pass | 19 of 19 items | sign-off bench check |
-| line and branch coverage | 90% | 98.8% and 98.0% | sign-off coverage check |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check |
-| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (runs so-mut1-ctl, so-mut3-after) |
-| size | about 35,000 cells | 40,271 cells without buffers and ties, at `WT_DEPTH` 8 | sign-off size check |
-| utilization at the floorplan, at the end | 46%, at most 68% | 46.82%, 51.51% | own utilization check |
-| die area (outline at the freeze) | 5.10e6 um2 | 5.05e6 um2 (2835.44 x 1781.60 um) | sign-off goals |
-| global routing overflow | none | **3** (zero-capacity edges at the FIFO low macro's top edge; detailed routing routes them clean) | global routing |
-| detailed routing | clean | clean in sign-off's routing check; the router leaves 2 markers at one place (a same-net met4 notch at an SRAM output pin), which the ECO round's notch patch closes | detailed routing, sign-off routing check |
-| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | 3.398 ns / 2.295 ns worst lane | own clock report |
-| clock skew per domain, ss and ff | 0.6 ns | core_clk 0.593 ns at ss, 0.184 ns at ff; lanes 0.101 ns worst | own clock report |
-| routed setup, func, ss | 0 ns | +0.066 ns (stream FIFO `window_data` to decoder `parsed`) | sign-off slack check |
-| routed hold, func / shift | 0 ns | func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | sign-off slack check |
-| cache read after the falling edge, ss | 0 ns | +1.365 ns | sign-off endpoint slacks (`sta.tsv`) |
-| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | 2.943 ns (lane 0's read pointer) and 0.416 ns (lane 2's) worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-11.rst)) | own Gray report |
-| static IR drop | 3% | 0.36% on VDD, 0.37% on VSS (power 142.2 mW) | sign-off IR check |
-| antennas | clean | clean (125 nets after detailed routing, 0 after the ECO rounds) | sign-off antenna check |
-| slew, ss / tt | 1 ns | 0 / 0 pins over | sign-off electrical check |
-| clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 132 ps; core_clk port skew 0.195 ns at ss | sign-off clocks check |
-| DRC, LVS | clean | clean, clean | sign-off DRC and LVS checks |
-| scan flush, four-state reset check | pass | pass, 8 chains of 1281 to 1282 flops | own checks on the final netlist |
-| equivalence, RTL match, gate simulation, crossings | pass | pass | sign-off checks |
+| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | sign-off bench at 91445fc, `+test=workload` |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | sign-off bench at 91445fc, `+test=latency` |
+| source at the pacing limits: overflow, parking, skew, window | no error | pass (`+test=pacing`, window cases of `+test=literal_runs`) | sign-off bench at 91445fc |
+| bench runs | all pass | 20 of 20 items | sign-off bench check at 91445fc |
+| line and branch coverage | 90% | 98.8% and 98.0% | sign-off coverage check at 91445fc |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 17 | sign-off mutants check at 91445fc |
+| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (the draws at the 64-entry buffers) |
+| size | about 35,000 cells | 43,496 cells without buffers and ties, at `WT_DEPTH` 8 | synthesis of run pacing-1 (`scripts/count_cells.py`) |
+| utilization at the floorplan | 46% | 47.8% | floorplan of run pacing-1 |
+| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of run pacing-1 |
+| global routing overflow | none | 0 | run pacing-1 |
+| crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run pacing-1's global-route netlist |
+| equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run pacing-1's global-route netlist |
+| detailed routing, mended RTL | clean | **41 markers** at the router's cap of 20 passes | run pacing-1 |
+| setup, func, ss, mended RTL | 0 ns | **-0.715 ns** (TNS -7.10 ns) on the routed database before the ECO rounds, own extraction | run pacing-1 (`scripts/load_corner.tcl`) |
+| antennas, mended RTL | clean | **200 nets** on the routed database before the ECO rounds | run pacing-1 |
+| routed setup, func, ss | 0 ns | closure-11: +0.066 ns | sign-off slack check |
+| routed hold, func / shift | 0 ns | closure-11: func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | sign-off slack check |
+| insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | closure-11: 3.398 ns / 2.295 ns worst lane | own clock report |
+| clock skew per domain, ss and ff | 0.6 ns | closure-11: core_clk 0.593 ns at ss, 0.184 ns at ff; lanes 0.101 ns worst | own clock report |
+| Gray pointer buses, delay and bit skew, ss and ff | 8 ns, 1.0 ns | closure-11: 2.943 ns and 0.416 ns worst at ss, 0.911 and 0.124 ns at ff ([report](runs/gray-closure-11.rst)) | own Gray report |
+| static IR drop | 3% | closure-11: 0.36% on VDD, 0.37% on VSS (power 142.2 mW) | sign-off IR check |
+| routing, antennas, slew, DRC, LVS | clean | closure-11: clean | sign-off checks |
+| scan flush, four-state reset check | pass | closure-11: pass, 8 chains of 1281 to 1282 flops | own checks on the final netlist |
 
-Figures in bold miss their limit. The clock and Gray figures come from the
-project's own reports (`scripts/clock_report.tcl`,
-`scripts/gray_report.tcl`) on the final database with sign-off's extracted
-parasitics. Figures through the SRAMs rest on their typical-only Liberty
-and are estimates.
+Figures in bold miss their limit. Figures through the SRAMs rest on their
+typical-only Liberty and are estimates. The runs that led here are in `runs/runs.csv`, with their
+records in `runs/` (`runs/closure-history.rst` compares the closure runs
+before the buffer mend).
 
 ### RTL freeze
 
-The RTL is frozen at commit cc2fb4a. It adds to the first freeze (d96f0df)
-the two-cycle APB table readback (review row R12, from run signoff-2's
-setup report) and the lane check before arm with the LANES register and
-ERROR bit 9 (review rows R8 and R9, from the lanes Murphi model). Finding
-R11 was settled in the reference model and the specification's compiler
-rule, with no RTL change. After the freeze, an RTL change needs a reason
-from a report, a review finding or a failing test, written in its commit.
+The RTL is frozen at commit 9793018, whose 64-entry elastic buffers, pause
+at 15 words and 13-word read-ahead window mend the two faults of review
+rows R13 and R14, found at the ports with a source at the pacing limits.
+The freeze before it (cc2fb4a) added to the first freeze (d96f0df) the
+two-cycle APB table readback (review row R12) and the lane check before arm
+with the LANES register and ERROR bit 9 (rows R8 and R9). After the freeze,
+an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit.
 
 ### Open items
 
-- Global routing overflow stays at 3, on zero-capacity edges at the FIFO
-  low macro's top edge. Detailed routing routes them clean.
-- Reroutes in the decoder box: nets that an ECO round routes again in and
-  beside the decoder box (x 1000 to 1450 um, y 1300 to 1500 um) come out
-  two to four times their span (the readback net into
-  `core_rdata_q[14]`: 1,955 um for 887 um), which puts 47 pins over the
-  slew limit after the first ECO round; the slew splits of rounds 2
-  and 3 mend them. The box's congestion is the cause and stays.
-- ECO route sessions: each destroys and routes again the 348 reset nets on
-  `sdfrtp_1` in R0 (FLW-0968), and the router moves other nets while it
-  clears their markers; the diode passes mend the antenna breaks that
-  follow, at the cost of rerouting (the first round's session takes
-  about twice as long as without the passes).
-- Margins: setup meets by 0.066 ns at ss, on the stream FIFO's
-  `window_data` to the decoder's `parsed`, and 69 setup endpoints at ss
-  are within 0.3 ns (sixteen classes of path in run closure-11's record).
-  core_clk skew at ss is 0.593 ns against 0.6 ns.
+- Sign-off of the mended RTL: run pacing-1 is its layout (Status). Until a
+  run of it ends SIGNOFF PASS, the layout figures above are closure-11's.
+  Its routed database misses setup by 0.715 ns at ss on the window words,
+  which the placer put about 1.5 mm from the FIFO SRAM's read port, and
+  detailed routing took 1 h 58 min to end at its pass cap with 41 markers.
+- Exactly 2:1 with lane skew (review row R15): with 64 entries and the
+  pause at 15 words, a pause of the source costs FIFO words when a lane
+  lags (up to 6 words a pause at 8 words of skew, about 4.8 words per
+  microsecond in the review's cycle model), so a pattern between 2:1 and
+  about 2.13:1 runs only as long as `PREFILL` covers it. Aligned lanes lose
+  no word. No bench run covers a long 2:1 pattern with skew.
+- Clock hub nets at global routing: the platform's clock layer range did
+  not keep the core_clk hub nets off met1 and met2 (run pacing-1). The
+  first global route now assigns layers by resistance, and the stage's
+  stock repair is left to the routing stage (`flow/pre_global_route.tcl`),
+  since the stock repair's reroutes then stopped on GRT-0183.
 - Mutants: sign-off's default draw and the draws with seeds 1 to 3 meet
-  their bars; tb/README.rst lists each survivor, killed, proved or argued
-  unobservable, and the control survivors that are not examined.
+  their bars on the mended RTL; `tb/README.rst` lists each survivor,
+  killed, proved or argued unobservable.
 - The model follows the engine's descriptor queue cycle by cycle, so the
   random-nest comparison (`make nests`) shows that the two agree, not that
   either is right; the compiler rule is exact only until the first replay.
@@ -116,23 +114,7 @@ from a report, a review finding or a failing test, written in its commit.
 
 | release | tag | commit | contents | signed off |
 |---|---|---|---|---|
-| 1.1 | not yet tagged | - | the frozen RTL, the flow of run closure-11, and the database, views and notes of run release-1.1 | the run ended SIGNOFF PASS; the `--release` check is not run yet |
-| 1.0 | `v1.0` | 0dc6e79 | the frozen RTL, the flow of run closure-5 and views from that run's database | **no**: `--release` ended SIGNOFF FAIL on routing, antenna, DRC, LVS and slew |
-
-### Release 1.1
-
-Release 1.1 ships the state that run closure-11 signed off, built again in
-one clean run. Its commit changes no input of a flow stage, the sign-off
-configuration or the bench after closure-11's sign-off commit c7aec65
-(`git diff --stat c7aec65 4e5cf27` over `rtl/`, `flow/`, `constraints/`,
-`scripts/`, `signoff/`, `tb/`, `tests/`, `design.json` and the Makefiles
-prints nothing). Run release-1.1 has built its final database (Status).
-Still to come before the tag: the rest of `make signoff` in the same
-build folder, `signoff run signoff/pvd.toml --release -j 12 --out
-build/signoff/pvd.release` on its database, and `make handoff`, `make
-handoff-check` and `make handoff-check-fails` on it.
-
-### Release 1.0
+| 1.0 | `v1.0` | 0dc6e79 | the RTL of the second freeze, the flow of run closure-5 and views from that run's database | **no**: `--release` ended SIGNOFF FAIL on routing, antenna, DRC, LVS and slew |
 
 Release 1.0 is commit 0dc6e79 (tag `v1.0`): the RTL of the second
 freeze, the flow of run closure-5 and that run's record. Its hand-off views
@@ -142,11 +124,16 @@ commit ended with this line (signoff 1.6d):
 
     SIGNOFF FAIL pvd (not signed off): 25 passed; failed: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
 
-The misses were those of that release's `signoff/pending`: detailed
-routing (56 markers, 6 shorts), DRC (22 rule breaks), LVS (4 shorts),
-antennas (119 nets), slew (136 pins at ss) and, in the own clock report,
-core_clk skew at ss (0.607 ns against 0.6 ns). Release 1.1 closes all of
-them (`runs/closure-history.rst`).
+Its misses were those of that release's `signoff/pending`: detailed routing
+(56 markers, 6 shorts), DRC (22 rule breaks), LVS (4 shorts), antennas
+(119 nets), slew (136 pins at ss) and, in the own clock report, core_clk
+skew at ss (0.607 ns against 0.6 ns). Its RTL also has the buffer overflow
+and the window underrun of review rows R13 and R14.
+
+No release 1.1 was made. Run release-1.1 built run closure-11's signed-off
+database again from one clean clone and stopped at the start of its
+sign-off (`runs/release-1.1.rst`); that RTL has the faults of rows R13 and
+R14, which the 64-entry buffers mend.
 
 ## Building and testing
 
@@ -166,14 +153,14 @@ engine against the reference model (`make nests`). Once the first placement
 is written, the global placement goes on from it while `signoff run
 --early`, the floorplan check and the pin-table check read it, each check
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
-and CI fails if any part fails or leaves no result. Synthesis (about 4
+and CI fails if any part fails or leaves no result. Synthesis (about 2
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit c9ac980, empty HOME,
-`CI=true`, beside a sign-off run) passed in 22 min 58 s: sign-off checks
-338 s, random nests 55 s, flow to the first placement 354 s, then early
-sign-off 124 s and floorplan checks 13 s beside the global placement's
-1024 s. The global placement, which sets the length, varies with the load
-beside it.
+length. A local run of `.ci/run` (clean clone of commit cbc07de, empty HOME,
+`CI=true`, beside the routing stage of run pacing-1) passed in 16 min 4 s:
+sign-off checks 303 s, random nests 41 s, flow to the first placement
+290 s, then early sign-off 86 s and floorplan checks 8 s beside the global
+placement's 674 s. The global placement, which sets the length, varies
+with the load beside it.
 
 Other targets:
 
@@ -223,9 +210,10 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run closure-11's final database (the one that run release-1.1 built
-again) all 850 arcs matched within 6 ps at each corner, and each check
-failed on its bad input (`make handoff-check-fails`). The three models took
+On run closure-11's final database, of the RTL before the buffer mend, all
+850 arcs matched within 6 ps at each corner, and each check failed on its
+bad input (`make handoff-check-fails`). No views have been built from a
+layout of the mended RTL yet. The three models took
 54 to 60 s each, the abstract and netlists 22 s and the checks 58 to 61 s
 a corner (with `BUILD` set to a folder of their own). Release 1.0 shipped
 run closure-5's views.
@@ -238,7 +226,8 @@ and hold in ns, global routing overflow, the DRC or router marker count and
 the area, and each run that decided something has a record in `runs/`. The
 area column (`stdcell_macro_area_um2`) is the placed standard cells and
 SRAM macros as the flow's `report_design_area` prints it, fill left out,
-not the die area (5.05e6 um2 since run closure-5). `runs/signoff.csv` holds the main figures of run
+not the die area (5.05e6 um2 from run closure-5 to closure-11, 5.0995e6 um2
+from run pacing-1). `runs/signoff.csv` holds the main figures of run
 closure-11; it is generated by `signoff run signoff/pvd.toml --record`
 (`make signoff`), not edited. `runs/pictures.py` draws the record pictures
 of a final database (cells by unit, and the core_clk tree).
