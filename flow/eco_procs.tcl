@@ -10,7 +10,20 @@ proc eco_read_db { path } {
 # Extracted parasitics for each corner of the flow (slow, fast), and a
 # placement estimate for every net that has no wire. Those are the nets an
 # earlier ECO session changed, whose wires it destroyed, so the SPEF, which
-# is extracted before the round, does not describe them.
+# is extracted before the round, does not describe them. A net driven by a
+# tie cell is left without an estimate: the tie cell has no delay arc, and
+# in run pacing-1 the estimated net from a new tie cell to an SRAM address
+# pin stopped the shift session in the pin's check table lookup (signal 6
+# in sta::Table::findValueOrder2).
+proc eco_tie_driven { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_read_parasitics { } {
   foreach corner $::env(CORNERS) {
     set spef $::env(PVD_ECO_SPEF_[string toupper $corner])
@@ -25,7 +38,7 @@ proc eco_read_parasitics { } {
   set estimated 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] || [$net getWire] != "NULL"
-         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [eco_tie_driven $net] } {
       continue
     }
     set sta_net [sta::find_net [$net getName]]
