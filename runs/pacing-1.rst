@@ -160,7 +160,33 @@ error. That pin is the tied address bit of cache 0's unused port, so the
 buffer was driven by a tie cell, which has no delay arc. Commit eb38a63
 gives a tied macro pin over the antenna ratio a tie cell of its own beside
 it; with it the session's slew repair ran through, and the ECO rounds were
-started again on the routed database.
+started again on the routed database. The functional session then ran to
+its end:
+
+.. code-block:: text
+
+   [INFO FLW-0966] func: eco_antenna_tie_0 drives u_cache/g_macro\[0\].u_sram/u_macro/addr1[6] (LO) for the antenna rule.
+   [INFO FLW-0907] func: 283 diodes at 246 pins over the antenna ratio.
+   [INFO FLW-0964] func: 446 nets changed, wires of 388 destroyed.
+   eco slack func/repaired slow setup -0.052 3 hold 0.271 0
+   eco slack func/repaired fast setup 3.466 0 hold 0.080 0
+
+so the repair took setup from -0.715 to -0.052 ns at ss on estimated wires
+for the changed nets. The shift session after it stopped as it read its
+input:
+
+.. code-block:: text
+
+   [INFO FLW-0963] Parasitics estimated for 463 nets without wires.
+   Signal 6 received
+    6# sta::Table::findValueOrder2(float, float) const in /usr/local/bin/openroad.bin
+    7# sta::CheckTableModel::checkDelay(...) const in /usr/local/bin/openroad.bin
+
+The new tie cell's net to the SRAM pin had been given estimated parasitics,
+and with no delay arc behind them the pin's check table could not be read.
+Commit 51334fb leaves tie-driven nets without an estimate; the shift
+session then read its slacks on the same input (setup +17.717 ns at ss,
+hold +0.013 ns at ff), and the ECO rounds were started again.
 
 Not run
 -------

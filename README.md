@@ -32,10 +32,12 @@ The mended RTL is **not signed off**. Its layout, run pacing-1 (record
 `runs/pacing-1.rst`), reached detailed routing: after a change to global
 routing for the core_clk hub nets, the routed database had 41 router
 markers, setup -0.715 ns at ss (TNS -7.10 ns, the stream FIFO's window
-words) and 200 antenna nets, and its first ECO session stopped on
-STA-1350. With that fixed (commit eb38a63) the ECO rounds were started
-again, and they had not ended when this was written, so no final database,
-sign-off or own check of the mended RTL exists yet. The last signed-off layout is
+words) and 200 antenna nets. Two ECO sessions stopped on the new tie cell
+and its net at a tied SRAM pin (STA-1350, then signal 6 in a check table),
+mended in commits eb38a63 and 51334fb; between them the functional repair
+brought setup to -0.052 ns at ss on estimated wires. The ECO rounds were
+started again and had not ended when this was written, so no final
+database, sign-off or own check of the mended RTL exists yet. The last signed-off layout is
 run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the RTL frozen
 at cc2fb4a, which has the faults of rows R13 and R14. In the table, rows
 whose source names the bench or run pacing-1 are of the mended RTL, and
