@@ -186,7 +186,48 @@ The new tie cell's net to the SRAM pin had been given estimated parasitics,
 and with no delay arc behind them the pin's check table could not be read.
 Commit 51334fb leaves tie-driven nets without an estimate; the shift
 session then read its slacks on the same input (setup +17.717 ns at ss,
-hold +0.013 ns at ff), and the ECO rounds were started again.
+hold +0.013 ns at ff), and the ECO rounds were started again. Their first
+round ran its repair sessions through:
+
+.. code-block:: text
+
+   eco: 5_4_eco_func 158 s
+   eco slack func/repaired slow setup -0.052 3 hold 0.271 0
+   eco: 5_4_eco_shift 65 s
+   eco slack shift/repaired fast setup 21.179 0 hold 0.051 0
+   eco slack func/after-shift slow setup 0.092 0 hold 0.031 0
+
+(the last line on the shift session's output with both sessions' changed
+nets estimated), and its route session routed the changes to no marker
+before its first diode pass, which added 135 diodes at 36 pins and routed
+again:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0907] route pass 1: 135 diodes at 36 pins over the antenna ratio.
+   [INFO DRT-0199]   Number of violations = 2220.
+
+The route session ended with no marker after its second diode pass, and
+the round's report on the routed result, at its own extraction, read:
+
+.. code-block:: text
+
+   ECO round 1, worst slack in ns and violating endpoints (slow ss_100C_1v60, fast ff_n40C_1v95)
+   eco slack func/final slow setup -1.590 62 hold 0.274 0
+   eco slack func/final fast setup 2.958 0 hold 0.088 0
+   eco slack shift/final slow setup 16.165 0 hold 0.338 0
+   eco slack shift/final fast setup 20.583 0 hold 0.050 0
+   antennas: [INFO ANT-0002] Found 0 net violations.
+   eco slew func/final slow 257
+   routing markers: 0 before the notch patches
+
+The antenna nets and router markers are gone, but the routed repair lost
+what the estimate had shown: setup -1.590 ns on 62 endpoints and 257 pins
+over the slew limit at ss (closure-11's first round: +0.001 ns and 47 slew
+pins). Round 2 started on that result as the work stopped, so the rounds,
+the final database and its sign-off were not reached. Which nets the route
+session lengthened was not looked at.
 
 Not run
 -------

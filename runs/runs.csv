@@ -43,3 +43,4 @@ pacing-1-t1,3_5_place_dp,-0.451,-0.75,0.173,-,not routed,-,"trial: lane strip de
 ci-15,ci,-,-,-,-,-,-,".ci/run on cbc07de, passed in 16 min 4 s"
 pacing-1,5_2_route,-0.715,-7.10,+0.043,0,41,2684199,"64-entry buffers, resistance-aware first route; own extraction; ECO stopped on STA-1350"
 ci-16,ci,-,-,-,-,-,-,".ci/run on c1b2aa6, passed in 11 min 18 s"
+pacing-1-eco1,5_4_eco_r1,-1.590,-,+0.088,0,0,-,"ECO round 1 routed: 0 markers and antenna nets, 257 slew pins; round 2 not finished"

@@ -35,9 +35,11 @@ markers, setup -0.715 ns at ss (TNS -7.10 ns, the stream FIFO's window
 words) and 200 antenna nets. Two ECO sessions stopped on the new tie cell
 and its net at a tied SRAM pin (STA-1350, then signal 6 in a check table),
 mended in commits eb38a63 and 51334fb; between them the functional repair
-brought setup to -0.052 ns at ss on estimated wires. The ECO rounds were
-started again and had not ended when this was written, so no final
-database, sign-off or own check of the mended RTL exists yet. The last signed-off layout is
+brought setup to -0.052 ns at ss on estimated wires. Round 1 then routed
+its changes clean of markers and antennas, but its routed result read
+**-1.590 ns** at ss on 62 endpoints, with 257 pins over the slew limit, and
+round 2 had just started when the work stopped. No final database,
+sign-off or own check of the mended RTL exists yet. The last signed-off layout is
 run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the RTL frozen
 at cc2fb4a, which has the faults of rows R13 and R14. In the table, rows
 whose source names the bench or run pacing-1 are of the mended RTL, and
@@ -61,7 +63,8 @@ signed-off figures.
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run pacing-1's global-route netlist |
 | detailed routing, mended RTL | clean | **41 markers** at the router's cap of 20 passes | run pacing-1 |
 | setup, func, ss, mended RTL | 0 ns | **-0.715 ns** (TNS -7.10 ns) on the routed database before the ECO rounds, own extraction | run pacing-1 (`scripts/load_corner.tcl`) |
-| antennas, mended RTL | clean | **200 nets** on the routed database before the ECO rounds | run pacing-1 |
+| antennas, mended RTL | clean | **200 nets** on the routed database before the ECO rounds, 0 after ECO round 1 | run pacing-1 |
+| setup and slew after ECO round 1, mended RTL | 0 ns, no pin over 1 ns | **-1.590 ns** on 62 endpoints, **257 pins** over the slew limit at ss; hold met | run pacing-1 (the round's report) |
 | routed setup, func, ss | 0 ns | closure-11: +0.066 ns | sign-off slack check |
 | routed hold, func / shift | 0 ns | closure-11: func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | sign-off slack check |
 | insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | closure-11: 3.398 ns / 2.295 ns worst lane | own clock report |
