@@ -65,7 +65,11 @@ finish: eco
 # stage as 5_route.odb, copied only when it differs, so that finish is not
 # redone for nothing. The finish stage, and so make signoff, runs it.
 ECO_INPUT := $(RESULTS)/5_3_fillcell.odb
-ECO_ENV = PVD_CONFIG=$(CURDIR)/flow/config.mk PVD_WORK=$(WORK) PVD_ECO_CORES=$(or $(NUM_CORES),8)
+# Threads of the ECO's repair and routing sessions, pinned so that a round
+# repeats. A sign-off run has the machine to itself, as the routing stage
+# has (PVD_ROUTE_CORES in flow/config.mk).
+ECO_CORES ?= 12
+ECO_ENV = PVD_CONFIG=$(CURDIR)/flow/config.mk PVD_WORK=$(WORK) PVD_ECO_CORES=$(ECO_CORES)
 
 .PHONY: eco eco-check-fails
 

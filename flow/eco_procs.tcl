@@ -174,3 +174,72 @@ proc eco_place_diodes { violating label estimate } {
   utl::info FLW 907 "$label: $diodes diodes at [dict size $violating] pins over the antenna ratio."
   return $nets
 }
+
+# Guides of changed nets within their pins' box
+# A session's incremental global routes can send a changed net far round
+# the congested decoder column. In run pacing-2's first round, a decoder
+# net with pins 0.44 mm apart got guides from x 172 to 980 um and up to the
+# die's top edge, and after detailed routing its wire load had grown from
+# 0.132 to 0.544 pF (2.4 ns of slew at ss); 85 nets gained more than
+# 0.05 pF that way, and setup fell from -0.052 ns (estimated) to -1.590 ns.
+# A changed net whose guides reach more than two global-route cells beyond
+# its pins' box gets, in their place, one guide a layer over that box and
+# one cell round it, so the detailed router finds its way inside.
+proc eco_bound_guides { nets label } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
+  set layers {}
+  foreach name {li1 met1 met2 met3 met4} {
+    lappend layers [$tech findLayer $name]
+  }
+  set die [$block getDieArea]
+  set bounded 0
+  foreach net $nets {
+    if { [$net isSpecial] || [llength [$net getGuides]] == 0 } {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if { [llength $boxes] < 2 } {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]]
+    set y0 [tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]]
+    set y1 [tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]]
+    set guides [$net getGuides]
+    set gx0 [tcl::mathfunc::min {*}[lmap g $guides { [$g getBox] xMin }]]
+    set gy0 [tcl::mathfunc::min {*}[lmap g $guides { [$g getBox] yMin }]]
+    set gx1 [tcl::mathfunc::max {*}[lmap g $guides { [$g getBox] xMax }]]
+    set gy1 [tcl::mathfunc::max {*}[lmap g $guides { [$g getBox] yMax }]]
+    set reach [expr { 2 * $step }]
+    if { $gx0 >= $x0 - $reach && $gy0 >= $y0 - $reach && $gx1 <= $x1 + $reach && $gy1 <= $y1 + $reach } {
+      continue
+    }
+    # One cell round the pins' box, on the global-route grid
+    set bx0 [expr { max([$die xMin], (($x0 - $step) / $step) * $step) }]
+    set by0 [expr { max([$die yMin], (($y0 - $step) / $step) * $step) }]
+    set bx1 [expr { min([$die xMax], (($x1 + 2 * $step - 1) / $step) * $step) }]
+    set by1 [expr { min([$die yMax], (($y1 + 2 * $step - 1) / $step) * $step) }]
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    set box [odb::new_Rect $bx0 $by0 $bx1 $by1]
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    odb::delete_Rect $box
+    incr bounded
+  }
+  utl::info FLW 969 "$label: guides of $bounded changed nets bounded to their pins' box."
+  return $bounded
+}
