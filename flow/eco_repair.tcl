@@ -392,7 +392,6 @@ dict for {name net} $changed {
 utl::info FLW 964 "$mode: [dict size $changed] nets changed, wires of $destroyed destroyed."
 
 global_route -end_incremental
-eco_bound_guides [dict values $changed] $mode
 eco_report_slack $mode/repaired
 
 write_db $::env(PVD_ECO_OUTPUT)

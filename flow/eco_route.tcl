@@ -119,7 +119,6 @@ while { $passes < $::env(PVD_ECO_DIODE_PASSES) } {
     }
   }
   global_route -end_incremental
-  eco_bound_guides $nets "route pass $passes"
   if { [llength $nets] == 0 } {
     break
   }
