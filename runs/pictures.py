@@ -1,6 +1,8 @@
-"""Record pictures of a final database: cells by unit, and the core_clk tree.
+"""Record pictures of a database: cells by unit, the core_clk tree, and the
+guides of changed nets that go far round.
 
 Run as: openroad -python -exit runs/pictures.py --odb 6_final.odb --units units.png --tree tree.png
+        openroad -python -exit runs/pictures.py --odb ECO_SESSION.odb --detours detours.png
 """
 
 import argparse
@@ -291,11 +293,58 @@ def draw_tree(block, path, width, port):
         raise SystemExit(f"pictures: no tree found below {port}")
 
 
+def detoured_nets(block, limit_um):
+    """Nets without wires whose guides' box exceeds their pins' box by more
+    than limit_um in half-perimeter, with both boxes, worst first."""
+    dbu = block.getDbUnitsPerMicron()
+    found = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is not None:
+            continue
+        guides = [g for g in net.getGuides() if g.getLayer().getName() != "li1"]
+        boxes = [it.getInst().getBBox() for it in net.getITerms()] + [bt.getBBox() for bt in net.getBTerms()]
+        if not guides or len(boxes) < 2:
+            continue
+        pins = (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
+                max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
+        reach = (min(g.getBox().xMin() for g in guides), min(g.getBox().yMin() for g in guides),
+                 max(g.getBox().xMax() for g in guides), max(g.getBox().yMax() for g in guides))
+        extra = ((reach[2] - reach[0]) + (reach[3] - reach[1]) - (pins[2] - pins[0]) - (pins[3] - pins[1])) / dbu
+        if extra > limit_um:
+            found.append((extra, net, pins, guides))
+    found.sort(key=lambda entry: -entry[0])
+    return found
+
+
+def draw_detours(block, path, width, limit_um):
+    found = detoured_nets(block, limit_um)
+    canvas = Canvas(block)
+    guide_layer = canvas.layer("#d62728")
+    pin_layer = canvas.layer("#1f77b4", frame_only=True, width=2)
+    for _, _, pins, guides in found:
+        for guide in guides:
+            canvas.box(guide_layer, guide.getBox())
+        canvas.box(pin_layer, odb.Rect(*pins))
+    draw_frame(canvas)
+    die = block.getDieArea()
+    canvas.legend([(guide_layer, f"guides, met1 to met4, of the {len(found)} changed nets"),
+                   (pin_layer, f"their pins' boxes (over {limit_um:.0f} um more in half-perimeter)")],
+                  die.xMax() / canvas.dbu + 60, die.yMax() / canvas.dbu - 40)
+    canvas.save(path, width, 1400)
+    for extra, net, _, _ in found[:10]:
+        print(f"detours: {net.getName()} {extra:.0f} um")
+    print(f"detours: {len(found)} nets over {limit_um:.0f} um")
+    if not found:
+        raise SystemExit("pictures: no changed net goes round")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--units", help="PNG of the cells coloured by unit")
     parser.add_argument("--tree", help="PNG of the core_clk tree")
+    parser.add_argument("--detours", help="PNG of the guides of changed nets that go far round")
+    parser.add_argument("--detour-limit", type=float, default=200.0)
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
@@ -307,6 +356,8 @@ def main():
         draw_units(block, args.units, args.width)
     if args.tree:
         draw_tree(block, args.tree, args.width, args.clock)
+    if args.detours:
+        draw_detours(block, args.detours, args.width, args.detour_limit)
 
 
 if __name__ == "__main__":

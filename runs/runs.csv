@@ -44,3 +44,10 @@ ci-15,ci,-,-,-,-,-,-,".ci/run on cbc07de, passed in 16 min 4 s"
 pacing-1,5_2_route,-0.715,-7.10,+0.043,0,41,2684199,"64-entry buffers, resistance-aware first route; own extraction; ECO stopped on STA-1350"
 ci-16,ci,-,-,-,-,-,-,".ci/run on c1b2aa6, passed in 11 min 18 s"
 pacing-1-eco1,5_4_eco_r1,-1.590,-,+0.088,0,0,-,"ECO round 1 routed: 0 markers and antenna nets, 257 slew pins; round 2 not finished"
+pacing-2-t3,3_1_place_gp_skip_io,-,-,-,-,not routed,-,"trial: placement region for the stream FIFO at the read channel's mouth; GPL-0305 (region density -0.32); not kept"
+pacing-2-t4,3_5_place_dp,+0.143,0.00,0.173,-,not routed,-,"trial: timing-driven net weight max 5; the same global placement; ideal clocks; not kept"
+pacing-2,5_2_route,-0.715,-7.10,+0.043,0,41,2684199,"flow of 35f7638 again from a clean clone: every stage's figures as pacing-1's; own extraction"
+pacing-2-eco1,5_4_eco_r1,-1.590,-,+0.088,0,0,-,"ECO round 1 at 12 threads: as pacing-1's; 257 slew pins; changed nets detoured by the incremental global route"
+pacing-2-eco2,5_4_eco_r2,-1.617,-,+0.088,0,0,-,"ECO round 2: 124 slew pins; not kept; round 3 stopped"
+pacing-2-t1,5_4_eco_r1,-,-,-,-,2073,-,"trial: guides of 188 changed nets bounded to their pins' box; markers after 10 route passes; stopped"
+pacing-2-t2,5_4_eco_r1,-,-,-,-,1026,-,"trial: guides of 68 changed nets (over 200 um) bounded; markers after 11 route passes; stopped"

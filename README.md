@@ -28,23 +28,26 @@ throughput or buffer behaviour (`tb/README.rst` names the few checks that
 need another source, and why), and the sign-off bench, coverage and mutant
 checks pass on the mended RTL.
 
-The mended RTL is **not signed off**. Its layout, run pacing-1 (record
-`runs/pacing-1.rst`), reached detailed routing: after a change to global
-routing for the core_clk hub nets, the routed database had 41 router
-markers, setup -0.715 ns at ss (TNS -7.10 ns, the stream FIFO's window
-words) and 200 antenna nets. Two ECO sessions stopped on the new tie cell
-and its net at a tied SRAM pin (STA-1350, then signal 6 in a check table),
-mended in commits eb38a63 and 51334fb; between them the functional repair
-brought setup to -0.052 ns at ss on estimated wires. Round 1 then routed
-its changes clean of markers and antennas, but its routed result read
-**-1.590 ns** at ss on 62 endpoints, with 257 pins over the slew limit, and
-round 2 had just started when the work stopped. No final database,
-sign-off or own check of the mended RTL exists yet. The last signed-off layout is
+The mended RTL is **not signed off**. Two runs laid it out, pacing-1 and
+pacing-2 (records `runs/pacing-1.rst` and `runs/pacing-2.rst`); the second
+repeated the first exactly up to the routed database: 41 router markers,
+setup -0.715 ns at ss (TNS -7.10 ns, the stream FIFO's window words) and
+200 antenna nets. The ECO rounds on it repair setup to -0.052 ns on
+estimated wires, but the incremental global routes of their changed nets
+go far round the congested column between the FIFO macros and cache 0
+(68 nets by more than 200 um, up to 1.4 mm), and the routed rounds read
+**-1.590** and **-1.617 ns** at ss, with 257 and 124 pins over the slew
+limit; they end with no router marker or antenna net and hold met. Guides
+bounded to the changed nets' pins kept the router at 1,026 to 2,073 markers
+and were taken out again. The window words sit up to 1.2 mm from the FIFO
+read ports, whose data reach them in half a cycle; a placement region for
+them stopped the global placer (GPL-0305). No final database, sign-off or
+own check of the mended RTL exists yet. The last signed-off layout is
 run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the RTL frozen
 at cc2fb4a, which has the faults of rows R13 and R14. In the table, rows
-whose source names the bench or run pacing-1 are of the mended RTL, and
-rows marked closure-11 are of that earlier RTL and layout, kept as the last
-signed-off figures.
+whose source names the bench or runs pacing-1 and pacing-2 are of the
+mended RTL, and rows marked closure-11 are of that earlier RTL and layout,
+kept as the last signed-off figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,10 +64,10 @@ signed-off figures.
 | global routing overflow | none | 0 | run pacing-1 |
 | crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run pacing-1's global-route netlist |
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run pacing-1's global-route netlist |
-| detailed routing, mended RTL | clean | **41 markers** at the router's cap of 20 passes | run pacing-1 |
-| setup, func, ss, mended RTL | 0 ns | **-0.715 ns** (TNS -7.10 ns) on the routed database before the ECO rounds, own extraction | run pacing-1 (`scripts/load_corner.tcl`) |
-| antennas, mended RTL | clean | **200 nets** on the routed database before the ECO rounds, 0 after ECO round 1 | run pacing-1 |
-| setup and slew after ECO round 1, mended RTL | 0 ns, no pin over 1 ns | **-1.590 ns** on 62 endpoints, **257 pins** over the slew limit at ss; hold met | run pacing-1 (the round's report) |
+| detailed routing, mended RTL | clean | **41 markers** at the router's cap of 20 passes | runs pacing-1 and pacing-2 |
+| setup, func, ss, mended RTL | 0 ns | **-0.715 ns** (TNS -7.10 ns) on the routed database before the ECO rounds, own extraction | runs pacing-1 and pacing-2 (`scripts/load_corner.tcl`) |
+| antennas, mended RTL | clean | **200 nets** on the routed database before the ECO rounds, 0 after ECO rounds 1 and 2 | runs pacing-1 and pacing-2 |
+| setup and slew after the ECO rounds, mended RTL | 0 ns, no pin over 1 ns | round 1 **-1.590 ns** on 62 endpoints, **257 pins** over the slew limit; round 2 **-1.617 ns** on 102 endpoints, **124 pins**; at ss, hold met | run pacing-2 (the rounds' reports; round 1 as pacing-1's) |
 | routed setup, func, ss | 0 ns | closure-11: +0.066 ns | sign-off slack check |
 | routed hold, func / shift | 0 ns | closure-11: func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | sign-off slack check |
 | insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | closure-11: 3.398 ns / 2.295 ns worst lane | own clock report |
@@ -92,11 +95,15 @@ test, written in its commit.
 
 ### Open items
 
-- Sign-off of the mended RTL: run pacing-1 is its layout (Status). Until a
-  run of it ends SIGNOFF PASS, the layout figures above are closure-11's.
-  Its routed database misses setup by 0.715 ns at ss on the window words,
-  which the placer put about 1.5 mm from the FIFO SRAM's read port, and
-  detailed routing took 1 h 58 min to end at its pass cap with 41 markers.
+- Sign-off of the mended RTL: runs pacing-1 and pacing-2 are its layouts
+  (Status). Until a run of it ends SIGNOFF PASS, the layout figures above
+  are closure-11's. Their routed database misses setup by 0.715 ns at ss on
+  the window words, which the placer put up to 1.2 mm from the FIFO SRAMs'
+  read ports, and the ECO's reroutes detour round the congested column
+  between the FIFO macros and cache 0, so its routed rounds miss by 1.6 ns.
+  The next run needs a floorplan or placement change there first (run
+  pacing-2's record lists what was tried). Detailed routing takes about
+  1 h 55 min and ends at its pass cap with 41 markers.
 - Exactly 2:1 with lane skew (review row R15): with 64 entries and the
   pause at 15 words, a pause of the source costs FIFO words when a lane
   lags (up to 6 words a pause at 8 words of skew, about 4.8 words per
@@ -171,7 +178,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO rounds on the routed database (`make eco`: extracted parasitics; in the functional session diodes far from their net's other pins removed, diodes at each cell pin over the antenna ratio, as many as its ratio needs, and long nets still over the slew limit split by a buffer; setup and hold repair per mode with the unchanged cells locked; incremental routing; a patch for same-net notches at macro pins; in the route session up to two diode passes for the pins that its route breaks; up to four rounds while the kept result fails setup or hold or has antenna nets or slew pins, each starting from the last round's result and kept only if better than the kept one; the stock antenna rounds only when `PVD_ECO_ANTENNA_ROUNDS` asks for them), then writes the GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each database saved under `build/flow`; `finish` first runs the ECO rounds on the routed database (`make eco`, its sessions at 12 threads, `ECO_CORES`: extracted parasitics; in the functional session diodes far from their net's other pins removed, diodes at each cell pin over the antenna ratio, as many as its ratio needs, and long nets still over the slew limit split by a buffer; setup and hold repair per mode with the unchanged cells locked; incremental routing; a patch for same-net notches at macro pins; in the route session up to two diode passes for the pins that its route breaks; up to four rounds while the kept result fails setup or hold or has antenna nets or slew pins, each starting from the last round's result and kept only if better than the kept one; the stock antenna rounds only when `PVD_ECO_ANTENNA_ROUNDS` asks for them), then writes the GDS |
 | `make signoff` | the flow to GDS, `signoff run signoff/pvd.toml` in both modes, then `make own-checks` |
 | `make own-checks` | scan flush through all eight chains of the final netlist, four-state reset simulation, clock skew and insertion per domain, Gray pointer buses (ss and ff), utilization at the start and end |
 | `make own-checks-fail` | each own check on a bad input, which must fail |
@@ -235,4 +242,5 @@ not the die area (5.05e6 um2 from run closure-5 to closure-11, 5.0995e6 um2
 from run pacing-1). `runs/signoff.csv` holds the main figures of run
 closure-11; it is generated by `signoff run signoff/pvd.toml --record`
 (`make signoff`), not edited. `runs/pictures.py` draws the record pictures
-of a final database (cells by unit, and the core_clk tree).
+of a database (cells by unit, the core_clk tree, and the guides of the
+changed nets of an ECO session that go far round).
