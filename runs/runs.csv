@@ -51,3 +51,4 @@ pacing-2-eco1,5_4_eco_r1,-1.590,-,+0.088,0,0,-,"ECO round 1 at 12 threads: as pa
 pacing-2-eco2,5_4_eco_r2,-1.617,-,+0.088,0,0,-,"ECO round 2: 124 slew pins; not kept; round 3 stopped"
 pacing-2-t1,5_4_eco_r1,-,-,-,-,2073,-,"trial: guides of 188 changed nets bounded to their pins' box; markers after 10 route passes; stopped"
 pacing-2-t2,5_4_eco_r1,-,-,-,-,1026,-,"trial: guides of 68 changed nets (over 200 um) bounded; markers after 11 route passes; stopped"
+ci-17,ci,-,-,-,-,-,-,".ci/run on 70e1a83, passed in 10 min 47 s"

@@ -167,11 +167,12 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 2
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit c1b2aa6, empty HOME,
-`CI=true`, beside the ECO rounds of run pacing-1) passed in 11 min 18 s:
-sign-off checks 232 s, random nests 29 s, flow to the first placement
-178 s, then early sign-off 58 s and floorplan checks 6 s beside the global
-placement's 500 s. The global placement, which sets the length, varies
+length. A local run of `.ci/run` (clean clone of commit 70e1a83, empty HOME,
+`CI=true`, beside an ECO route session of run pacing-2 and then two
+placement trials) passed in 10 min 47 s: sign-off checks 220 s, random
+nests 25 s, flow to the first placement 168 s, then early sign-off 62 s and
+floorplan checks 6 s beside the global placement's 479 s. The commits after
+it change no file that CI runs. The global placement, which sets the length, varies
 with the load beside it.
 
 Other targets:
