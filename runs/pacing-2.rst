@@ -148,6 +148,26 @@ an inclusive placement region for the stream FIFO's         global placement sto
                                                             its timing-driven iterations
 ==========================================================  ==========================================
 
+Two floorplan trials then let the stream FIFO's cells into the FIFO read
+channel, which the floorplan keeps free with a soft blockage, and ran to
+the routing stage's repair before detailed routing (stages at 6 threads, so
+not the committed thread count). The window flops' distance is taken from
+the middle of the read channel (Manhattan, on ``3_place.odb``):
+
+====================================  ============  ==========  ==========  ============
+floorplan                             window flops  overflow    setup at    setup after
+                                      median/max    at GRT      saved GRT   the repair
+====================================  ============  ==========  ==========  ============
+as committed (pacing-2)               1075/1640 um  0           -2.923 ns   -0.593 ns
+read channel open                     754/1501 um   2136        -6.434 ns   -2.390 ns
+read channel open and 160 um tall     630/1429 um   25          -7.603 ns   -3.353 ns
+====================================  ============  ==========  ==========  ============
+
+Both were stopped before detailed routing. The window came nearer the
+read ports but stayed spread over 1.5 mm in x, from the lane strip to the
+middle of the north strip, and timing after global routing was far worse;
+what the worst paths of the two trials were was not looked at.
+
 Not run
 -------
 
@@ -162,7 +182,8 @@ Left open
   buffers). Setup there needs the window nearer the FIFO read ports and
   room for the changed nets of an ECO; the column is congested enough that
   an ECO's reroutes go round it. A floorplan or placement change is needed
-  before the next run (for example a wider column, or the window placed by
-  script at the read channel's mouth before detailed placement); which one
-  was not tried.
+  before the next run. Opening the read channel to the placer brought the
+  window nearer but made global routing worse (table above); a wider
+  column, or the window placed by script at the read channel's mouth
+  before detailed placement, was not tried.
 * Why the placer's timing-driven mode reads -9 ns was not looked at.

@@ -52,3 +52,5 @@ pacing-2-eco2,5_4_eco_r2,-1.617,-,+0.088,0,0,-,"ECO round 2: 124 slew pins; not 
 pacing-2-t1,5_4_eco_r1,-,-,-,-,2073,-,"trial: guides of 188 changed nets bounded to their pins' box; markers after 10 route passes; stopped"
 pacing-2-t2,5_4_eco_r1,-,-,-,-,1026,-,"trial: guides of 68 changed nets (over 200 um) bounded; markers after 11 route passes; stopped"
 ci-17,ci,-,-,-,-,-,-,".ci/run on 70e1a83, passed in 10 min 47 s"
+pacing-2-t5,5_2_route,-2.390,-,+0.049,2136,not routed,-,"trial: FIFO read channel open to the placer; after the repair before detailed routing; 6 threads; not kept"
+pacing-2-t6,5_2_route,-3.353,-,+0.066,25,not routed,-,"trial: read channel open and 160 um tall; after the repair before detailed routing; 6 threads; not kept"
