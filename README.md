@@ -41,7 +41,8 @@ limit; they end with no router marker or antenna net and hold met. Guides
 bounded to the changed nets' pins kept the router at 1,026 to 2,073 markers
 and were taken out again. The window words sit up to 1.2 mm from the FIFO
 read ports, whose data reach them in half a cycle; a placement region for
-them stopped the global placer (GPL-0305). No final database, sign-off or
+them stopped the global placer (GPL-0305), and opening the FIFO read
+channel to the placer made global routing worse. No final database, sign-off or
 own check of the mended RTL exists yet. The last signed-off layout is
 run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the RTL frozen
 at cc2fb4a, which has the faults of rows R13 and R14. In the table, rows
