@@ -45,7 +45,7 @@ ECO rounds
 ----------
 
 The ECO sessions ran at 12 threads (``ECO_CORES``, commit 70e1a83); the
-repair sessions took 127 to 138 s (func) and 57 s (shift), the route
+repair sessions took 127 to 138 s (func) and 57 to 58 s (shift), the route
 session 33 min in round 1 (two diode passes) and 14 min in round 2. The first two rounds read:
 
 .. code-block:: text
