@@ -265,8 +265,11 @@ module pvd_run_control (
     // source pause
     // A buffer must still take the 49 words that a source at its limits can
     // send after the word that reaches this level: about 9 slots until the
-    // rise leaves the block and 40 slots of its reaction. 15 + 49 = 64.
-    localparam logic [6:0] BufferHigh = 7'd15;
+    // rise leaves the block and 40 slots of its reaction. 24 + 49 = 73 of the
+    // 80 entries. At the fall each buffer still holds 22 words, which bridge
+    // the 220 ns until the first word sent after the fall reaches a lane that
+    // lags by eight words.
+    localparam logic [6:0] BufferHigh = 7'd24;
 
     logic buffer_high;
 

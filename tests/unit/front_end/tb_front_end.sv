@@ -573,8 +573,8 @@ module tb_front_end;
         while (lane_position[0] < 600) core_cycles(1);
         for (int lane = 0; lane < 4; lane++) begin
             check(overflow_count[lane] > 0, $sformatf("overflow: no flag on lane %0d", lane));
-            check(eb_level[lane] == 64, $sformatf("overflow: lane %0d level %0d", lane, eb_level[lane]));
-            check(eb_hwm[lane] == 64, $sformatf("overflow: lane %0d hwm %0d", lane, eb_hwm[lane]));
+            check(eb_level[lane] == 80, $sformatf("overflow: lane %0d level %0d", lane, eb_level[lane]));
+            check(eb_hwm[lane] == 80, $sformatf("overflow: lane %0d hwm %0d", lane, eb_hwm[lane]));
         end
         $display("overflow: flags %0d %0d %0d %0d, levels %0d %0d %0d %0d",
                  overflow_count[0], overflow_count[1], overflow_count[2], overflow_count[3],
