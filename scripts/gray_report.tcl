@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] load_corner.tcl]
 # Limits in ns; PVD_GRAY_BITS changes the expected width
 set delay_limit 8.0
 set skew_limit 1.0
-set width 6
+set width 8
 if { [info exists ::env(PVD_GRAY_BITS)] } {
   set width $::env(PVD_GRAY_BITS)
 }
