@@ -29,7 +29,7 @@ Data flow
 unit                       clock         function
 =========================  ============  ===================================================
 ``pvd_lane_rx`` (x4)       lane_clkN     marker lock, drops IDLE and markers, tags data
-``pvd_elastic_buffer`` x4  lane / core   64 x 18 flop FIFO, 7-bit Gray pointers
+``pvd_elastic_buffer`` x4  lane / core   80 x 18 flop FIFO, 8-bit Gray pointers modulo 160
 ``pvd_deskew``             core_clk      START hunt, one word per lane per cycle, marker check
 ``pvd_stream_fifo``        core_clk      256 x 64 in two 256x32 SRAMs, 13-word read-ahead window
 ``pvd_token_decoder``      core_clk      token groups, repeat, loop token checks, vector issue
@@ -65,9 +65,9 @@ size is corrected to about 42,000 cells. Most of the difference is the loop
 engine: each of its eight levels keeps a saved copy of seven descriptors
 (1,920 flops), which the one-cycle pushes of loops that share a first line
 need. A symbol of 8 or more drives the safe value on its pin. After the
-engine's later timing changes and the 64-entry elastic buffers, the RTL
-synthesizes to 43,496 logic cells, 14,521 of them in the engine and 8,895 in
-the four buffers (run pacing-1).
+engine's later timing changes and the 80-entry elastic buffers, the RTL
+synthesizes to 47,480 logic cells, 14,669 of them in the engine and 12,275
+in the four buffers (run lag-1).
 
 Lane protocol
 -------------
@@ -100,8 +100,8 @@ second marker comes before any data word, START takes precedence over ALIGN.
 Elastic buffers and deskew
 --------------------------
 
-Each elastic buffer is a 64 x 18 flop FIFO (16 data bits and the tag) with
-7-bit Gray pointers, written on the lane clock and read on the core clock. A
+Each elastic buffer is an 80 x 18 flop FIFO (16 data bits and the tag) with
+8-bit Gray pointers, written on the lane clock and read on the core clock. A
 write into a full buffer drops the word and sets a sticky overflow flag. Each
 buffer keeps a high-water mark of its core-side level, cleared when a pattern
 is armed.
@@ -160,8 +160,8 @@ Depth of the elastic buffer
 A buffer must take every word that the source may still send once it has
 been asked to pause, with nothing popped: the deskew pops nothing in PARK
 and STOP, and a lane whose head is a START waits in HUNT. ``stream_hold``
-asks for the pause when a buffer holds 15 words. Counted from the slot of
-the word that takes the buffer to 15, the word is written three lane cycles
+asks for the pause when a buffer holds 24 words. Counted from the slot of
+the word that takes the buffer to 24, the word is written three lane cycles
 after it is launched (input register, receiver output register, write),
 reaches the core-side pointer register after at most four core cycles (two
 into the first synchronizer stage, one of them for a missed edge, then the
@@ -169,19 +169,31 @@ second stage and the binary register) and ``stream_hold`` one core cycle
 later. That is 30 + 62.5 = 92.5 ns, and the source may go on for 400 ns
 after the rise. A source that has paused may send data in all of those
 49 slots (its rule allows 85 in any 100), so the buffer reaches at most
-15 + 49 = 64 words, its depth. The head register holds the oldest word,
-which keeps its entry until it is popped, so it is among the 64.
+24 + 49 = 73 words, 7 under its 80 entries. The head register holds the
+oldest word, which keeps its entry until it is popped, so it is among the
+73. The pause level itself is set by the resume after a pause (section
+Stream FIFO, read-ahead window and flow control).
 
 Lane skew does not add to this. The lane that leads holds the most words
-and reaches 15 first, and the bound counts from there. In RUN the deskew
+and reaches 24 first, and the bound counts from there. In RUN the deskew
 pops 80 words per microsecond against at most 100 written, so a running
 buffer stays well below the depth. After an error or an abort the buffers
 are in STOP, hold the rest of the old stream up to the same bound, and the
 next HUNT discards it.
 
-With 64 entries the Gray pointers stay a power of two. The head register
-keeps each buffer's storage out of the deskew's decision, so the storage
-reaches a core flop through the read multiplexer alone.
+Each side counts its pointer modulo 160, twice the depth, and passes it to
+the other side as an 8-bit Gray code. The code of pointer p is the standard
+Gray code of p + 48, XORed with the code of 48. The codes of 48 to 207 are
+the middle 160 of the 256, and the codes of k and 255 - k differ only in
+the top bit, so every step changes one bit, the wrap from 159 to 0
+included. The XOR gives pointer 0 the code 0, which is the synchronizers'
+reset value. The write side keeps the code of its pointer plus 80 beside
+it, and the buffer is full when the synchronized read code equals it. The
+storage is indexed 0 to 79, and the level is the pointer difference modulo
+160, 0 to 80 in 7 bits.
+
+The head register keeps each buffer's storage out of the deskew's decision,
+so the storage reaches a core flop through the read multiplexer alone.
 
 Stream FIFO, read-ahead window and flow control
 -----------------------------------------------
@@ -224,7 +236,7 @@ refill from, which the FIFO level and ``PREFILL`` provide.
 
 ``stream_hold`` tells the source to pause. It is registered on the core clock,
 set while the FIFO level is at or above ``HOLD_LEVEL`` (default 160) or any
-elastic buffer holds 15 or more words, and cleared otherwise. The source
+elastic buffer holds 24 or more words, and cleared otherwise. The source
 treats it as asynchronous. It stops sending data words (IDLE and markers stay
 in their slots) within 400 ns of the rise and resumes within 50 ns of the fall,
 and it sends at most 85 data words in any 100 slots of a lane, so after a pause
@@ -232,31 +244,32 @@ it may send up to 85 back to back. The lanes then deliver at most 85 Mwords/s
 against 80 Mwords/s of deskew pops over any long stretch.
 
 After the FIFO term rises, the words still to come are those in the buffers
-and receivers and those sent in the reaction. A buffer held under 15 words as
+and receivers and those sent in the reaction. A buffer held under 24 words as
 its level was last seen, plus at most 7 written since, the receivers hold 3
-and the source sends at most 40, so at most 64 words a lane follow. With one
+and the source sends at most 40, so at most 73 words a lane follow. With one
 word in the deskew's output register and one that the registered compare lets
-in, the level peaks at ``HOLD_LEVEL`` + 66, or 226 words by default, 30 below
+in, the level peaks at ``HOLD_LEVEL`` + 75, or 235 words by default, 21 below
 the 256 that the SRAMs hold even with an empty window. ``HOLD_LEVEL`` must
-therefore be at most 190. A pattern that replays from the cache consumes no
+therefore be at most 181. A pattern that replays from the cache consumes no
 input, so without this output the source would overflow the FIFO in about
 3 us, and a source whose clock is 200 ppm fast would overflow it after about
 8 ms of a 2:1 pattern.
 
-At exactly 2:1 the pattern consumes one word per cycle, the deskew's maximum
-rate, so the FIFO level cannot rise after the start, and every cycle in which
-a buffer is empty costs a word of it. The source fills the buffers to the
-pause level, and they drain while it pauses. When ``stream_hold`` falls, each
-buffer holds 13 words (the compare saw 14, and the register falls one pop
-later), which last 12 pops before the head register needs the next word. A
-word sent 50 ns after the fall reaches the core-side pointer register after
-at most 50 + 10 + 30 + 25 + 25 = 140 ns (the rest of its slot, the receiver
-and write, two core cycles into the first synchronizer stage, the second
-stage and the binary register), within the 150 ns of those 12 pops, so a
-pause costs no word when the lanes are aligned. A lane that lags by s words
-gets its words 10s ns later, and a pause then costs up to
-(140 + 10s - 150) / 12.5 words, rounded up: 6 words at 8 words of skew.
-``PREFILL`` must cover those losses for the length of such a pattern.
+The pause level of 24 words is set by the resume. When ``stream_hold`` falls
+at the end of a pause that the buffers asked for, each buffer holds 22 words
+(the compare saw 23, and the register falls one pop later), which last
+21 pops, or 262.5 ns, before the head register needs the next word. A word
+sent 50 ns after the fall reaches the core-side pointer register after at
+most 50 + 10 + 30 + 25 + 25 = 140 ns (the rest of its slot, the receiver and
+write, two core cycles into the first synchronizer stage, the second stage
+and the binary register). A lane that lags by s words gets its words 10s ns
+later, so a pause costs no word for s up to 12, which covers the eight words
+of skew that the deskew absorbs. This holds at any compression. At exactly
+2:1 the pattern consumes one word per cycle, the deskew's maximum rate, so
+the FIFO level cannot rise after the start and every cycle in which a buffer
+is empty would cost a word of it, but by this count no pause leaves a buffer
+empty there either. A pause that the FIFO term asked for ends with close to
+``HOLD_LEVEL`` words in the FIFO, which cover any empty cycles after it.
 
 Tokens
 ------
@@ -507,8 +520,8 @@ Crossings
 ===============================================  ===================================
 from, to                                         scheme and bound
 ===============================================  ===================================
-lane write pointer (Gray, 7 bits), to core       two-flop synchronizer, 8 ns, skew 1 ns
-core read pointer (Gray, 7 bits), to lane        two-flop synchronizer, 8 ns, skew 1 ns
+lane write pointer (Gray, 8 bits), to core       two-flop synchronizer, 8 ns, skew 1 ns
+core read pointer (Gray, 8 bits), to lane        two-flop synchronizer, 8 ns, skew 1 ns
 buffer storage, to core read mux                 qualified by the synchronized pointer, 8 ns
 lane lock and overflow flags, to core            synchronizer, 8 ns
 APB request toggle and held data, to core        synchronizer and qualified, 8 ns
@@ -566,8 +579,9 @@ Floorplan
 
 Utilization is standard cells plus SRAMs over the core area, aimed at 46%
 at the floorplan on the scan netlist. The outline is fixed at an aspect of
-1.6:1 and a die within the sign-off goal of 5.10e6 um2, and the 64-entry
-elastic buffers fill 47.8% of its core, within two points of the aim. The SRAMs take about
+1.6:1 and a die within the sign-off goal of 5.10e6 um2, so it cannot grow for
+the 80-entry elastic buffers, which take the core to 49.2%, 3.2 points over
+the aim. The SRAMs take about
 1.71 mm2 (three of 479.8 x 397.5 um and four of 683.1 x 416.5 um). Each lane's
 receiver, buffer and pointer synchronizers sit in a region beside its pins on
 the west edge, lane 0 northmost. The FIFO macros face their read ports into
@@ -584,11 +598,12 @@ All channels between macros carry soft blockages. The ``core_clk`` pin is on
 the south edge under the gap between the two lower cache macros, so that the
 clock trunk runs up the gap to the hub between the cache rows.
 
-In run pacing-1 the die is 2849.24 x 1789.76 um and the core
-2829.00 x 1768.00 um, and the cells and SRAMs take 47.8% of the core at the
+In run lag-1 the die is 2849.24 x 1789.76 um and the core
+2829.00 x 1768.00 um, and the cells and SRAMs take 49.2% of the core at the
 floorplan (the floorplan script's figure). The north strip is 391 um high
-and the south strip 471 um, the lane strip 260 um wide, and the
-``core_clk`` pin is at x = 1806.19 um.
+and the south strip 471 um. The lane strip is 260 um wide, sized for a cell
+density of 0.65 in each lane's quarter, and the ``core_clk`` pin is at
+x = 1806.19 um.
 
 Power
 -----
