@@ -115,7 +115,7 @@ address      name          type  content
 0x010        PREFILL       RW    bits 8:0, words; reset 64
 0x014        HOLD_LEVEL    RW    bits 8:0, words; reset 160
 0x018        FIFO_LEVEL    RO    bits 8:0, stream FIFO words including the window (0 to 269)
-0x01C        EB_HWM        RO    lane N high-water mark in bits 8N+6:8N (0 to 64 words); cleared at arm
+0x01C        EB_HWM        RO    lane N high-water mark in bits 8N+6:8N (0 to 80 words); cleared at arm
 0x020        CAUSE         RO    bits 3:0, cause of the first pattern error; cleared with ERROR bit 7
 0x024        LANES         W1C   lane flags that refuse an arm, see below; bits 3:0 read 1 after reset
 0x400-0x7FC  DESC[n]       RW    descriptor n at 0x400 + 4n
@@ -124,6 +124,13 @@ address      name          type  content
 
 A CTRL write with both ARM and ABORT set arms the block. If that arm is
 refused, the ABORT acts.
+
+``stream_hold`` rises at the core clock edge after ``FIFO_LEVEL`` reaches
+``HOLD_LEVEL`` or the core-side level of any elastic buffer (the level that
+``EB_HWM`` records) reaches 24 words, and falls at the edge after both are
+below. With a source at the pacing limits of the PVD integration notes,
+``HOLD_LEVEL`` must be at most 181 (the PVD block specification, section
+Stream FIFO, read-ahead window and flow control).
 
 STATUS:
 
