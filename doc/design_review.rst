@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, and again
 after the specification was written. Rows R13 and R14 are faults found at the
 ports of the frozen RTL with a source at the pacing limits. Their mend (64-entry
 elastic buffers, a 13-word window and the window rule) was reviewed in the
-changed specification in the same way, which gave rows R15 and R16. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+changed specification in the same way, which gave rows R15 and R16. R15 is
+mended by 80-entry buffers with the pause at 24 words. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it.
 Bench runs are named as in the testbench (``+test=NAME``), and cases as in
 ``tests/cases``. The status column gives the result of the covering test on the design at
 commit 25bd822 (``signoff run --only lock,design,bench``, all 19 items
@@ -64,10 +66,9 @@ passing), except where a row names its own commit or run.
        24 data words.
      - high
      - Sticky overflow and high-water marks, and a depth derived in the
-       specification: 32 entries first, 64 with 7-bit Gray pointers since
-       R13.
+       specification: 32 entries first, 64 since R13 and 80 since R15.
      - ``+test=errors`` (skew 8 with the source at its limits, single drops
-       at the 65th word)
+       at the first word past a full buffer)
      - passes (R13)
    * - DR6
      - A lane reset or lost lock during a pattern splices the stream.
@@ -272,9 +273,10 @@ passing), except where a row names its own commit or run.
        behind it after 163 of 1,802, and a lane leading by eight words
        overflowed before the FIFO reached ``PREFILL`` 200.
      - high
-     - 64 entries with 7-bit Gray pointers and the pause at 15 words, derived
-       in the specification from the 49 slots that may follow the word that
-       reaches the pause level. The source resumes within 50 ns of the fall.
+     - A depth derived in the specification from the 49 slots that may
+       follow the word that reaches the pause level: 64 entries with the
+       pause at 15 words, then 80 entries with the pause at 24 since R15.
+       The source resumes within 50 ns of the fall.
      - ``+test=pacing`` (paced_run, parked_first and parked_next with and
        without skew, skew_prime), bench source at the limits in every run
      - passes at commit 91445fc (sign-off bench, 20 of 20
@@ -295,21 +297,25 @@ passing), except where a row names its own commit or run.
      - passes at commit 91445fc; unit bench 0 gaps at the
        limit, one gap one unit past it
    * - R15
-     - At exactly 2:1 with a lane that lags by eight words, every pause costs
-       FIFO words: the buffers hold 13 words when ``stream_hold`` falls, and
-       the lagging lane's next word comes 220 ns after the fall against
-       150 ns of pops. A cycle model of the specification lost 5 words a
-       pause, about 4.8 words per microsecond, so a pattern at 2:1 to about
-       2.13:1 runs for about 13 us on ``PREFILL`` 64 before it underruns.
+     - With 64 entries and the pause at 15 words, a lane that lags the other
+       three by eight words runs dry after every pause: the buffers hold
+       13 words when ``stream_hold`` falls, and the lagging lane's next word
+       comes 220 ns after the fall against 150 ns of pops. Each empty cycle
+       is a word that the FIFO never gets, so a pattern at 2:1 to about
+       2.13:1 underruns. A 2.04:1 pattern (5,000 groups of LITERAL, REPEAT 2
+       and PAD, with a second PAD in three of every four) underran after
+       2,400 to 3,100 of its 15,000 vectors with one lane eight words behind,
+       and a 2.09:1 pattern after 8,400 to 12,600.
      - high
-     - None in this outline. A loss-free pause at eight words of skew needs
-       the pause level at 21 and 128 entries, whose area the die goal does
-       not hold, or a source that stops within 340 ns, a rule narrower than
-       the integration notes give. The specification states the loss per
-       pause, and ``PREFILL`` must cover it. With aligned lanes a pause
-       costs no word.
-     - ``+test=long`` (long_2to1, aligned lanes, source at the limits); no
-       bench run of a long 2:1 pattern with skew
+     - 80 entries with the pause at 24 words, derived in the specification.
+       At the fall each buffer holds 22 words, 262.5 ns of pops, which
+       bridge the 220 ns to a lane that lags by eight words, and
+       24 + 49 = 73 words fit in 80 entries with nothing popped. 128 entries
+       with the same pause would have left 43 um between the FIFO column and
+       the cache macros in the fixed die.
+     - ``+test=pacing`` (15,000 vectors at 2.04:1 with one lane eight words
+       behind and the source at its limits); ``+test=long`` (long_2to1,
+       aligned lanes)
      - open, listed in the README
    * - R16
      - Software waits at least 1 us after START before the strobe, but a
