@@ -544,19 +544,19 @@ flop, so that the scan ports meet only core registers, and a synchronizer's firs
 always followed by its own second stage, so no chain ends on a first stage.
 The flow writes the order of every chain, and the scan flush simulation
 shifts a pattern through all eight chains of the final netlist. The table
-gives the chains of run pacing-1.
+gives the chains of run lag-1.
 
 =====  =====  =======  ========================================
 chain  flops  lockups  domains, in shift order
 =====  =====  =======  ========================================
-0      1583   2        core, lane 0 (1233), core
-1      1582   2        core, lane 1 (1233), core
-2      1583   2        core, lane 2 (1233), core
-3      1583   2        core, lane 3 (1233), core
-4      1582   2        core, pclk (91), core
-5      1583   0        core
-6      1582   0        core
-7      1583   0        core
+0      1748   2        core, lane 0 (1549), core
+1      1747   2        core, lane 1 (1549), core
+2      1748   2        core, lane 2 (1549), core
+3      1748   2        core, lane 3 (1549), core
+4      1747   2        core, pclk (91), core
+5      1748   0        core
+6      1747   0        core
+7      1748   0        core
 =====  =====  =======  ========================================
 
 In ``shift`` mode ``test_mode`` selects the core clock pin into every domain
