@@ -79,8 +79,8 @@ module pvd_tb;
     localparam real RESUME_NS    = 50.0;
 
     // elastic buffer entries and the buffer term of stream_hold
-    localparam int BUFFER_DEPTH = 64;
-    localparam int BUFFER_HOLD  = 15;
+    localparam int BUFFER_DEPTH = 80;
+    localparam int BUFFER_HOLD  = 24;
 
     // ports
     logic           lane_clk [4];
@@ -1839,7 +1839,7 @@ module pvd_tb;
         recover_lanes();
     endtask
 
-    // Lane 2 misses the one rising edge that would take its 65th word, with
+    // Lane 2 misses the one rising edge that would take its 81st word, with
     // its pin clock held low from the falling edge before. The other lanes
     // drop that word and lane 2 must not. LANES is read before lane 2's next
     // marker, where the missing edge costs it the lock.
@@ -1909,7 +1909,7 @@ module pvd_tb;
         wait (start_slot >= 0);
 
         hold_slot = -1;
-        while (hold_slot < 0) begin
+        while (hold_slot < 0 && lane_slot[2] < start_slot + 600) begin
             @(posedge lane_clk[2]);
             #(LANE_LAUNCH_NS + 1.0);
             if (ring_kind[int'((lane_slot[2] - 1) % RING)] == SLOT_DATA
@@ -1917,6 +1917,10 @@ module pvd_tb;
                 hold_slot = lane_slot[2] - 1;
                 hold_slot_edge = ring_launch[int'(hold_slot % RING)] - LANE_LAUNCH_NS;
             end
+        end
+        if (hold_slot < 0) begin
+            fail($sformatf("word %0d never reached lane 2, %0d words sent", BUFFER_HOLD, src_next));
+            hold_slot_edge = $realtime;
         end
 
         wait_all_slots(start_slot + 600);
