@@ -196,6 +196,17 @@ def paced_run(vectors, total=6001, ratio=2.2):
     return program
 
 
+def lagging(vectors, doubled, groups=5000):
+    """LITERAL, REPEAT 2 and PAD in every group, with a second PAD where doubled(group) holds."""
+    program = []
+    tokens = []
+    for group in range(groups):
+        vector = vectors.one()
+        program += [vector, ("repeat", 2)]
+        tokens += [("literal", vector), ("repeat", 2)] + [("raw", model.PAD)] * (2 if doubled(group) else 1)
+    return program, tokens + [("halt",)]
+
+
 def parked_first(vectors):
     v = vectors.one
     return [v(), ("loop", 600, [v(), v(), v()]), v()]
@@ -752,6 +763,12 @@ def build_cases(depth):
     cases.append(legal("symbol_range", program, range_depth))
 
     cases.append(legal("paced_run", paced_run(vectors("paced_run")), depth))
+    # Just above 2:1, where a lane that lags by eight words ran dry after
+    # every pause of the source with 64-entry buffers and the pause at 15.
+    for name, doubled in (("lagging_204", lambda group: group % 4 != 3),
+                          ("lagging_209", lambda group: group % 2 == 0)):
+        program, tokens = lagging(vectors(name), doubled)
+        cases.append(Case(name, tokens, model.encode(program).table, depth, program))
     cases.append(legal("parked_first", parked_first(vectors("parked_first")), depth))
     cases.append(legal("parked_next", parked_next(vectors("parked_next")), depth))
 

@@ -2747,12 +2747,27 @@ module pvd_tb;
         recover_lanes();
     endtask
 
+    // Lane 3 lags the other three by 8 words on a stream just above 2:1.
+    // After each pause the lagging lane must still hold words when the first
+    // word sent after the fall reaches it, else the FIFO loses a word.
+    task automatic run_lagging(input string name);
+        set_skews(0, 0, 0, 8);
+        hold_rises = 0;
+        hold_blocked = 0;
+        run_case(name);
+        $display("covered: %s, %0d vectors with lane 3 lagging by 8 words, stream_hold rose %0d times, %0d slots held back",
+                 name, got, hold_rises, hold_blocked);
+        set_skews(0, 0, 0, 0);
+    endtask
+
     task automatic test_pacing();
         idle_permille = 0;
         hold_blocked = 0;
         run_case("paced_run");
         $display("covered: paced_run, %0d vectors at 2.2:1 with the source at the limits, %0d slots held back by stream_hold",
                  got, hold_blocked);
+        run_lagging("lagging_204");
+        run_lagging("lagging_209");
         run_parked();
         $display("covered: parked_first ran from the cache while parked_next waited parked, then parked_next");
         set_skews(0, 8, 8, 8);
