@@ -2064,9 +2064,13 @@ module pvd_tb;
         idle_permille = 0;
         prefill_override = 150;
         sample_fifo = 1'b1;
-        for (int pass = 0; pass < 2; pass++) begin
+        // The third pass has lane 3 lagging by 8 words. At exactly 2:1 every
+        // word that the lagging lane lacks after a pause is lost for good.
+        for (int pass = 0; pass < 3; pass++) begin
             for (int lane = 0; lane < 4; lane++)
-                set_lane_ppm(lane, pass == 0 ? 200 : -200);
+                set_lane_ppm(lane, pass == 0 ? 200 : pass == 1 ? -200 : 0);
+            if (pass == 2)
+                set_skews(0, 0, 0, 8);
             fifo_min = 1000;
             fifo_max = 0;
             fifo_early_sum = 0;
@@ -2084,8 +2088,9 @@ module pvd_tb;
             end
             early = fifo_early_sum / fifo_early_count;
             late = fifo_late_sum / fifo_late_count;
-            $display("  %0d ppm: %0.3f Mvectors/s, FIFO level %0d..%0d, mean %0d in the first third and %0d in the last, stream_hold rose %0d times, %0d slots held",
-                     lane_ppm[0], rate, fifo_min, fifo_max, early, late, hold_rises, hold_blocked);
+            $display("  %0d ppm, skews %0d %0d %0d %0d: %0.3f Mvectors/s, FIFO level %0d..%0d, mean %0d in the first third and %0d in the last, stream_hold rose %0d times, %0d slots held",
+                     lane_ppm[0], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], rate, fifo_min, fifo_max, early, late,
+                     hold_rises, hold_blocked);
             if (rate < 0.999 * 1000.0 / (2.0 * core_half))
                 fail("long pattern below one vector per core cycle");
             if (late < early - 32 || fifo_min < 8)
@@ -2093,7 +2098,9 @@ module pvd_tb;
             if (hold_rises == 0 || hold_blocked == 0)
                 fail("stream_hold never held the source back");
         end
-        $display("covered: long_2to1 at +200 and -200 ppm with markers, source at the limits, stream_hold with %0.0f ns reaction", reaction_ns);
+        set_skews(0, 0, 0, 0);
+        $display("covered: long_2to1 at +200 and -200 ppm, then with lane 3 lagging by 8 words, markers, source at the limits, stream_hold with %0.0f ns reaction",
+                 reaction_ns);
     endtask
 
     // Shift mode with scan_en low and pclk stopped. The APB domain then runs
