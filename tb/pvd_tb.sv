@@ -79,8 +79,8 @@ module pvd_tb;
     localparam real RESUME_NS    = 50.0;
 
     // elastic buffer entries and the buffer term of stream_hold
-    localparam int BUFFER_DEPTH = 64;
-    localparam int BUFFER_HOLD  = 15;
+    localparam int BUFFER_DEPTH = 80;
+    localparam int BUFFER_HOLD  = 24;
 
     // ports
     logic           lane_clk [4];
@@ -1839,7 +1839,7 @@ module pvd_tb;
         recover_lanes();
     endtask
 
-    // Lane 2 misses the one rising edge that would take its 65th word, with
+    // Lane 2 misses the one rising edge that would take its 81st word, with
     // its pin clock held low from the falling edge before. The other lanes
     // drop that word and lane 2 must not. LANES is read before lane 2's next
     // marker, where the missing edge costs it the lock.
@@ -1909,7 +1909,7 @@ module pvd_tb;
         wait (start_slot >= 0);
 
         hold_slot = -1;
-        while (hold_slot < 0) begin
+        while (hold_slot < 0 && lane_slot[2] < start_slot + 600) begin
             @(posedge lane_clk[2]);
             #(LANE_LAUNCH_NS + 1.0);
             if (ring_kind[int'((lane_slot[2] - 1) % RING)] == SLOT_DATA
@@ -1917,6 +1917,10 @@ module pvd_tb;
                 hold_slot = lane_slot[2] - 1;
                 hold_slot_edge = ring_launch[int'(hold_slot % RING)] - LANE_LAUNCH_NS;
             end
+        end
+        if (hold_slot < 0) begin
+            fail($sformatf("word %0d never reached lane 2, %0d words sent", BUFFER_HOLD, src_next));
+            hold_slot_edge = $realtime;
         end
 
         wait_all_slots(start_slot + 600);
@@ -2060,9 +2064,13 @@ module pvd_tb;
         idle_permille = 0;
         prefill_override = 150;
         sample_fifo = 1'b1;
-        for (int pass = 0; pass < 2; pass++) begin
+        // The third pass has lane 3 lagging by 8 words. At exactly 2:1 every
+        // word that the lagging lane lacks after a pause is lost for good.
+        for (int pass = 0; pass < 3; pass++) begin
             for (int lane = 0; lane < 4; lane++)
-                set_lane_ppm(lane, pass == 0 ? 200 : -200);
+                set_lane_ppm(lane, pass == 0 ? 200 : pass == 1 ? -200 : 0);
+            if (pass == 2)
+                set_skews(0, 0, 0, 8);
             fifo_min = 1000;
             fifo_max = 0;
             fifo_early_sum = 0;
@@ -2080,8 +2088,9 @@ module pvd_tb;
             end
             early = fifo_early_sum / fifo_early_count;
             late = fifo_late_sum / fifo_late_count;
-            $display("  %0d ppm: %0.3f Mvectors/s, FIFO level %0d..%0d, mean %0d in the first third and %0d in the last, stream_hold rose %0d times, %0d slots held",
-                     lane_ppm[0], rate, fifo_min, fifo_max, early, late, hold_rises, hold_blocked);
+            $display("  %0d ppm, skews %0d %0d %0d %0d: %0.3f Mvectors/s, FIFO level %0d..%0d, mean %0d in the first third and %0d in the last, stream_hold rose %0d times, %0d slots held",
+                     lane_ppm[0], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], rate, fifo_min, fifo_max, early, late,
+                     hold_rises, hold_blocked);
             if (rate < 0.999 * 1000.0 / (2.0 * core_half))
                 fail("long pattern below one vector per core cycle");
             if (late < early - 32 || fifo_min < 8)
@@ -2089,7 +2098,9 @@ module pvd_tb;
             if (hold_rises == 0 || hold_blocked == 0)
                 fail("stream_hold never held the source back");
         end
-        $display("covered: long_2to1 at +200 and -200 ppm with markers, source at the limits, stream_hold with %0.0f ns reaction", reaction_ns);
+        set_skews(0, 0, 0, 0);
+        $display("covered: long_2to1 at +200 and -200 ppm, then with lane 3 lagging by 8 words, markers, source at the limits, stream_hold with %0.0f ns reaction",
+                 reaction_ns);
     endtask
 
     // Shift mode with scan_en low and pclk stopped. The APB domain then runs
@@ -2743,12 +2754,27 @@ module pvd_tb;
         recover_lanes();
     endtask
 
+    // Lane 3 lags the other three by 8 words on a stream just above 2:1.
+    // After each pause the lagging lane must still hold words when the first
+    // word sent after the fall reaches it, else the FIFO loses a word.
+    task automatic run_lagging(input string name);
+        set_skews(0, 0, 0, 8);
+        hold_rises = 0;
+        hold_blocked = 0;
+        run_case(name);
+        $display("covered: %s, %0d vectors with lane 3 lagging by 8 words, stream_hold rose %0d times, %0d slots held back",
+                 name, got, hold_rises, hold_blocked);
+        set_skews(0, 0, 0, 0);
+    endtask
+
     task automatic test_pacing();
         idle_permille = 0;
         hold_blocked = 0;
         run_case("paced_run");
         $display("covered: paced_run, %0d vectors at 2.2:1 with the source at the limits, %0d slots held back by stream_hold",
                  got, hold_blocked);
+        run_lagging("lagging_204");
+        run_lagging("lagging_209");
         run_parked();
         $display("covered: parked_first ran from the cache while parked_next waited parked, then parked_next");
         set_skews(0, 8, 8, 8);
