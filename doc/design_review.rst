@@ -313,10 +313,13 @@ passing), except where a row names its own commit or run.
        24 + 49 = 73 words fit in 80 entries with nothing popped. 128 entries
        with the same pause would have left 43 um between the FIFO column and
        the cache macros in the fixed die.
-     - ``+test=pacing`` (15,000 vectors at 2.04:1 with one lane eight words
-       behind and the source at its limits); ``+test=long`` (long_2to1,
-       aligned lanes)
-     - open, listed in the README
+     - ``+test=pacing`` (lagging_204 and lagging_209, 15,000 vectors each at
+       2.04:1 and 2.09:1, lane 3 eight words behind, the source at its
+       limits); ``+test=long`` (long_2to1, its third pass with lane 3 eight
+       words behind)
+     - passes at commit 9dc8980 (sign-off bench, 20 of 20 items). On the
+       RTL of b13951c the three cases underran after 2,730, 9,741 and
+       2,821 vectors
    * - R16
      - Software waits at least 1 us after START before the strobe, but a
        lane that lags by eight words delivers its START 80 ns later, and
