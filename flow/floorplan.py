@@ -48,14 +48,17 @@ CACHE_CHANNEL = 60.0
 SLICE_CHANNEL = 60.0
 FIFO_READ_CHANNEL = 100.0
 FIFO_WRITE_CHANNEL = 100.0
-# The lane strip keeps the 260 um that it had with 64-entry buffers, so that
-# the column between the FIFO macros and the cache, where the decoder sits,
-# keeps its 283 um. Each lane's 80-entry buffer is a regular flop array.
-LANE_DENSITY = 0.65
+# The lane strip leaves room at the placement density of 0.50. In run
+# lag-1, at 0.65, the placer moved lane 0's whole buffer to the north-east
+# corner, and at 0.50 lanes 0 and 2 still spilled there (trials of run
+# lag-2). Placement regions for the lanes stop the global placer (GPL-0305):
+# it counts the area of every soft blockage into each region.
+LANE_DENSITY = 0.45
 # The pin slices take the 128-bit vector and the table writes as well as
 # their own pins, and at half density their strip overflowed global routing
-# (run route-1), so they get twice the room.
-SLICE_DENSITY = 0.25
+# (run route-1). They get half again the room, 190 um, which leaves the
+# decoder's column 243 um beside the wider lane strip.
+SLICE_DENSITY = 0.34
 
 FIFO_SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CACHE_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
