@@ -544,7 +544,7 @@ flop, so that the scan ports meet only core registers, and a synchronizer's firs
 always followed by its own second stage, so no chain ends on a first stage.
 The flow writes the order of every chain, and the scan flush simulation
 shifts a pattern through all eight chains of the final netlist. The table
-gives the chains of run lag-1.
+gives the chains of run lag-2.
 
 =====  =====  =======  ========================================
 chain  flops  lockups  domains, in shift order
@@ -583,8 +583,11 @@ at the floorplan on the scan netlist. The outline is fixed at an aspect of
 the 80-entry elastic buffers, which take the core to 49.2%, 3.2 points over
 the aim. The SRAMs take about
 1.71 mm2 (three of 479.8 x 397.5 um and four of 683.1 x 416.5 um). Each lane's
-receiver, buffer and pointer synchronizers sit in a region beside its pins on
-the west edge, lane 0 northmost. The FIFO macros face their read ports into
+receiver, buffer and pointer synchronizers are meant to sit beside its pins
+on the west edge, lane 0 northmost. The placer is not held to that (it stops
+on placement regions beside the soft blockages), and it puts the lanes'
+buffers in another order in the strip, with lane 2's partly in the north
+strip. The FIFO macros face their read ports into
 the channel between them. The cache macros form a 2 x 2 block whose rows face
 their port-0 edges outwards: the upper row (MX) north and the lower row (R0)
 south, each into a strip that carries the write data in, the read data to
@@ -598,12 +601,13 @@ All channels between macros carry soft blockages. The ``core_clk`` pin is on
 the south edge under the gap between the two lower cache macros, so that the
 clock trunk runs up the gap to the hub between the cache rows.
 
-In run lag-1 the die is 2849.24 x 1789.76 um and the core
+In run lag-2 the die is 2849.24 x 1789.76 um and the core
 2829.00 x 1768.00 um, and the cells and SRAMs take 49.2% of the core at the
 floorplan (the floorplan script's figure). The north strip is 391 um high
-and the south strip 471 um. The lane strip is 260 um wide, sized for a cell
-density of 0.65 in each lane's quarter, and the ``core_clk`` pin is at
-x = 1806.19 um.
+and the south strip 471 um. The lane strip is 370 um wide, sized for a cell
+density of 0.45 in each lane's quarter, the slices take 190 um at 0.34, the
+column between the FIFO macros and the cache is 243 um wide, and the
+``core_clk`` pin is at x = 1876.11 um.
 
 Power
 -----
