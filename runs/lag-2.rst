@@ -48,3 +48,61 @@ The fixed area that it counts in each lane's region is that of the six soft
 blockages over the macro channels (417,630 um2 in all), none of which lies
 in the lane strip. The same count stopped the stream FIFO's region in run
 pacing-2. Regions are therefore not used.
+
+Global routing
+--------------
+
+The run went to global routing with the floorplan of this record:
+
+==============================  ============  ============  ============
+figure                          pacing-2      lag-1         lag-2
+==============================  ============  ============  ============
+tree stage, setup at ss         -0.082 ns     -1.227 ns     -0.899 ns
+routed nets                     62,886        70,471        69,453
+wire length                     6.69 m        8.66 m        9.07 m
+resources used                  30.76%        40.68%        42.54%
+overflow                        0             25            193
+setup at ss, saved routes       -2.923 ns     -14.221 ns    -30.301 ns
+hold, saved routes              +0.089 ns     -2.274 ns     -0.411 ns
+==============================  ============  ============  ============
+
+.. code-block:: text
+
+   [INFO FLW-0991] Saved global routes: setup -30.301 ns, hold -0.411 ns.
+
+The lanes stayed in their strip but for lane 2's spill. The placement's
+half-perimeter wire length grew by 14% against pacing-2 (4.81 m against
+4.20 m), spread over every unit (engine 0.97 m against 0.87 m, decoder
+0.76 m against 0.64 m, stream FIFO 0.54 m against 0.45 m, buffers 0.46 m
+against 0.35 m), but the routed wire grew by 36%. In the congestion
+report, 160 of the 191 overflows lie on edges with no capacity at all:
+global routing sent decoder nets over
+cache 0 (x 800 to 1400 um, y 1200 to 1400 um) and lane 2's clock and
+test-clock nets over FIFO high (x 400 to 600 um, y 1400 to 1600 um), where
+the macros leave no track. The decoder's column, 40 um narrower than in
+pacing-2, no longer holds its wires; with them forced round, the saved
+routes read -30.3 ns. Before global routing, with placement estimates, the
+worst setup was -0.707 ns (scan_out[2] and the engine's ``at_end_q``).
+
+The run was stopped before detailed routing. The next floorplan keeps the
+decoder's column at 283 um and takes the lanes' room from the slices
+(150 um at a density of 0.43), which may spill into the empty north and
+south strips beside them.
+
+Also checked on this run's global-route netlist: see the end of this
+record.
+
+Logic checks on the global-route netlist
+----------------------------------------
+
+Sign-off's logic checks ran on this run's global-route database
+(``5_1_grt.odb`` named as the final database in a copy of the
+configuration, signoff 1.6d): size, structure, equivalence, RTL match,
+crossings and gate simulation passed, 57 of 57 items (gate simulation 24
+of 24). The crossings check names only the Gray code registers for the
+pointers now, since every pointer bit launches from one. With
+``u_regs.u_core_sync.stage1_q`` left out of the reset waiver's
+destinations, the crossings check failed, as it should.
+
+Not run on this layout: detailed routing, the ECO rounds, sign-off's layout
+and timing checks, the own checks and the hand-off views.

@@ -54,3 +54,10 @@ pacing-2-t2,5_4_eco_r1,-,-,-,-,1026,-,"trial: guides of 68 changed nets (over 20
 ci-17,ci,-,-,-,-,-,-,".ci/run on 70e1a83, passed in 10 min 47 s"
 pacing-2-t5,5_2_route,-2.390,-,+0.049,2136,not routed,-,"trial: FIFO read channel open to the placer; after the repair before detailed routing; 6 threads; not kept"
 pacing-2-t6,5_2_route,-3.353,-,+0.066,25,not routed,-,"trial: read channel open and 160 um tall; after the repair before detailed routing; 6 threads; not kept"
+lag-1,5_1_grt,-14.221,-,-2.274,25,not routed,-,"80-entry RTL (ab6453e), lane strip 260 um at 0.65: lane 0's buffer placed in the north-east corner; saved global routes (FLW-0991); stopped"
+lag-2-t1,3_3_place_gp,-,-,-,-,not routed,-,"trial: lane strip 330 um (0.50), slices 190 um, column 283 um: lanes 2 and 3 spilled 1,834 and 1,471 cells over 300 um east of the strip; stopped"
+lag-2-t2,3_3_place_gp,-,-,-,-,not routed,-,"trial: lane strip 330 um, slices 260 um, column 213 um: lane 0 spilled 2,282 cells over 300 um east of the strip; stopped"
+lag-2-t3,3_1_place_gp_skip_io,-,-,-,-,not routed,-,"trial: lane regions in a 370 um strip, slices at 0.34 and at 0.40: GPL-0305, the soft blockages' area counted in each region; stopped"
+lag-2-t4,3_3_place_gp,-,-,-,-,not routed,-,"trial: lane strip 330 um, slices 190 um, placement density 0.55: lane 3 spilled 2,520 cells over 300 um east of the strip; stopped"
+lag-2,5_1_grt,-30.301,-,-0.411,193,not routed,-,"flow of 0be49b2: lane strip 370 um, slices 190 um, column 243 um; overflow over FIFO high and cache 0; saved global routes (FLW-0991); stopped"
+ci-18,ci,-,-,-,-,-,-,".ci/run on 8b36b00, passed in 11 min 42 s"

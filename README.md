@@ -18,57 +18,62 @@ the notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
-The RTL now mends two faults that a pattern source at the documented pacing
-limits showed at the ports (review rows R13 and R14): the elastic buffers
-hold 64 words and ask the source to pause at 15, and the read-ahead window
-holds 13 words, with a rule per group that a pattern compiler checks
-(specification, section Stream FIFO, read-ahead window and flow control).
-The bench's source now runs at those limits in every run that reports
-throughput or buffer behaviour (`tb/README.rst` names the few checks that
-need another source, and why), and the sign-off bench, coverage and mutant
-checks pass on the mended RTL.
+The RTL mends three faults that a pattern source at the documented pacing
+limits showed at the ports (review rows R13, R14 and R15). The elastic
+buffers hold 80 words and ask the source to pause at 24, so a lane that
+lags the others by eight words still holds words when the source resumes,
+and a parked stream still fits. The read-ahead window holds 13 words, with
+a rule per group that a pattern compiler checks (specification, section
+Stream FIFO, read-ahead window and flow control). The bench's source runs at
+those limits in every run that reports throughput or buffer behaviour
+(`tb/README.rst` names the few checks that need another source, and why),
+and its pacing run holds two 15,000-vector patterns at 2.04:1 and 2.09:1
+with lane 3 eight words behind, which underran on the RTL of b13951c after
+2,730 and 9,741 vectors and now run to the end. The sign-off bench,
+coverage and mutant checks pass on this RTL (commit 9dc8980).
 
-The mended RTL is **not signed off**. Two runs laid it out, pacing-1 and
-pacing-2 (records `runs/pacing-1.rst` and `runs/pacing-2.rst`); the second
-repeated the first exactly up to the routed database: 41 router markers,
-setup -0.715 ns at ss (TNS -7.10 ns, the stream FIFO's window words) and
-200 antenna nets. The ECO rounds on it repair setup to -0.052 ns on
-estimated wires, but the incremental global routes of their changed nets
-go far round the congested column between the FIFO macros and cache 0
-(68 nets by more than 200 um, up to 1.4 mm), and the routed rounds read
-**-1.590** and **-1.617 ns** at ss, with 257 and 124 pins over the slew
-limit; they end with no router marker or antenna net and hold met. Guides
-bounded to the changed nets' pins kept the router at 1,026 to 2,073 markers
-and were taken out again. The window words sit up to 1.2 mm from the FIFO
-read ports, whose data reach them in half a cycle; a placement region for
-them stopped the global placer (GPL-0305), and opening the FIFO read
-channel to the placer made global routing worse. No final database, sign-off or
-own check of the mended RTL exists yet. The last signed-off layout is
-run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the RTL frozen
-at cc2fb4a, which has the faults of rows R13 and R14. In the table, rows
-whose source names the bench or runs pacing-1 and pacing-2 are of the
-mended RTL, and rows marked closure-11 are of that earlier RTL and layout,
-kept as the last signed-off figures.
+The 80-entry RTL is **not signed off**, and no layout of it has reached
+detailed routing. The die stays within the outline goal, so the larger
+buffers (72,500 um2 a lane with scan flops, against about 57,000 um2 at 64
+entries) take room from the rest of the core, now 49.2% full. In run lag-1
+the lane strip kept its 260 um and the placer moved lane 0's whole buffer
+to the north-east corner (setup -14.2 ns on the saved global routes); in
+run lag-2 a 370 um lane strip left the decoder's column 243 um wide, and
+global routing overflowed on 193 edges over FIFO high and cache 0, with
+setup at -30.3 ns on the saved routes (records `runs/lag-1.rst` and
+`runs/lag-2.rst`, with the placement trials). Placement regions that
+would hold each lane beside its pins stop the global placer (GPL-0305),
+which counts the soft blockages' area into every region. Runs pacing-1 and
+pacing-2 laid out the 64-entry RTL and missed setup by 0.7 ns routed and
+1.6 ns after the ECO rounds (`runs/pacing-2.rst`). The last signed-off
+layout is run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the
+RTL frozen at cc2fb4a, which has the faults of rows R13 to R15. In the
+table, rows whose source names the bench, synthesis or a lag run are of
+the 80-entry RTL, rows of runs pacing-1 and pacing-2 are of the 64-entry
+RTL, and rows marked closure-11 are of that earlier RTL and layout, kept as
+the last signed-off figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | sign-off bench at 91445fc, `+test=workload` |
-| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | sign-off bench at 91445fc, `+test=latency` |
-| source at the pacing limits: overflow, parking, skew, window | no error | pass (`+test=pacing`, window cases of `+test=literal_runs`) | sign-off bench at 91445fc |
-| bench runs | all pass | 20 of 20 items | sign-off bench check at 91445fc |
-| line and branch coverage | 90% | 98.8% and 98.0% | sign-off coverage check at 91445fc |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 17 | sign-off mutants check at 91445fc |
-| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (the draws at the 64-entry buffers) |
-| size | about 35,000 cells | 43,496 cells without buffers and ties, at `WT_DEPTH` 8 | synthesis of run pacing-1 (`scripts/count_cells.py`) |
-| utilization at the floorplan | 46% | 47.8% | floorplan of run pacing-1 |
-| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of run pacing-1 |
-| global routing overflow | none | 0 | run pacing-1 |
-| crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run pacing-1's global-route netlist |
-| equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run pacing-1's global-route netlist |
-| detailed routing, mended RTL | clean | **41 markers** at the router's cap of 20 passes | runs pacing-1 and pacing-2 |
-| setup, func, ss, mended RTL | 0 ns | **-0.715 ns** (TNS -7.10 ns) on the routed database before the ECO rounds, own extraction | runs pacing-1 and pacing-2 (`scripts/load_corner.tcl`) |
-| antennas, mended RTL | clean | **200 nets** on the routed database before the ECO rounds, 0 after ECO rounds 1 and 2 | runs pacing-1 and pacing-2 |
-| setup and slew after the ECO rounds, mended RTL | 0 ns, no pin over 1 ns | round 1 **-1.590 ns** on 62 endpoints, **257 pins** over the slew limit; round 2 **-1.617 ns** on 102 endpoints, **124 pins**; at ss, hold met | run pacing-2 (the rounds' reports; round 1 as pacing-1's) |
+| sustained throughput (workload, 3.1:1) | 80 Mvectors/s | 80.0 | sign-off bench at 9dc8980, `+test=workload` |
+| start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | sign-off bench at 9dc8980, `+test=latency` |
+| source at the pacing limits: overflow, parking, skew, window | no error | pass (`+test=pacing`, window cases of `+test=literal_runs`) | sign-off bench at 9dc8980 |
+| patterns just above 2:1 and exactly 2:1 with a lane eight words behind | no underrun | pass: lagging_204, lagging_209 (15,000 vectors each), long_2to1 with lane 3 behind | sign-off bench at 9dc8980, `+test=pacing`, `+test=long` |
+| bench runs | all pass | 20 of 20 items | sign-off bench check at 9dc8980 |
+| line and branch coverage | 90% | 98.8% and 98.0% | sign-off coverage check at 9dc8980 |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check at 9dc8980 |
+| mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (the draws at the 80-entry buffers) |
+| size | about 35,000 cells | 47,480 cells without buffers and ties, at `WT_DEPTH` 8 | synthesis of run lag-1 (`scripts/count_cells.py`) |
+| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 and lag-2 |
+| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 and lag-2 |
+| global routing overflow, 80-entry RTL | none | **193** edges | run lag-2 |
+| setup on the saved global routes, func, ss, 80-entry RTL | 0 ns | **-30.3 ns** | run lag-2 (FLW-0991) |
+| crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run lag-2's global-route netlist |
+| equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run lag-2's global-route netlist |
+| detailed routing, 64-entry RTL | clean | **41 markers** at the router's cap of 20 passes | runs pacing-1 and pacing-2 |
+| setup, func, ss, 64-entry RTL | 0 ns | **-0.715 ns** (TNS -7.10 ns) on the routed database before the ECO rounds, own extraction | runs pacing-1 and pacing-2 (`scripts/load_corner.tcl`) |
+| antennas, 64-entry RTL | clean | **200 nets** on the routed database before the ECO rounds, 0 after ECO rounds 1 and 2 | runs pacing-1 and pacing-2 |
+| setup and slew after the ECO rounds, 64-entry RTL | 0 ns, no pin over 1 ns | round 1 **-1.590 ns** on 62 endpoints, **257 pins** over the slew limit; round 2 **-1.617 ns** on 102 endpoints, **124 pins**; at ss, hold met | run pacing-2 (the rounds' reports; round 1 as pacing-1's) |
 | routed setup, func, ss | 0 ns | closure-11: +0.066 ns | sign-off slack check |
 | routed hold, func / shift | 0 ns | closure-11: func +0.059 ns at ff; shift +0.059 ns at ff, +0.378 ns at ss | sign-off slack check |
 | insertion delay at ss, core_clk / lanes | 3.5 ns / 3.0 ns | closure-11: 3.398 ns / 2.295 ns worst lane | own clock report |
@@ -85,10 +90,11 @@ before the buffer mend).
 
 ### RTL freeze
 
-The RTL is frozen at commit 9793018, whose 64-entry elastic buffers, pause
-at 15 words and 13-word read-ahead window mend the two faults of review
-rows R13 and R14, found at the ports with a source at the pacing limits.
-The freeze before it (cc2fb4a) added to the first freeze (d96f0df) the
+The RTL is frozen at commit ab6453e, whose 80-entry elastic buffers and
+pause at 24 words mend review row R15 (a lane eight words behind ran dry
+after every pause). The freeze before it (9793018) had 64-entry buffers,
+the pause at 15 words and the 13-word read-ahead window for rows R13 and
+R14; the one before that (cc2fb4a) added to the first freeze (d96f0df) the
 two-cycle APB table readback (review row R12) and the lane check before arm
 with the LANES register and ERROR bit 9 (rows R8 and R9). After the freeze,
 an RTL change needs a reason from a report, a review finding or a failing
@@ -96,21 +102,21 @@ test, written in its commit.
 
 ### Open items
 
-- Sign-off of the mended RTL: runs pacing-1 and pacing-2 are its layouts
-  (Status). Until a run of it ends SIGNOFF PASS, the layout figures above
-  are closure-11's. Their routed database misses setup by 0.715 ns at ss on
-  the window words, which the placer put up to 1.2 mm from the FIFO SRAMs'
-  read ports, and the ECO's reroutes detour round the congested column
-  between the FIFO macros and cache 0, so its routed rounds miss by 1.6 ns.
-  The next run needs a floorplan or placement change there first (run
-  pacing-2's record lists what was tried). Detailed routing takes about
-  1 h 55 min and ends at its pass cap with 41 markers.
-- Exactly 2:1 with lane skew (review row R15): with 64 entries and the
-  pause at 15 words, a pause of the source costs FIFO words when a lane
-  lags (up to 6 words a pause at 8 words of skew, about 4.8 words per
-  microsecond in the review's cycle model), so a pattern between 2:1 and
-  about 2.13:1 runs only as long as `PREFILL` covers it. Aligned lanes lose
-  no word. No bench run covers a long 2:1 pattern with skew.
+- Layout and sign-off of the 80-entry RTL (Status). The fixed die has no
+  floorplan yet that holds the larger lane buffers beside their pins and
+  keeps the decoder's column wide enough to route: runs lag-1 and lag-2 and
+  their placement trials show both ways failing. Until a run of this RTL
+  ends SIGNOFF PASS, the layout figures above are those of the 64-entry
+  runs or of closure-11, and each row says which.
+- Utilization at the floorplan is 49.2% against the specification's aim of
+  46%, since the outline goal holds the die. The floorplan checks
+  (`scripts/check_floorplan.py`, `make utilization`) hold the floorplan to
+  49.2%.
+- Lane placement: the placer puts the lanes' buffers in another order than
+  their pins and lets lane 2's spill into the north strip, in the 64-entry
+  runs as in the lag runs. Placement regions would hold them, but the
+  global placer stops on them (GPL-0305) while the macro channels carry
+  soft blockages.
 - Clock hub nets at global routing: the platform's clock layer range did
   not keep the core_clk hub nets off met1 and met2 (run pacing-1). The
   first global route now assigns layers by resistance, and the stage's
@@ -146,7 +152,7 @@ and the window underrun of review rows R13 and R14.
 No release 1.1 was made. Run release-1.1 built run closure-11's signed-off
 database again from one clean clone and stopped at the start of its
 sign-off (`runs/release-1.1.rst`); that RTL has the faults of rows R13 and
-R14, which the 64-entry buffers mend.
+R14, which the later RTL mends.
 
 ## Building and testing
 
@@ -168,13 +174,12 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 2
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit 70e1a83, empty HOME,
-`CI=true`, beside an ECO route session of run pacing-2 and then two
-placement trials) passed in 10 min 47 s: sign-off checks 220 s, random
-nests 25 s, flow to the first placement 168 s, then early sign-off 62 s and
-floorplan checks 6 s beside the global placement's 479 s. The commits after
-it change no file that CI runs. The global placement, which sets the length, varies
-with the load beside it.
+length. A local run of `.ci/run` (clean clone of commit 8b36b00, empty HOME,
+`CI=true`, beside the tree and global-routing stages of run lag-2) passed
+in 11 min 42 s: sign-off checks 232 s, random nests 28 s, flow to the first
+placement 185 s, then early sign-off 61 s and floorplan checks 5 s beside
+the global placement's 517 s. The global placement, which sets the length,
+varies with the load beside it.
 
 Other targets:
 
