@@ -56,9 +56,12 @@ FIFO_WRITE_CHANNEL = 100.0
 LANE_DENSITY = 0.45
 # The pin slices take the 128-bit vector and the table writes as well as
 # their own pins, and at half density their strip overflowed global routing
-# (run route-1). They get half again the room, 190 um, which leaves the
-# decoder's column 243 um beside the wider lane strip.
-SLICE_DENSITY = 0.34
+# (run route-1). Beside the wider lane strip they get 150 um, so that the
+# decoder's column keeps its 283 um: at 243 um (slices at 0.34, run lag-2)
+# global routing overflowed over FIFO high and cache 0 (193 edges) and the
+# saved routes read -30.3 ns. The slices spill into the empty north and
+# south strips beside them.
+SLICE_DENSITY = 0.43
 
 FIFO_SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CACHE_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -48,6 +48,6 @@ tree stage read -1.227 ns.
 Fix
 ---
 
-The lane strip goes back to a density of 0.50, 330 um wide. Runs lag-2 and
-lag-3 try it with the slices at 190 um (column kept at 283 um) and at
-260 um (column 213 um).
+The lane strip needs room beyond a density of 0.50 at the placement
+density of 0.50. Run lag-2's record gives the placement trials that
+followed and the floorplan that was routed next.
