@@ -32,18 +32,22 @@ with lane 3 eight words behind, which underran on the RTL of b13951c after
 2,730 and 9,741 vectors and now run to the end. The sign-off bench,
 coverage and mutant checks pass on this RTL (commit 9dc8980).
 
-The 80-entry RTL is **not signed off**, and no layout of it has reached
-detailed routing. The die stays within the outline goal, so the larger
-buffers (72,500 um2 a lane with scan flops, against about 57,000 um2 at 64
-entries) take room from the rest of the core, now 49.2% full. In run lag-1
-the lane strip kept its 260 um and the placer moved lane 0's whole buffer
-to the north-east corner (setup -14.2 ns on the saved global routes); in
-run lag-2 a 370 um lane strip left the decoder's column 243 um wide, and
-global routing overflowed on 193 edges over FIFO high and cache 0, with
-setup at -30.3 ns on the saved routes (records `runs/lag-1.rst` and
-`runs/lag-2.rst`, with the placement trials). Placement regions that
-would hold each lane beside its pins stop the global placer (GPL-0305),
-which counts the soft blockages' area into every region. Runs pacing-1 and
+The 80-entry RTL is **not signed off**. The die stays within the outline
+goal, so the larger buffers (72,500 um2 a lane with scan flops, against
+about 57,000 um2 at 64 entries) take room from the rest of the core, now
+49.2% full. In run lag-1 the lane strip kept its 260 um and the placer
+moved lane 0's whole buffer to the north-east corner (setup -14.2 ns on
+the saved global routes); in run lag-2 a 370 um lane strip left the
+decoder's column 243 um wide, and global routing overflowed on 193 edges
+over FIFO high and cache 0 (-30.3 ns). Run lag-3 keeps the 370 um strip and
+the column's 283 um and narrows the pin slices to 150 um: global routing
+ends with 10 overflows and setup at -1.324 ns at ss after the repair
+before detailed routing, against -0.593 ns in run pacing-2 (records
+`runs/lag-1.rst` to `runs/lag-3.rst`, with the placement trials). Its
+detailed routing, ECO rounds and sign-off did not finish in this work.
+Placement regions that would hold each lane beside its pins stop the
+global placer (GPL-0305), which counts the soft blockages' area into every
+region. Runs pacing-1 and
 pacing-2 laid out the 64-entry RTL and missed setup by 0.7 ns routed and
 1.6 ns after the ECO rounds (`runs/pacing-2.rst`). The last signed-off
 layout is run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the
@@ -64,10 +68,10 @@ the last signed-off figures.
 | mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check at 9dc8980 |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (the draws at the 80-entry buffers) |
 | size | about 35,000 cells | 47,480 cells without buffers and ties, at `WT_DEPTH` 8 | synthesis of run lag-1 (`scripts/count_cells.py`) |
-| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 and lag-2 |
-| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 and lag-2 |
-| global routing overflow, 80-entry RTL | none | **193** edges | run lag-2 |
-| setup on the saved global routes, func, ss, 80-entry RTL | 0 ns | **-30.3 ns** | run lag-2 (FLW-0991) |
+| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 to lag-3 |
+| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 to lag-3 |
+| global routing overflow, 80-entry RTL | none | **10** | run lag-3 (lag-2: 193) |
+| setup, func, ss, 80-entry RTL | 0 ns | **-1.324 ns** after the repair before detailed routing (-5.108 ns on the saved global routes) | run lag-3 (FLW-0992, FLW-0991) |
 | crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run lag-2's global-route netlist |
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run lag-2's global-route netlist |
 | detailed routing, 64-entry RTL | clean | **41 markers** at the router's cap of 20 passes | runs pacing-1 and pacing-2 |
@@ -102,12 +106,14 @@ test, written in its commit.
 
 ### Open items
 
-- Layout and sign-off of the 80-entry RTL (Status). The fixed die has no
-  floorplan yet that holds the larger lane buffers beside their pins and
-  keeps the decoder's column wide enough to route: runs lag-1 and lag-2 and
-  their placement trials show both ways failing. Until a run of this RTL
-  ends SIGNOFF PASS, the layout figures above are those of the 64-entry
-  runs or of closure-11, and each row says which.
+- Layout and sign-off of the 80-entry RTL (Status). Run lag-3 is the
+  first layout of it that routes globally with little overflow; it misses
+  setup by 1.3 ns before detailed routing, on the APB readback from the
+  spread slices, the functional-mode paths to `scan_out` (chain 0 ends on a
+  lane 2 flop 2 mm from its port) and the engine's end-of-body compare.
+  Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
+  those of lag-3 before detailed routing, of the 64-entry runs or of
+  closure-11, and each row says which.
 - Utilization at the floorplan is 49.2% against the specification's aim of
   46%, since the outline goal holds the die. The floorplan checks
   (`scripts/check_floorplan.py`, `make utilization`) hold the floorplan to
@@ -174,12 +180,12 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 2
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit 8b36b00, empty HOME,
-`CI=true`, beside the tree and global-routing stages of run lag-2) passed
-in 11 min 42 s: sign-off checks 232 s, random nests 28 s, flow to the first
-placement 185 s, then early sign-off 61 s and floorplan checks 5 s beside
-the global placement's 517 s. The global placement, which sets the length,
-varies with the load beside it.
+length. A local run of `.ci/run` (clean clone of commit ce2cea3, empty HOME,
+`CI=true`, beside the global routing and the repair before detailed
+routing of run lag-3) passed in 12 min 48 s: sign-off checks 258 s, random
+nests 31 s, flow to the first placement 198 s, then early sign-off 65 s and
+floorplan checks 6 s beside the global placement's 570 s. The
+global placement, which sets the length, varies with the load beside it.
 
 Other targets:
 
