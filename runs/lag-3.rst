@@ -45,8 +45,11 @@ after the repair before DRT     -0.593 ns     --            -1.324 ns
 
 The repair before detailed routing spent most of its passes on the APB
 readback (``u_regs/core_rdata_q[3]`` at -1.212 ns with 1,341 endpoints
-still failing midway), whose table words now come from slices spread over
-the north and south strips.
+still failing midway). On placement estimates the worst readback path,
+from the descriptor table SRAM in the south-west to ``core_rdata_q[31]``
+through eleven wire buffers, meets setup by 0.673 ns, so the miss comes
+with the global routes. Which sources feed ``core_rdata_q[3]``'s miss was
+not looked at.
 
 With placement estimates on the global-route database, the worst setup
 paths at ss are functional-mode paths to the scan outputs: ``scan_out[0]``

@@ -108,9 +108,10 @@ test, written in its commit.
 
 - Layout and sign-off of the 80-entry RTL (Status). Run lag-3 is the
   first layout of it that routes globally with little overflow; it misses
-  setup by 1.3 ns before detailed routing, on the APB readback from the
-  spread slices, the functional-mode paths to `scan_out` (chain 0 ends on a
-  lane 2 flop 2 mm from its port) and the engine's end-of-body compare.
+  setup by 1.3 ns before detailed routing, on the APB readback into
+  `u_regs/core_rdata_q`, the functional-mode paths to `scan_out` (chain 0
+  ends on a lane 2 flop 2 mm from its port) and the engine's end-of-body
+  compare.
   Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
   those of lag-3 before detailed routing, of the 64-entry runs or of
   closure-11, and each row says which.
