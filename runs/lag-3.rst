@@ -61,3 +61,42 @@ first placement and at (412, 1643) um after the second, against
 ``scan_out[0]`` at (1977, 0) um on the south edge. Why the stitch ends the
 chain there was not looked at. The engine's end-of-body compare
 (``u_engine/at_end_q[2]``, -0.381 ns) follows.
+
+Detailed routing
+----------------
+
+The routing stage took 1 h 27 min at 12 threads (pacing-2: 1 h 55 min)
+and stopped at its cap of 20 passes with 156 markers (pacing-2: 41), 122
+shorts and 34 metal spacing breaks, all of them at x 1000 to 1400 um and
+y 400 to 600 um, where the lower cache macros' port-0 pins face south:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 156.
+
+The ECO's first extraction of the routed database read, against pacing-2:
+
+.. code-block:: text
+
+   eco slack func/before slow setup -0.829 120 hold 0.106 0      (lag-3)
+   eco slack func/before fast setup 3.124 0 hold 0.068 0
+   eco slack func/before slow setup -0.715 23 hold 0.271 0       (pacing-2)
+
+with 211 antenna nets (pacing-2: 200).
+
+ECO round 1
+-----------
+
+The functional session changed 1,058 nets and repaired setup to -0.474 ns
+on estimated wires; the shift session's hold buffers left functional setup
+at -0.146 ns on 4 endpoints, with 63 pins over the slew limit:
+
+.. code-block:: text
+
+   eco slack func/repaired slow setup -0.474 4 hold 0.106 0
+   eco slack func/after-shift slow setup -0.146 4 hold 0.022 0
+   eco slew func/after-shift slow 63
+
+The route session's first start stopped after 174 s, and the round started
+it again; the round script does so only when the log names DRT-1231 (a
+pin without an access point), and the second start wrote over that log.
