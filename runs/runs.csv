@@ -62,3 +62,4 @@ lag-2-t4,3_3_place_gp,-,-,-,-,not routed,-,"trial: lane strip 330 um, slices 190
 lag-2,5_1_grt,-30.301,-,-0.411,193,not routed,-,"flow of 0be49b2: lane strip 370 um, slices 190 um, column 243 um; overflow over FIFO high and cache 0; saved global routes (FLW-0991); stopped"
 ci-18,ci,-,-,-,-,-,-,".ci/run on 8b36b00, passed in 11 min 42 s"
 ci-19,ci,-,-,-,-,-,-,".ci/run on ce2cea3, passed in 12 min 48 s"
+lag-3,5_2_route,-0.829,-,+0.068,10,156,-,"flow of ce2cea3: lane strip 370 um, slices 150 um, column 283 um; 211 antenna nets; own extraction (ECO round 1 first report); ECO not finished"

@@ -41,10 +41,11 @@ the saved global routes); in run lag-2 a 370 um lane strip left the
 decoder's column 243 um wide, and global routing overflowed on 193 edges
 over FIFO high and cache 0 (-30.3 ns). Run lag-3 keeps the 370 um strip and
 the column's 283 um and narrows the pin slices to 150 um: global routing
-ends with 10 overflows and setup at -1.324 ns at ss after the repair
-before detailed routing, against -0.593 ns in run pacing-2 (records
-`runs/lag-1.rst` to `runs/lag-3.rst`, with the placement trials). Its
-detailed routing, ECO rounds and sign-off did not finish in this work.
+ends with 10 overflows, detailed routing with 156 markers at the lower
+cache macros' pins, and the routed database reads -0.829 ns at ss (own
+extraction; pacing-2: -0.715 ns) with 211 antenna nets (records
+`runs/lag-1.rst` to `runs/lag-3.rst`, with the placement trials). Its ECO
+rounds and sign-off did not finish in this work.
 Placement regions that would hold each lane beside its pins stop the
 global placer (GPL-0305), which counts the soft blockages' area into every
 region. Runs pacing-1 and
@@ -71,7 +72,8 @@ the last signed-off figures.
 | utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 to lag-3 |
 | die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 to lag-3 |
 | global routing overflow, 80-entry RTL | none | **10** | run lag-3 (lag-2: 193) |
-| setup, func, ss, 80-entry RTL | 0 ns | **-1.324 ns** after the repair before detailed routing (-5.108 ns on the saved global routes) | run lag-3 (FLW-0992, FLW-0991) |
+| setup, func, ss, 80-entry RTL | 0 ns | **-0.829 ns** on 120 endpoints on the routed database, own extraction (-1.324 ns after the repair before detailed routing) | run lag-3 (ECO round 1's first report; FLW-0992) |
+| detailed routing and antennas, 80-entry RTL | clean | **156 markers** at the cap of 20 passes, **211 antenna nets** | run lag-3 |
 | crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run lag-2's global-route netlist |
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run lag-2's global-route netlist |
 | detailed routing, 64-entry RTL | clean | **41 markers** at the router's cap of 20 passes | runs pacing-1 and pacing-2 |
@@ -108,13 +110,14 @@ test, written in its commit.
 
 - Layout and sign-off of the 80-entry RTL (Status). Run lag-3 is the
   first layout of it that routes globally with little overflow; it misses
-  setup by 1.3 ns before detailed routing, on the APB readback into
+  setup by 1.3 ns before detailed routing and 0.83 ns routed, on the APB readback into
   `u_regs/core_rdata_q`, the functional-mode paths to `scan_out` (chain 0
   ends on a lane 2 flop 2 mm from its port) and the engine's end-of-body
   compare.
-  Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
-  those of lag-3 before detailed routing, of the 64-entry runs or of
-  closure-11, and each row says which.
+  Its detailed routing leaves 156 markers at the lower cache macros'
+  south-facing pins. Until a run of this RTL ends SIGNOFF PASS, the layout
+  figures above are those of lag-3 before its ECO rounds, of the 64-entry
+  runs or of closure-11, and each row says which.
 - Utilization at the floorplan is 49.2% against the specification's aim of
   46%, since the outline goal holds the die. The floorplan checks
   (`scripts/check_floorplan.py`, `make utilization`) hold the floorplan to
