@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![standard cells by unit on the routed database of run pacing-1](runs/pacing-1-units.png)
+![standard cells by unit on the global-route database of run lag-3, the 80-entry RTL](runs/lag-3-units.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is in `doc/design_review.rst`, and
