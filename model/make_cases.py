@@ -763,8 +763,8 @@ def build_cases(depth):
     cases.append(legal("symbol_range", program, range_depth))
 
     cases.append(legal("paced_run", paced_run(vectors("paced_run")), depth))
-    # Just above 2:1, where a lane that lags by eight words ran dry after
-    # every pause of the source with 64-entry buffers and the pause at 15.
+    # Just above 2:1, where a lane that lags by eight words must still hold
+    # words when the source resumes after each pause
     for name, doubled in (("lagging_204", lambda group: group % 4 != 3),
                           ("lagging_209", lambda group: group % 2 == 0)):
         program, tokens = lagging(vectors(name), doubled)
