@@ -100,3 +100,55 @@ at -0.146 ns on 4 endpoints, with 63 pins over the slew limit:
 The route session's first start stopped after 174 s, and the round started
 it again; the round script does so only when the log names DRT-1231 (a
 pin without an access point), and the second start wrote over that log.
+The second start took 53 min with two diode passes (131 diodes at 49 pins,
+then 11 at 11) and ended with 53 markers. The round's report on the routed
+result, at its own extraction:
+
+.. code-block:: text
+
+   eco slack func/final slow setup -3.247 304 hold 0.117 0
+   eco slack func/final fast setup 2.902 0 hold 0.068 0
+   eco slack shift/final slow setup 16.179 0 hold 0.393 0
+   eco slack shift/final fast setup 20.527 0 hold 0.037 0
+   antennas: [INFO ANT-0002] Found 0 net violations.
+   eco slew func/final slow 246
+   routing markers: 53 before the notch patches
+
+As in run pacing-2, the estimate of the repair did not survive the
+reroute. Of the nets that the functional session changed, 80 have guides
+more than 200 um beyond their pins' box, most of them decoder nets sent
+round cache 0, over FIFO high and along the north edge, and a second group
+round the south-west corner of cache 2:
+
+.. image:: lag-3-detours.png
+
+(``runs/pictures.py --detours`` on the functional session's output.)
+Between the round's first and last extraction 124 nets grew by more than
+0.05 pF, the largest a slew-repair net (0.643 pF, new) and decoder nets
+such as ``u_decoder/net30185`` (0.070 to 0.644 pF) and
+``u_decoder/net30191`` (0.101 to 0.665 pF).
+
+Round 2 started from round 1's result (its functional session repaired
+-3.247 ns to -0.807 ns on estimated wires, 933 nets changed) and was
+stopped in its route session.
+
+Not run
+-------
+
+The rest of the ECO rounds, sign-off in both modes, the own checks and the
+hand-off views were not reached. The logic checks of sign-off were run on
+run lag-2's global-route netlist of the same RTL (see that record).
+
+Left open
+---------
+
+* The decoder's column still routes badly: every routed ECO round of the
+  64-entry and 80-entry layouts lost 1.6 to 3.2 ns to detours of changed
+  decoder nets. The column needs more room or fewer wires before an ECO
+  can hold what its estimate shows.
+* The 156 markers of detailed routing sit at the lower cache macros'
+  south-facing pins; 53 were left after round 1.
+* Chain 0 of the scan chains ends 2 mm from ``scan_out[0]``, and the
+  functional-mode budget of the scan outputs fails by 1.3 ns on placement
+  estimates.
+

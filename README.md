@@ -44,8 +44,13 @@ the column's 283 um and narrows the pin slices to 150 um: global routing
 ends with 10 overflows, detailed routing with 156 markers at the lower
 cache macros' pins, and the routed database reads -0.829 ns at ss (own
 extraction; pacing-2: -0.715 ns) with 211 antenna nets (records
-`runs/lag-1.rst` to `runs/lag-3.rst`, with the placement trials). Its ECO
-rounds and sign-off did not finish in this work.
+`runs/lag-1.rst` to `runs/lag-3.rst`, with the placement trials). Its
+first ECO round repaired setup to -0.146 ns on estimated wires, but the
+reroute of its changed nets sent 80 decoder nets far round cache 0 and
+FIFO high, as in run pacing-2, and the routed round read **-3.247 ns** on
+304 endpoints, with 246 pins over the slew limit, 53 router markers and no
+antenna net. Round 2 was stopped in its route session, and no sign-off of
+this layout exists.
 Placement regions that would hold each lane beside its pins stop the
 global placer (GPL-0305), which counts the soft blockages' area into every
 region. Runs pacing-1 and
@@ -74,6 +79,7 @@ the last signed-off figures.
 | global routing overflow, 80-entry RTL | none | **10** | run lag-3 (lag-2: 193) |
 | setup, func, ss, 80-entry RTL | 0 ns | **-0.829 ns** on 120 endpoints on the routed database, own extraction (-1.324 ns after the repair before detailed routing) | run lag-3 (ECO round 1's first report; FLW-0992) |
 | detailed routing and antennas, 80-entry RTL | clean | **156 markers** at the cap of 20 passes, **211 antenna nets** | run lag-3 |
+| setup, slew and markers after ECO round 1, 80-entry RTL | 0 ns, no pin over 1 ns, clean | **-3.247 ns** on 304 endpoints, **246 pins** over the slew limit, **53 markers**, 0 antenna nets, hold met | run lag-3 (the round's report) |
 | crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run lag-2's global-route netlist |
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run lag-2's global-route netlist |
 | detailed routing, 64-entry RTL | clean | **41 markers** at the router's cap of 20 passes | runs pacing-1 and pacing-2 |
