@@ -50,12 +50,11 @@ reroute of its changed nets sent 80 decoder nets far round cache 0 and
 FIFO high, as in run pacing-2, and the routed round read **-3.247 ns** on
 304 endpoints, with 246 pins over the slew limit, 53 router markers and no
 antenna net. Round 2 was stopped in its route session, and no sign-off of
-this layout exists.
-Placement regions that would hold each lane beside its pins stop the
-global placer (GPL-0305), which counts the soft blockages' area into every
-region. Runs pacing-1 and
-pacing-2 laid out the 64-entry RTL and missed setup by 0.7 ns routed and
-1.6 ns after the ECO rounds (`runs/pacing-2.rst`). The last signed-off
+this layout exists. Placement regions that would hold each lane beside its
+pins stop the global placer (GPL-0305), which counts the soft blockages'
+area into every region. Runs pacing-1 and pacing-2 laid out the 64-entry
+RTL and missed setup by 0.7 ns routed and 1.6 ns after the ECO rounds
+(`runs/pacing-2.rst`). The last signed-off
 layout is run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the
 RTL frozen at cc2fb4a, which has the faults of rows R13 to R15. In the
 table, rows whose source names the bench, synthesis or a lag run are of
