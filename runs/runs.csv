@@ -64,3 +64,4 @@ ci-18,ci,-,-,-,-,-,-,".ci/run on 8b36b00, passed in 11 min 42 s"
 ci-19,ci,-,-,-,-,-,-,".ci/run on ce2cea3, passed in 12 min 48 s"
 lag-3,5_2_route,-0.829,-,+0.068,10,156,-,"flow of ce2cea3: lane strip 370 um, slices 150 um, column 283 um; 211 antenna nets; own extraction (ECO round 1 first report); ECO not finished"
 lag-3-eco1,5_4_eco_r1,-3.247,-,+0.068,-,53,-,"ECO round 1 on lag-3: -0.146 ns estimated, 246 slew pins, 0 antenna nets; 80 changed nets detoured over 200 um; round 2 stopped"
+ci-20,ci,-,-,-,-,-,-,".ci/run on 1031e8a, passed in 11 min 4 s"
