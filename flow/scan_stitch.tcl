@@ -285,10 +285,49 @@ foreach name $domains {
 }
 set pool $domain_units($filler)
 
+# Chain ends
+# Functional mode times each scan output from its last flop, which drives
+# the port as well as its own loads, against the 6 ns output budget. Each
+# chain therefore ends on the largest domain's single flop nearest its
+# scan_out port, taken out of the pool before the chains are ordered. In
+# run lag-3, without this, chain 0 ended on a lane 2 flop 2 mm from
+# scan_out[0] and the path missed by 1.29 ns on placement estimates.
+set tails {}
+for { set index 0 } { $index < $chain_count } { incr index } {
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if { $out_port == "NULL" } {
+    utl::error FLW 950 "scan_out\[$index\] not found"
+  }
+  set out_box [[lindex [$out_port getBPins] 0] getBBox]
+  set out_x [expr { ([$out_box xMin] + [$out_box xMax]) / 2.0 / $dbu }]
+  set out_y [expr { ([$out_box yMin] + [$out_box yMax]) / 2.0 / $dbu }]
+  set best ""
+  set best_distance 0.0
+  foreach id $pool {
+    if { [llength $unit_flops($id)] != 1 } {
+      continue
+    }
+    set distance [expr { abs($unit_x($id) - $out_x) + abs($unit_y($id) - $out_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $id
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 951 "no single flop of $filler left to end chain $index"
+  }
+  lappend tails $best
+  set pool [lsearch -all -inline -not -exact $pool $best]
+  utl::info FLW 952 [format "Chain %d ends on %s, %.0f um from scan_out\[%d\]." \
+    $index [[lindex $unit_flops($best) 0] getName] $best_distance $index]
+}
+set tail_count $chain_count
+
 set chains {}
 set chain {}
 set count 0
-set cut [expr { round(double($total) / $chain_count) }]
+set ordered [expr { $total - $tail_count }]
+set cut [expr { round(double($ordered) / $chain_count) }]
 
 foreach name $domains {
   if { $name == $filler } {
@@ -310,7 +349,7 @@ foreach name $domains {
     if { $count >= $cut } {
       lappend chains $chain
       set chain {}
-      set cut [expr { round(double($total) * ([llength $chains] + 1) / $chain_count) }]
+      set cut [expr { round(double($ordered) * ([llength $chains] + 1) / $chain_count) }]
     }
   }
   if { $chain == {} || $pool == {} } {
@@ -337,7 +376,7 @@ foreach name $domains {
   if { $count >= $cut } {
     lappend chains $chain
     set chain {}
-    set cut [expr { round(double($total) * ([llength $chains] + 1) / $chain_count) }]
+    set cut [expr { round(double($ordered) * ([llength $chains] + 1) / $chain_count) }]
   }
 }
 
@@ -352,16 +391,21 @@ foreach item [lsort -integer -index 1 $keyed] {
     lappend chains $chain
     set chain {}
     set piece {}
-    set cut [expr { round(double($total) * ([llength $chains] + 1) / $chain_count) }]
+    set cut [expr { round(double($ordered) * ([llength $chains] + 1) / $chain_count) }]
   }
 }
 lappend chain {*}[nearest_order $piece $port_x $port_y]
 if { $chain != {} } {
   lappend chains $chain
 }
-if { [llength $chains] != $chain_count || $count != $total } {
-  utl::error FLW 922 "$count flops ordered into [llength $chains] chains, expected $total into $chain_count"
+if { [llength $chains] != $chain_count || $count != $ordered } {
+  utl::error FLW 922 "$count flops ordered into [llength $chains] chains, expected $ordered into $chain_count"
 }
+set ended {}
+foreach chain $chains tail $tails {
+  lappend ended [concat $chain [list $tail]]
+}
+set chains $ended
 
 # Stitching
 # A domain change gets a lockup latch on the launching flop's clock, open
