@@ -112,8 +112,8 @@ address      name          type  content
 0x004        CTRL          WO    bit 0 ARM, bit 1 ABORT (write 1); reads zero
 0x008        STATUS        RO    see below
 0x00C        ERROR         W1C   sticky error bits, see below
-0x010        PREFILL       RW    bits 8:0, words; reset 64
-0x014        HOLD_LEVEL    RW    bits 8:0, words; reset 160
+0x010        PREFILL       RW    bits 8:0, words; reset 64; at most ``HOLD_LEVEL``
+0x014        HOLD_LEVEL    RW    bits 8:0, words; reset 160; 36 to 181
 0x018        FIFO_LEVEL    RO    bits 8:0, stream FIFO words including the window (0 to 269)
 0x01C        EB_HWM        RO    lane N high-water mark in bits 8N+6:8N (0 to 80 words); cleared at arm
 0x020        CAUSE         RO    bits 3:0, cause of the first pattern error; cleared with ERROR bit 7
@@ -129,8 +129,12 @@ refused, the ABORT acts.
 ``HOLD_LEVEL`` or the core-side level of any elastic buffer (the level that
 ``EB_HWM`` records) reaches 24 words, and falls at the edge after both are
 below. With a source at the pacing limits of the PVD integration notes,
-``HOLD_LEVEL`` must be at most 181 (the PVD block specification, section
-Stream FIFO, read-ahead window and flow control).
+``HOLD_LEVEL`` must be at least 36, so that a pause that the FIFO level asked
+for cannot underrun a pattern at lane skews of up to eight words, and at most
+181, so that the words that follow a pause cannot overflow the FIFO; and
+``PREFILL`` must be at most ``HOLD_LEVEL``, or the block may never prime (the
+PVD block specification, section Stream FIFO, read-ahead window and flow
+control).
 
 STATUS:
 

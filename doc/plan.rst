@@ -268,8 +268,26 @@ of skew that the deskew absorbs. This holds at any compression. At exactly
 2:1 the pattern consumes one word per cycle, the deskew's maximum rate, so
 the FIFO level cannot rise after the start and every cycle in which a buffer
 is empty would cost a word of it, but by this count no pause leaves a buffer
-empty there either. A pause that the FIFO term asked for ends with close to
-``HOLD_LEVEL`` words in the FIFO, which cover any empty cycles after it.
+empty there either.
+
+A pause that the FIFO term asked for can end with the buffers empty, since
+the deskew pops on through it. The first word sent after the fall then
+reaches the binary register by the 12th core edge after the fall on an
+aligned lane (140 ns) and by the 18th on a lane eight words behind (220 ns),
+and the head register, the deskew's output register and the SRAM write take
+three edges more, so for the first 21 cycles after the fall (15 on aligned
+lanes) every refill read takes a word that the SRAMs already hold. Two cycles before the fall
+the level was at least ``HOLD_LEVEL``, of which the window and the read in
+flight hold at most 13, and the SRAMs give up at most one word a cycle, so
+at the fall they hold at least ``HOLD_LEVEL`` - 15. ``HOLD_LEVEL`` must
+therefore be at least 36 (30 with aligned lanes): a pattern that keeps the
+window rule then gets a refill word in every cycle across the pause. Such a
+pause costs FIFO words, up to 21 of them at exactly 2:1, where the level
+cannot rise again; a pause that the buffers asked for costs none.
+``PREFILL`` must be at most ``HOLD_LEVEL``: the FIFO term stops the source
+once the level reaches ``HOLD_LEVEL``, and a source that stops soon after
+the rise can leave the level short of a larger ``PREFILL``, so that the
+block never primes.
 
 Tokens
 ------
