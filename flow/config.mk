@@ -77,7 +77,7 @@ export SLEW_MARGIN = 20
 # kept 610 of 727 markers at pass 10: in trial P5 the first two routing
 # passes left 9% and 14% fewer markers, and setup before routing read
 # -0.100 ns against -0.162 ns.
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(PVD_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PVD_FLOW)/post_detail_place.tcl
 # Scan chains, stitched by location after the first global placement

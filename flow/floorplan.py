@@ -53,7 +53,7 @@ FIFO_WRITE_CHANNEL = 100.0
 # corner, and at 0.50 lanes 0 and 2 still spilled there (trials of run
 # lag-2). Placement regions for the lanes stop the global placer (GPL-0305):
 # it counts the area of every soft blockage into each region.
-LANE_DENSITY = 0.45
+LANE_DENSITY = 0.55
 # The pin slices take the 128-bit vector and the table writes as well as
 # their own pins, and at half density their strip overflowed global routing
 # (run route-1). Beside the wider lane strip they get 150 um, so that the
