@@ -65,3 +65,7 @@ ci-19,ci,-,-,-,-,-,-,".ci/run on ce2cea3, passed in 12 min 48 s"
 lag-3,5_2_route,-0.829,-,+0.068,10,156,-,"flow of ce2cea3: lane strip 370 um, slices 150 um, column 283 um; 211 antenna nets; own extraction (ECO round 1 first report); ECO not finished"
 lag-3-eco1,5_4_eco_r1,-3.247,-,+0.068,-,53,-,"ECO round 1 on lag-3: -0.146 ns estimated, 246 slew pins, 0 antenna nets; 80 changed nets detoured over 200 um; round 2 stopped"
 ci-20,ci,-,-,-,-,-,-,".ci/run on 1031e8a, passed in 11 min 4 s"
+lag-4,5_1_grt,-2.563,-,-,7,not routed,-,"flow of e45ff97: chains end at the core flop nearest scan_out; after the repair before detailed routing (FLW-0992), saved routes -13.180 ns; stopped in detailed routing"
+lag-4-x1,5_1_grt,-1.781,-,-0.115,0,not routed,-,"trial from 241b6d4: density 0.60, lane strip 300 um, column 353 um; saved global routes (FLW-0991)"
+lag-4-x2,5_1_grt,-2.134,-,-,0,not routed,-,"trial from 241b6d4: density 0.55, lane strip 330 um, column 323 um; saved global routes (FLW-0991)"
+lag-4-x3,5_1_grt,-12.162,-,-,435,not routed,-,"trial from 241b6d4: density 0.50 without routability-driven placement; saved global routes (FLW-0991)"
