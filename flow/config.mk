@@ -72,11 +72,10 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Placement
-# A density of 0.50 in place of 0.60 spreads the decoder logic beside the
-# cache macros' north-west corner, where run closure-3's detailed routing
-# kept 610 of 727 markers at pass 10: in trial P5 the first two routing
-# passes left 9% and 14% fewer markers, and setup before routing read
-# -0.100 ns against -0.162 ns.
+# With the lane strip at a density of 0.55 (flow/floorplan.py), 0.60 gave
+# the 80-entry RTL no global-routing overflow and -1.781 ns on the saved
+# global routes; 0.55 gave -2.134 ns, and 0.50 with a 370 um strip kept 7
+# overflows and -13.180 ns (trials of run lag-4).
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(PVD_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PVD_FLOW)/post_detail_place.tcl

@@ -48,11 +48,13 @@ CACHE_CHANNEL = 60.0
 SLICE_CHANNEL = 60.0
 FIFO_READ_CHANNEL = 100.0
 FIFO_WRITE_CHANNEL = 100.0
-# The lane strip leaves room at the placement density of 0.50. In run
-# lag-1, at 0.65, the placer moved lane 0's whole buffer to the north-east
-# corner, and at 0.50 lanes 0 and 2 still spilled there (trials of run
-# lag-2). Placement regions for the lanes stop the global placer (GPL-0305):
-# it counts the area of every soft blockage into each region.
+# Density of the lanes in their strip, which sets its height. In run lag-1
+# a strip at 0.65 lost lane 0's whole buffer to the north-east corner. At
+# 0.55 (300 um, with the placement density of 0.60) the decoder's column
+# gets 353 um, and global routing ended without overflow on 6.90 m of wire;
+# at 0.45 (370 um, column 283 um) it kept 7 overflows on 8.21 m (trials of
+# run lag-4). Placement regions for the lanes stop the global placer
+# (GPL-0305): it counts the area of every soft blockage into each region.
 LANE_DENSITY = 0.55
 # The pin slices take the 128-bit vector and the table writes as well as
 # their own pins, and at half density their strip overflowed global routing
