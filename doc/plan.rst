@@ -562,7 +562,7 @@ flop, so that the scan ports meet only core registers, and a synchronizer's firs
 always followed by its own second stage, so no chain ends on a first stage.
 The flow writes the order of every chain, and the scan flush simulation
 shifts a pattern through all eight chains of the final netlist. The table
-gives the chains of run lag-3.
+gives the chains of run lag-5.
 
 =====  =====  =======  ========================================
 chain  flops  lockups  domains, in shift order
@@ -619,14 +619,14 @@ All channels between macros carry soft blockages. The ``core_clk`` pin is on
 the south edge under the gap between the two lower cache macros, so that the
 clock trunk runs up the gap to the hub between the cache rows.
 
-In run lag-3 the die is 2849.24 x 1789.76 um and the core
+In run lag-5 the die is 2849.24 x 1789.76 um and the core
 2829.00 x 1768.00 um, and the cells and SRAMs take 49.2% of the core at the
 floorplan (the floorplan script's figure). The north strip is 391 um high
-and the south strip 471 um. The lane strip is 370 um wide, sized for a cell
-density of 0.45 in each lane's quarter, the slices take 150 um at 0.43 and
-spill into the north and south strips beside them, the column between the
-FIFO macros and the cache keeps 283 um, and the ``core_clk`` pin is at
-x = 1916.13 um.
+and the south strip 471 um. The lane strip is 300 um wide, sized for a cell
+density of 0.55 in each lane's quarter at a placement density of 0.60, the
+slices take 150 um at 0.43 and spill into the north and south strips beside
+them, the column between the FIFO macros and the cache keeps 353 um, and
+the ``core_clk`` pin is at x = 1916.13 um.
 
 Power
 -----

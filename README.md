@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![standard cells by unit on the global-route database of run lag-3, the 80-entry RTL](runs/lag-3-units.png)
+![standard cells by unit on the global-route database of run lag-5, the 80-entry RTL](runs/lag-5-units.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is in `doc/design_review.rst`, and
@@ -35,26 +35,28 @@ coverage and mutant checks pass on this RTL (commit 9dc8980).
 The 80-entry RTL is **not signed off**. The die stays within the outline
 goal, so the larger buffers (72,500 um2 a lane with scan flops, against
 about 57,000 um2 at 64 entries) take room from the rest of the core, now
-49.2% full. In run lag-1 the lane strip kept its 260 um and the placer
-moved lane 0's whole buffer to the north-east corner (setup -14.2 ns on
-the saved global routes); in run lag-2 a 370 um lane strip left the
-decoder's column 243 um wide, and global routing overflowed on 193 edges
-over FIFO high and cache 0 (-30.3 ns). Run lag-3 keeps the 370 um strip and
-the column's 283 um and narrows the pin slices to 150 um: global routing
-ends with 10 overflows, detailed routing with 156 markers at the lower
-cache macros' pins, and the routed database reads -0.829 ns at ss (own
-extraction; pacing-2: -0.715 ns) with 211 antenna nets (records
-`runs/lag-1.rst` to `runs/lag-3.rst`, with the placement trials). Its
-first ECO round repaired setup to -0.146 ns on estimated wires, but the
-reroute of its changed nets sent 80 decoder nets far round cache 0 and
-FIFO high, as in run pacing-2, and the routed round read **-3.247 ns** on
-304 endpoints, with 246 pins over the slew limit, 53 router markers and no
-antenna net. Round 2 was stopped in its route session, and no sign-off of
-this layout exists. Placement regions that would hold each lane beside its
-pins stop the global placer (GPL-0305), which counts the soft blockages'
-area into every region. Runs pacing-1 and pacing-2 laid out the 64-entry
-RTL and missed setup by 0.7 ns routed and 1.6 ns after the ECO rounds
-(`runs/pacing-2.rst`). The last signed-off
+49.2% full. Runs lag-1 to lag-3 searched for a lane strip that holds the
+lanes without starving the decoder's column between the FIFO macros and
+the cache: at 260 um the placer moved a whole buffer to the north-east
+corner, at 370 um the column kept 243 to 283 um and global routing
+overflowed (193 and 10 edges), and lag-3's one ECO round read -3.247 ns
+routed after its changed decoder nets detoured round cache 0. Trials of run
+lag-4 then raised the placement density to 0.60 with the lane strip at 300
+um (lane density 0.55), which leaves the column 353 um: global routing ends
+without overflow on 6.90 m of wire, against 8.21 m and 7 overflows at 0.50
+(`runs/lag-4.rst`). Run lag-5 lays that out (`runs/lag-5.rst`). Its repair
+before detailed routing closes the FIFO, window, decoder and readback
+paths and ends at **-1.165 ns** on the loop engine's stack flags
+(`u_engine/at_end_q`, `last_q`): a loop of about 11.5 ns of cells at ss,
+with or4, or4b, mux4 and full-adder cells of about 1 ns each, which
+sizing and buffering cannot shorten. Its detailed routing stalled at the
+decoder by cache 0's north-west corner (1,593 markers after pass 12 of
+20, a pass taking 25 minutes), and the run was stopped there without a
+routed database. Placement regions that
+would hold each lane beside its pins stop the global placer (GPL-0305),
+which counts the soft blockages' area into every region. Runs pacing-1 and
+pacing-2 laid out the 64-entry RTL and missed setup by 0.7 ns routed and
+1.6 ns after the ECO rounds (`runs/pacing-2.rst`). The last signed-off
 layout is run closure-11's (SIGNOFF PASS, `runs/closure-11.rst`), of the
 RTL frozen at cc2fb4a, which has the faults of rows R13 to R15. In the
 table, rows whose source names the bench, synthesis or a lag run are of
@@ -73,11 +75,11 @@ the last signed-off figures.
 | mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check at 9dc8980 |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (the draws at the 80-entry buffers) |
 | size | about 35,000 cells | 47,480 cells without buffers and ties, at `WT_DEPTH` 8 | synthesis of run lag-1 (`scripts/count_cells.py`) |
-| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 to lag-3 |
-| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 to lag-3 |
-| global routing overflow, 80-entry RTL | none | **10** | run lag-3 (lag-2: 193) |
-| setup, func, ss, 80-entry RTL | 0 ns | **-0.829 ns** on 120 endpoints on the routed database, own extraction (-1.324 ns after the repair before detailed routing) | run lag-3 (ECO round 1's first report; FLW-0992) |
-| detailed routing and antennas, 80-entry RTL | clean | **156 markers** at the cap of 20 passes, **211 antenna nets** | run lag-3 |
+| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 to lag-5 |
+| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 to lag-5 |
+| global routing overflow, 80-entry RTL | none | 0 | run lag-5 (lag-3: 10, lag-2: 193) |
+| setup, func, ss, 80-entry RTL | 0 ns | **-1.165 ns** after the repair before detailed routing, on the loop engine (lag-3: -1.324 ns there and **-0.829 ns** on 120 endpoints routed, own extraction) | run lag-5 (FLW-0992); lag-3 (ECO round 1's first report) |
+| detailed routing and antennas, 80-entry RTL | clean | **1,593 markers** after pass 12 of 20, at the decoder by cache 0's north-west corner, when the run was stopped; lag-3: **156 markers** at the cap of 20 passes, **211 antenna nets** | runs lag-5 and lag-3 |
 | setup, slew and markers after ECO round 1, 80-entry RTL | 0 ns, no pin over 1 ns, clean | **-3.247 ns** on 304 endpoints, **246 pins** over the slew limit, **53 markers**, 0 antenna nets, hold met | run lag-3 (the round's report) |
 | crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run lag-2's global-route netlist |
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run lag-2's global-route netlist |
@@ -113,16 +115,25 @@ test, written in its commit.
 
 ### Open items
 
-- Layout and sign-off of the 80-entry RTL (Status). Run lag-3 is the
-  first layout of it that routes globally with little overflow; it misses
-  setup by 1.3 ns before detailed routing and 0.83 ns routed, on the APB readback into
-  `u_regs/core_rdata_q`, the functional-mode paths to `scan_out` (chain 0
-  ends on a lane 2 flop 2 mm from its port) and the engine's end-of-body
-  compare.
-  Its detailed routing leaves 156 markers at the lower cache macros'
-  south-facing pins. Until a run of this RTL ends SIGNOFF PASS, the layout
-  figures above are those of lag-3 before its ECO rounds, of the 64-entry
-  runs or of closure-11, and each row says which.
+- Layout and sign-off of the 80-entry RTL (Status). No layout of it has
+  been routed clean or signed off. Two causes are left:
+  - The decoder's column: at a placement density of 0.50 (lane strip
+    370 um, column 283 um) global routing keeps 7 to 10 overflows and
+    every routed ECO round loses 1.6 to 3.2 ns to decoder nets detoured
+    round cache 0; at 0.60 (lane strip 300 um, column 353 um, run lag-5)
+    global routing ends clean, but detailed routing stalls at the decoder
+    by cache 0's north-west corner (1,593 markers after pass 12, 25 min a
+    pass). Thinning the decoder at that corner alone, keeping the column's
+    width, is not yet tried.
+  - The loop engine's stack flags (`u_engine/last_q`, `at_end_q`): a loop
+    of about 11.5 ns of cells at ss that misses setup by 1.15 ns on global
+    routes after repair in run lag-5, and by 0.45 ns at the clock tree on
+    placement estimates with the platform's wire RC. The RTL of that unit is unchanged since run
+    closure-11, which met setup by 0.066 ns on another placement.
+
+  Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
+  those of lag-5 and lag-3 before detailed routing or their ECO rounds, of
+  the 64-entry runs or of closure-11, and each row says which.
 - Utilization at the floorplan is 49.2% against the specification's aim of
   46%, since the outline goal holds the die. The floorplan checks
   (`scripts/check_floorplan.py`, `make utilization`) hold the floorplan to
@@ -189,11 +200,11 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 2
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit ce2cea3, empty HOME,
-`CI=true`, beside the global routing and the repair before detailed
-routing of run lag-3) passed in 12 min 48 s: sign-off checks 258 s, random
-nests 31 s, flow to the first placement 198 s, then early sign-off 65 s and
-floorplan checks 6 s beside the global placement's 570 s. The
+length. A local run of `.ci/run` (clean clone of commit fe3fbb8, empty HOME,
+`CI=true`, at the lowest priority beside the detailed routing of run
+lag-5) passed with `make ci` at 20 min 58 s: sign-off checks 532 s, random
+nests 73 s, flow to the first placement 542 s, then early sign-off 108 s
+and floorplan checks 13 s beside the global placement's 716 s. The
 global placement, which sets the length, varies with the load beside it.
 
 Other targets:
