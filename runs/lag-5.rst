@@ -116,6 +116,35 @@ about 2 h 25 min of routing, since the passes had slowed to 25 minutes and
 no result could be routed, repaired and signed off within the time
 left; no routed database was written.
 
+Trial at density 0.55
+---------------------
+
+To see whether a lower density thins the decoder at that corner, a trial
+from commit fe3fbb8 (the flow of 68f26f4 with new comments) ran to the
+saved global routes with ``PLACE_DENSITY=0.55`` on the make command line,
+the lane strip unchanged at 300 um:
+
+.. image:: lag-5-trial-units.png
+
+(``runs/pictures.py --units`` on the trial's global-route database.)
+
+==============================  ============  ============
+figure                          lag-5         trial 0.55
+==============================  ============  ============
+setup, CTS (FLW-0958)           -0.747 ns     -1.888 ns
+overflow                        0             7
+wire length                     6.90 m        8.03 m
+resources used                  31.46%        37.64%
+setup at ss, saved routes       -1.781 ns     -2.857 ns
+hold, saved routes              -0.115 ns     -0.300 ns
+==============================  ============  ============
+
+The decoder spreads along the north edge of cache 0 as far as cache 1,
+one lane's buffer moves into the north strip beside the stream FIFO, and
+the engine spreads over the whole south strip. Every figure is worse than
+at 0.60, so a lower density for the whole core does not serve; the trial
+was stopped after the saved global routes.
+
 Not run
 -------
 
@@ -126,9 +155,8 @@ Left open
 ---------
 
 * The decoder at cache 0's north-west corner: at a density of 0.60 it
-  does not route in detail; at 0.50, with the lane strip at 370 um and the
-  column at 283 um, global routing keeps 7 to 10 overflows (runs lag-3 and
-  lag-4). What is left to try is to thin the decoder at that corner
+  does not route in detail; at 0.55 and at 0.50 global routing keeps 7 to
+  10 overflows (the trial above, runs lag-3 and lag-4). What is left to try is to thin the decoder at that corner
   alone (a partial placement blockage there, or padding of the decoder's
   cells in detailed placement), keeping the column's width.
 * The loop engine's ``last_q`` and ``at_end_q`` paths miss setup by about

@@ -118,7 +118,8 @@ test, written in its commit.
 - Layout and sign-off of the 80-entry RTL (Status). No layout of it has
   been routed clean or signed off. Two causes are left:
   - The decoder's column: at a placement density of 0.50 (lane strip
-    370 um, column 283 um) global routing keeps 7 to 10 overflows and
+    370 um, column 283 um) or 0.55 (lane strip 300 um, a trial in run
+    lag-5's record) global routing keeps 7 to 10 overflows, and at 0.50
     every routed ECO round loses 1.6 to 3.2 ns to decoder nets detoured
     round cache 0; at 0.60 (lane strip 300 um, column 353 um, run lag-5)
     global routing ends clean, but detailed routing stalls at the decoder
