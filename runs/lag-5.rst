@@ -56,22 +56,25 @@ paths  worst ns   from, to
 56     -0.895     ``u_engine/last_q`` to ``u_engine/e3_vector``
 =====  =========  =====================================================
 
-The repair before detailed routing closed the FIFO, window and readback
-paths to within its margin and ended on the engine: ``u_engine/at_end_q[2]``
-at -1.148 ns, TNS -40.6 ns, 175 endpoints. On placement estimates
-(platform RC) the same database's clock tree read -0.454 ns there and 7
-failing endpoints, all of them ``at_end_q`` and ``last_q``.
+The repair before detailed routing ended with 175 endpoints failing, the
+worst ``u_engine/at_end_q[2]`` at -1.148 ns (TNS -40.6 ns); which of the
+other groups are among the 175 was not looked at. On placement estimates
+(platform RC) the clock-tree database read -0.454 ns there and 7 failing
+endpoints, all of them ``at_end_q`` and ``last_q``.
 
-The engine's paths are a loop between its stack-level flags: ``last_q``
-and ``at_end_q`` pick the jumping level and the levels kept, a run length
-of the kept mask selects a level's end line through ``mux4`` cells, and an
-equality compare reduced by ``or3``, ``or4b`` and ``or4`` cells sets the
-next ``at_end_q``. At ss the path carries about 11.5 ns of cells, of
-which the three OR cells and the ``mux4`` take 1.0 to 1.2 ns each and a
-full adder 1.1 ns; its wires add little (the cells lie within about
-370 x 230 um). The capture flop's clock arrives 0.33 ns before the launch
-flop's (clock-tree database). The repair can only size and buffer such a
-path; the RTL has not changed since run closure-11, which met setup with
+The worst engine path, on the saved global routes, runs from
+``last_q[5]`` through and2b, nor4, nand3, nor4b, o21ai and a2111oi cells,
+a half and a full adder, an and4/a31oi stage, a half adder whose sum
+selects a ``mux4``, and ``or3``, ``or4b`` and ``or4`` cells into
+``at_end_q[2]``: 12.0 ns from the flop's output to the D pin at ss, of
+which the three OR cells and the ``mux4`` take 0.8 to 1.2 ns each and the
+full adder 1.1 ns, and four buffers about 1.3 ns. Its cells lie within
+about 370 x 230 um. In the RTL ``last_q`` and ``at_end_q`` are the stack
+levels' flags, and ``at_end_q`` feeds ``last_q`` too, so the failing paths
+form a loop; which RTL expressions the cells came from was not traced. On
+the clock-tree database the capture flop's clock arrives 0.33 ns before
+the launch flop's. The repair can only size and buffer such a path; the
+engine's RTL has not changed since run closure-11, which met setup with
 0.066 ns to spare on another placement.
 
 Detailed routing

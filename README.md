@@ -45,11 +45,11 @@ lag-4 then raised the placement density to 0.60 with the lane strip at 300
 um (lane density 0.55), which leaves the column 353 um: global routing ends
 without overflow on 6.90 m of wire, against 8.21 m and 7 overflows at 0.50
 (`runs/lag-4.rst`). Run lag-5 lays that out (`runs/lag-5.rst`). Its repair
-before detailed routing closes the FIFO, window, decoder and readback
-paths and ends at **-1.165 ns** on the loop engine's stack flags
-(`u_engine/at_end_q`, `last_q`): a loop of about 11.5 ns of cells at ss,
-with or4, or4b, mux4 and full-adder cells of about 1 ns each, which
-sizing and buffering cannot shorten. Its detailed routing stalled at the
+before detailed routing ends at **-1.165 ns**, worst on the loop engine's
+stack flags (`u_engine/at_end_q`, `last_q`): a loop whose worst path has
+about 10.7 ns of logic cells at ss, with or3, or4b, or4, mux4 and
+full-adder cells of about 1 ns each, which sizing and buffering cannot
+shorten much. Its detailed routing stalled at the
 decoder by cache 0's north-west corner (1,593 markers after pass 12 of
 20, a pass taking 25 minutes), and the run was stopped there without a
 routed database. Placement regions that
@@ -127,9 +127,10 @@ test, written in its commit.
     pass). Thinning the decoder at that corner alone, keeping the column's
     width, is not yet tried.
   - The loop engine's stack flags (`u_engine/last_q`, `at_end_q`): a loop
-    of about 11.5 ns of cells at ss that misses setup by 1.15 ns on global
-    routes after repair in run lag-5, and by 0.45 ns at the clock tree on
-    placement estimates with the platform's wire RC. The RTL of that unit is unchanged since run
+    with about 10.7 ns of logic cells at ss on its worst path, which
+    misses setup by 1.15 ns on global routes after repair in run lag-5,
+    and by 0.45 ns at the clock tree on placement estimates with the
+    platform's wire RC. The RTL of that unit is unchanged since run
     closure-11, which met setup by 0.066 ns on another placement.
 
   Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
