@@ -72,3 +72,4 @@ lag-4-x3,5_1_grt,-12.162,-,-,435,not routed,-,"trial from 241b6d4: density 0.50 
 ci-21,ci,-,-,-,-,-,-,".ci/run on fe3fbb8, passed (make ci 20 min 58 s, at low priority beside detailed routing)"
 lag-5,5_2_route,-1.165,-,+0.059,0,"1593 after pass 12, stopped",-,"flow of 68f26f4: density 0.60, lane strip 300 um, column 353 um; after the repair before detailed routing (FLW-0992), engine loop; markers at the decoder by cache 0 NW corner; no routed database"
 lag-5-d055,5_1_grt,-2.857,-,-0.300,7,not routed,-,"trial from fe3fbb8 with PLACE_DENSITY=0.55, lane strip 300 um; CTS -1.888 ns; 8.03 m; saved global routes (FLW-0991)"
+ci-22,ci,-,-,-,-,-,-,".ci/run on 0d38b00, passed in 801 s (make ci 13 min 18 s)"

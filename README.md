@@ -202,11 +202,11 @@ is written, the global placement goes on from it while `signoff run
 with its seen-to-fail variant. Each part writes its log under `build/ci`,
 and CI fails if any part fails or leaves no result. Synthesis (about 2
 minutes) and the timing- and routability-driven global placement set its
-length. A local run of `.ci/run` (clean clone of commit fe3fbb8, empty HOME,
-`CI=true`, at the lowest priority beside the detailed routing of run
-lag-5) passed with `make ci` at 20 min 58 s: sign-off checks 532 s, random
-nests 73 s, flow to the first placement 542 s, then early sign-off 108 s
-and floorplan checks 13 s beside the global placement's 716 s. The
+length. A local run of `.ci/run` (clean clone of commit 0d38b00, empty HOME,
+`CI=true`, nothing else running) passed in 801 s, `make ci` 13 min 18 s:
+sign-off checks 254 s, random nests 33 s, flow to the first placement
+201 s, then early sign-off 70 s and floorplan checks 6 s beside the global
+placement's 597 s. The
 global placement, which sets the length, varies with the load beside it.
 
 Other targets:
