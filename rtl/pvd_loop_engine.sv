@@ -73,6 +73,37 @@ module pvd_loop_engine (
         run_length[0] = (bits[0] & ~bits[1]) | (bits[2] & ~bits[3]) | (bits[4] & ~bits[5]) | (bits[6] & ~bits[7]);
     endfunction
 
+    // Word i of the result is word (i + by) mod 8 of the input: three
+    // stages of two-way muxes on the bits of by, with no add before them.
+    function automatic logic [7:0][29:0] rotate_words(input logic [7:0][29:0] words,
+                                                      input logic [2:0] by);
+        logic [7:0][29:0] stage1;
+        logic [7:0][29:0] stage2;
+        for (int i = 0; i < 8; i++) begin
+            stage1[i] = by[0] ? words[(i + 1) % 8] : words[i];
+        end
+        for (int i = 0; i < 8; i++) begin
+            stage2[i] = by[1] ? stage1[(i + 2) % 8] : stage1[i];
+        end
+        for (int i = 0; i < 8; i++) begin
+            rotate_words[i] = by[2] ? stage2[(i + 4) % 8] : stage2[i];
+        end
+    endfunction
+
+    function automatic logic [7:0] rotate_flags(input logic [7:0] flags, input logic [2:0] by);
+        logic [7:0] stage1;
+        logic [7:0] stage2;
+        for (int i = 0; i < 8; i++) begin
+            stage1[i] = by[0] ? flags[(i + 1) % 8] : flags[i];
+        end
+        for (int i = 0; i < 8; i++) begin
+            stage2[i] = by[1] ? stage1[(i + 2) % 8] : stage1[i];
+        end
+        for (int i = 0; i < 8; i++) begin
+            rotate_flags[i] = by[2] ? stage2[(i + 4) % 8] : stage2[i];
+        end
+    endfunction
+
     // descriptor table
     logic        fetch_req_q;
     logic [8:0]  fetch_number_q;
@@ -368,6 +399,9 @@ module pvd_loop_engine (
     logic [3:0]       push_count;
     logic [4:0]       push_limit;
     logic [8:0]       push_anchor;
+    logic [8:0]       stream_anchor;
+
+    assign stream_anchor = queue_head_q - {5'd0, base};
     logic [7:0][8:0]  push_number;
     logic [8:0]       queue_next;
     logic [7:0]       push_en;
@@ -387,7 +421,7 @@ module pvd_loop_engine (
             push_anchor = jump_anchor;
             queue_next  = jump_head;
         end else begin
-            push_anchor = queue_head_q - {5'd0, base};
+            push_anchor = stream_anchor;
             queue_next  = queue_head_q + {5'd0, push_count};
         end
         for (int i = 0; i < 8; i++) begin
@@ -514,13 +548,58 @@ module pvd_loop_engine (
     logic [7:0][8:0]  capture_end;
     logic [7:0][7:0]  capture_mask;
 
+    assign push_word = rotate_words(jump ? restored : slot_q, push_anchor[2:0]);
+
+    // The pushed levels' end and last flags. The zero tests are made on every
+    // queue and saved slot, and for each level the flags that its jump would
+    // push are rotated into place from registered state, so that a jump only
+    // selects them; a stream push rotates the queue's flags.
+    logic [7:0]      slot_end_flag;
+    logic [7:0]      slot_last_flag;
+    logic [7:0][7:0] jump_end_flags;
+    logic [7:0][7:0] jump_last_flags;
+    logic [7:0]      push_end_flag;
+    logic [7:0]      push_last_flag;
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            slot_end_flag[k]  = (field_length(slot_q[k]) == 9'd0);
+            slot_last_flag[k] = (field_count(slot_q[k]) == 12'd0);
+        end
+        for (int j = 0; j < 8; j++) begin
+            logic [7:0] end_flags;
+            logic [7:0] last_flags;
+            for (int k = 0; k < 8; k++) begin
+                if (saved_mask_q[j][k] & ~recent[j]) begin
+                    end_flags[k]  = (field_length(saved_q[j][k]) == 9'd0);
+                    last_flags[k] = (field_count(saved_q[j][k]) == 12'd0);
+                end else begin
+                    end_flags[k]  = slot_end_flag[k];
+                    last_flags[k] = slot_last_flag[k];
+                end
+            end
+            jump_end_flags[j]  = rotate_flags(end_flags, level_anchor[j][2:0]);
+            jump_last_flags[j] = rotate_flags(last_flags, level_anchor[j][2:0]);
+        end
+        if (jump) begin
+            push_end_flag  = 8'd0;
+            push_last_flag = 8'd0;
+            for (int j = 0; j < 8; j++) begin
+                if (jump_sel[j]) begin
+                    push_end_flag  = push_end_flag | jump_end_flags[j];
+                    push_last_flag = push_last_flag | jump_last_flags[j];
+                end
+            end
+        end else begin
+            push_end_flag  = rotate_flags(slot_end_flag, stream_anchor[2:0]);
+            push_last_flag = rotate_flags(slot_last_flag, stream_anchor[2:0]);
+        end
+    end
+
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            logic [2:0] low;
             logic [3:0] after;
             logic [2:0] count;
-            low           = 3'(push_anchor[2:0] + 3'(i));
-            push_word[i]  = jump ? restored[low] : slot_q[low];
             push_rearm[i] = 3'(push_limit - 5'(i) - 5'd1);
             // at the capture the fill lies 1 to 9 past the level's own number
             after         = fill_end_q[3:0] - number_q[i][3:0] - 4'd1;
@@ -644,8 +723,8 @@ module pvd_loop_engine (
                     start_q[i]  <= field_start(push_word[i]);
                     length_q[i] <= field_length(push_word[i]);
                     left_q[i]   <= field_count(push_word[i]);
-                    last_q[i]   <= (field_count(push_word[i]) == 12'd0);
-                    at_end_q[i] <= (field_length(push_word[i]) == 9'd0);
+                    last_q[i]   <= push_last_flag[i];
+                    at_end_q[i] <= push_end_flag[i];
                     number_q[i] <= push_number[i];
                     rearm_q[i]  <= push_rearm[i];
                 end else if (decide & keep[i]) begin
