@@ -10,6 +10,19 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+# Less at the upper-left cache macro's north-west corner, where run lag-5's
+# detailed routing stalled on met1 and met2 shorts while global routing
+# read no overflow (cell_padding.tcl): nets that only pass go round it.
+apply {{} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [pvd_cache_corner] cx cy
+  set box [list [expr { $cx / double($dbu) - 100 }] [expr { $cy / double($dbu) - 100 }] \
+    [expr { $cx / double($dbu) + 50 }] [expr { $cy / double($dbu) + 60 }]]
+  foreach {layer adjustment} {met1 0.5 met2 0.5 met3 0.3} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+  utl::info FLW 916 "Routing resources reduced at the cache corner, box $box um."
+}}
 
 # Clock nets without non-default rules
 # Where a region overflows, the global router drops the rule of one clock
