@@ -111,7 +111,12 @@ R14; the one before that (cc2fb4a) added to the first freeze (d96f0df) the
 two-cycle APB table readback (review row R12) and the lane check before arm
 with the LANES register and ERROR bit 9 (rows R8 and R9). After the freeze,
 an RTL change needs a reason from a report, a review finding or a failing
-test, written in its commit.
+test, written in its commit. Commit 5bbcbdf changed the loop engine after
+this freeze, for run lag-5's report (its stack-flag loop missed setup by
+1.15 ns after repair, `runs/lag-5.rst`): the pushed words and their end and
+last flags are formed another way, from the same registers.
+`tests/equiv/engine_restructure.sh` proves the engine equal to that of the
+freeze (unchanged from ab6453e to d67a0a4), register for register.
 
 ### Open items
 
