@@ -73,3 +73,6 @@ ci-21,ci,-,-,-,-,-,-,".ci/run on fe3fbb8, passed (make ci 20 min 58 s, at low pr
 lag-5,5_2_route,-1.165,-,+0.059,0,"1593 after pass 12, stopped",-,"flow of 68f26f4: density 0.60, lane strip 300 um, column 353 um; after the repair before detailed routing (FLW-0992), engine loop; markers at the decoder by cache 0 NW corner; no routed database"
 lag-5-d055,5_1_grt,-2.857,-,-0.300,7,not routed,-,"trial from fe3fbb8 with PLACE_DENSITY=0.55, lane strip 300 um; CTS -1.888 ns; 8.03 m; saved global routes (FLW-0991)"
 ci-22,ci,-,-,-,-,-,-,".ci/run on 0d38b00, passed in 801 s (make ci 13 min 18 s)"
+lag-6-t1,3_3_place_gp,-,-,-,-,not routed,-,"trial with the RTL and flow of d67a0a4 and a 40% placement blockage at cache 0's NW corner; lane buffers left their strip; stopped after global placement"
+lag-6,5_2_route,-0.667,-58.9,+0.038,5,"118 after 20 passes",-,"RTL 5bbcbdf (engine restructure), flow d8bd454 (corner padding, GRT reduction at the corner); CTS -0.366 ns; after the repair before detailed routing (FLW-0992), decoder parsed; no ECO or sign-off"
+lag-6-v2,5_1_grt,-,-,-,1567,not routed,-,"trial on lag-6's CTS database with met1 and met2 layer adjustment 0.40 in place of 0.20; 8.78 m"

@@ -10,7 +10,7 @@ tables turn each pin's symbol into drive, drive enable, expect, mask and an
 edge set. Configuration and tables load over APB. The block is one flat level,
 so timing across a hierarchy does not arise.
 
-![standard cells by unit on the global-route database of run lag-5, the 80-entry RTL](runs/lag-5-units.png)
+![standard cells by unit on the global-route database of run lag-6, the 80-entry RTL](runs/lag-6-units.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is in `doc/design_review.rst`, and
@@ -44,15 +44,21 @@ routed after its changed decoder nets detoured round cache 0. Trials of run
 lag-4 then raised the placement density to 0.60 with the lane strip at 300
 um (lane density 0.55), which leaves the column 353 um: global routing ends
 without overflow on 6.90 m of wire, against 8.21 m and 7 overflows at 0.50
-(`runs/lag-4.rst`). Run lag-5 lays that out (`runs/lag-5.rst`). Its repair
-before detailed routing ends at **-1.165 ns**, worst on the loop engine's
-stack flags (`u_engine/at_end_q`, `last_q`): a loop whose worst path has
-about 10.7 ns of logic cells at ss, with or3, or4b, or4, mux4 and
-full-adder cells of about 1 ns each, which sizing and buffering cannot
-shorten much. Its detailed routing stalled at the
-decoder by cache 0's north-west corner (1,593 markers after pass 12 of
-20, a pass taking 25 minutes), and the run was stopped there without a
-routed database. Placement regions that
+(`runs/lag-4.rst`). Run lag-5 (`runs/lag-5.rst`) laid that out and
+ended its repair before detailed routing at -1.165 ns on the loop engine's
+stack-flag loop (about 10.7 ns of logic cells at ss), and its detailed
+routing stalled at the decoder by cache 0's north-west corner. Commit
+5bbcbdf restructures that loop in the engine (an RTL change after the
+freeze, below), and commit d8bd454 pads the cells at that corner and gives
+global routing less of met1 to met3 there. Run lag-6 lays that out
+(`runs/lag-6.rst`): the clock tree reads -0.366 ns, global routing keeps 5
+overflows at the FIFO read channel, the repair before detailed routing
+ends at **-0.667 ns** on 846 endpoints, worst on the decoder's `parsed`
+registers, and the engine's stack flags miss by 0.37 ns at most on the
+saved global routes. Detailed routing ended its 20 passes with **118
+markers** by the router's count (60 in its final report), most of them in one 100 um square of decoder wiring about 150 um
+north of cache 0's corner, where the cells fill only 28% of the area. The
+ECO round and sign-off were not reached in the time of the run. Placement regions that
 would hold each lane beside its pins stop the global placer (GPL-0305),
 which counts the soft blockages' area into every region. Runs pacing-1 and
 pacing-2 laid out the 64-entry RTL and missed setup by 0.7 ns routed and
@@ -70,16 +76,16 @@ the last signed-off figures.
 | start-to-pin latency, skew 0 to 8 words, +-200 ppm | identical | 4 cycles in every trial (60 starts) | sign-off bench at 9dc8980, `+test=latency` |
 | source at the pacing limits: overflow, parking, skew, window | no error | pass (`+test=pacing`, window cases of `+test=literal_runs`) | sign-off bench at 9dc8980 |
 | patterns just above 2:1 and exactly 2:1 with a lane eight words behind | no underrun | pass: lagging_204, lagging_209 (15,000 vectors each), long_2to1 with lane 3 behind | sign-off bench at 9dc8980, `+test=pacing`, `+test=long` |
-| bench runs | all pass | 20 of 20 items | sign-off bench check at 9dc8980 |
-| line and branch coverage | 90% | 98.8% and 98.0% | sign-off coverage check at 9dc8980 |
-| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check at 9dc8980 |
+| bench runs | all pass | 20 of 20 items | sign-off bench check at 9dc8980 and on the RTL of 5bbcbdf |
+| line and branch coverage | 90% | 98.9% and 98.1% (98.8% and 98.0% at 9dc8980) | sign-off coverage check on the RTL of 5bbcbdf |
+| mutants caught, all modules / control, default draw | 26 of 30 / 14 of 20 | 30 / 18 | sign-off mutants check at 9dc8980 and on the RTL of 5bbcbdf |
 | mutants, other draws (`--seed`) | same limits | seed 1: 29 / 20; seed 2: 27 / 19; seed 3: 28 / 18 | `tb/README.rst` (the draws at the 80-entry buffers) |
 | size | about 35,000 cells | 47,480 cells without buffers and ties, at `WT_DEPTH` 8 | synthesis of run lag-1 (`scripts/count_cells.py`) |
-| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 to lag-5 |
-| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 to lag-5 |
-| global routing overflow, 80-entry RTL | none | 0 | run lag-5 (lag-3: 10, lag-2: 193) |
-| setup, func, ss, 80-entry RTL | 0 ns | **-1.165 ns** after the repair before detailed routing, on the loop engine (lag-3: -1.324 ns there and **-0.829 ns** on 120 endpoints routed, own extraction) | run lag-5 (FLW-0992); lag-3 (ECO round 1's first report) |
-| detailed routing and antennas, 80-entry RTL | clean | **1,593 markers** after pass 12 of 20, at the decoder by cache 0's north-west corner, when the run was stopped; lag-3: **156 markers** at the cap of 20 passes, **211 antenna nets** | runs lag-5 and lag-3 |
+| utilization at the floorplan | 46% (aim) | **49.2%**, the die held at the outline goal | floorplan of runs lag-1 to lag-6 |
+| die area | 5.10e6 um2 | 5.0995e6 um2 (2849.24 x 1789.76 um) | floorplan of runs lag-1 to lag-6 |
+| global routing overflow, 80-entry RTL | none | **5** (met2 2, met3 3, two tiles at the FIFO read channel) | run lag-6 (lag-5: 0, lag-3: 10, lag-2: 193) |
+| setup, func, ss, 80-entry RTL | 0 ns | **-0.667 ns** after the repair before detailed routing, 846 endpoints, worst on the decoder's `parsed` registers (lag-5: -1.165 ns on the loop engine; lag-3: **-0.829 ns** on 120 endpoints routed, own extraction) | run lag-6 (FLW-0992); lag-5; lag-3 (ECO round 1's first report) |
+| detailed routing and antennas, 80-entry RTL | clean | **118 markers** at the cap of 20 passes (60 in the final report), most in one 100 um square of decoder wiring north of cache 0; antennas not checked (lag-5: 1,593 after pass 12, stopped; lag-3: **156 markers**, **211 antenna nets**) | runs lag-6, lag-5 and lag-3 |
 | setup, slew and markers after ECO round 1, 80-entry RTL | 0 ns, no pin over 1 ns, clean | **-3.247 ns** on 304 endpoints, **246 pins** over the slew limit, **53 markers**, 0 antenna nets, hold met | run lag-3 (the round's report) |
 | crossings, with the reset waiver limited to the partner-side synchronizers | pass | pass, 12 of 12 items (and fail with one destination left out) | sign-off crossings check on run lag-2's global-route netlist |
 | equivalence, RTL match, gate simulation, structure, size | pass | pass (gate simulation 24 of 24 items) | sign-off checks on run lag-2's global-route netlist |
@@ -121,25 +127,27 @@ freeze (unchanged from ab6453e to d67a0a4), register for register.
 ### Open items
 
 - Layout and sign-off of the 80-entry RTL (Status). No layout of it has
-  been routed clean or signed off. Two causes are left:
-  - The decoder's column: at a placement density of 0.50 (lane strip
-    370 um, column 283 um) or 0.55 (lane strip 300 um, a trial in run
-    lag-5's record) global routing keeps 7 to 10 overflows, and at 0.50
-    every routed ECO round loses 1.6 to 3.2 ns to decoder nets detoured
-    round cache 0; at 0.60 (lane strip 300 um, column 353 um, run lag-5)
-    global routing ends clean, but detailed routing stalls at the decoder
-    by cache 0's north-west corner (1,593 markers after pass 12, 25 min a
-    pass). Thinning the decoder at that corner alone, keeping the column's
-    width, is not yet tried.
-  - The loop engine's stack flags (`u_engine/last_q`, `at_end_q`): a loop
-    with about 10.7 ns of logic cells at ss on its worst path, which
-    misses setup by 1.15 ns on global routes after repair in run lag-5,
-    and by 0.45 ns at the clock tree on placement estimates with the
-    platform's wire RC. The RTL of that unit is unchanged since run
-    closure-11, which met setup by 0.066 ns on another placement.
+  been routed clean or signed off. What is left:
+  - The decoder's wiring: at a placement density of 0.50 or 0.55 global
+    routing keeps 7 to 10 overflows (runs lag-3 and lag-4, a trial in
+    lag-5's record); at 0.60 it ends clean or nearly so, but detailed
+    routing leaves markers where the decoder's wiring is densest. In
+    lag-5 that was cache 0's north-west corner; with the cells there
+    padded and less routing given there (run lag-6) it moved about 150 um
+    north, to a square where the cells fill 28% of the area, and detailed
+    routing ended with 118 markers. Holding back more of met1 and met2 across
+    the core gave 1,567 overflows (trial V2 in lag-6's record). A
+    reduction of routing resources that follows the decoder's own area,
+    or a lower density for the decoder's cells alone, is not yet tried.
+  - Placement repeats exactly but moves whole units for small changes:
+    lag-6's engine change put the stream FIFO's logic along the north
+    strip as far as cache 1, and its window and decoder paths now lead
+    the setup misses (-0.667 ns after repair, 846 endpoints).
+  - The routed database of lag-6 has had no ECO round, no sign-off and no
+    own checks.
 
   Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
-  those of lag-5 and lag-3 before detailed routing or their ECO rounds, of
+  those of lag-6, lag-5 and lag-3 before or without their ECO rounds, of
   the 64-entry runs or of closure-11, and each row says which.
 - Utilization at the floorplan is 49.2% against the specification's aim of
   46%, since the outline goal holds the die. The floorplan checks
