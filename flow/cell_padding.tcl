@@ -54,4 +54,6 @@ proc pvd_pad_cache_corner { sites } {
   }
   utl::info FLW 915 "$padded cells at the cache corner padded by $sites sites."
 }
-pvd_pad_cache_corner 1
+if { ![info exists ::pvd_routed_database] } {
+  pvd_pad_cache_corner 1
+}
