@@ -1,5 +1,12 @@
 # ECO procedures shared by the repair and report sessions
 
+# No padding at the cache corner on the routed database (cell_padding.tcl,
+# which pre_global_route.tcl sources): its cells were legalized before
+# routing, and padding them again failed the placement checks after the
+# round's legalizations (run lag-6: DPL-0033 with 57 padding faults in the
+# repair session and 103 in the routing session).
+set ::pvd_routed_database 1
+
 proc eco_read_db { path } {
   if { ![file exists $path] } {
     utl::error FLW 960 "ECO input $path does not exist"

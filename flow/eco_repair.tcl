@@ -22,10 +22,6 @@ eco_report_slack $mode/before
 
 # Incremental global routing around the changes
 remove_fillers
-# No padding at the cache corner on the routed database: its cells were
-# legalized before routing, and padding them now failed the placement check
-# after the round's legalization (run lag-6: DPL-0033, 57 padding faults).
-set ::pvd_routed_database 1
 source $::env(PVD_FLOW)/pre_global_route.tcl
 global_route -start_incremental
 

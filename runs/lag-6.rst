@@ -171,9 +171,27 @@ same 100 um square, on decoder nets in 94 of their 109 net references:
 database; cells in orange and blue, markers in red.)
 
 The routing stage wrote its routed and filled databases. The ECO round
-that ``make signoff`` runs next had started when the run was stopped, so
-there is no ECO, no sign-off run and no own check of this layout; its
-antennas, extracted timing, DRC and LVS are not known.
+that ``make signoff`` runs next stopped in its functional session on
+DPL-0033: the placement check after the round's legalization found 57
+padding faults, since the session padded the corner's cells again on the
+filled, routed database. Commit dfdbbf7 applies that padding only before
+routing. The round was then started again on the same database with
+``scripts/eco_round.sh`` and the scripts of dfdbbf7 (one round, 12
+threads; ``make eco`` would have redone placement, since
+``flow/cell_padding.tcl`` is an input of that stage). Its functional
+session passed the placement check and reported:
+
+.. code-block:: text
+
+   functional setup at ss after the shift repair: 0.028 ns (-0.063 ns after the functional repair)
+
+Its routing session then ended its detailed routing with no marker (105,
+61, 58, 27, 27 and 0 after its passes), placed 96 diodes at 45 pins over
+the antenna ratio and stopped on DPL-0033 again, with 103 padding faults:
+that session sources the same scripts. The flag that keeps the padding off
+the routed database now sits in ``flow/eco_procs.tcl``, which every ECO
+session reads (commit after dfdbbf7); the round was not run again with it,
+since it could not end before the session's time ran out.
 
 Trial V2: more of met1 and met2 held back from global routing
 -------------------------------------------------------------
@@ -201,4 +219,5 @@ Left open
   on the decoder's ``parsed`` registers and the stream FIFO's window
   (846 endpoints, -0.667 ns), after global placement put the stream
   FIFO's logic along the north strip.
-* The routed database had no ECO round and no sign-off.
+* The ECO round's routing, sign-off in both modes and the own checks of
+  this layout were not reached (the ECO round stopped twice on its own placement checks, as above).

@@ -76,3 +76,5 @@ ci-22,ci,-,-,-,-,-,-,".ci/run on 0d38b00, passed in 801 s (make ci 13 min 18 s)"
 lag-6-t1,3_3_place_gp,-,-,-,-,not routed,-,"trial with the RTL and flow of d67a0a4 and a 40% placement blockage at cache 0's NW corner; lane buffers left their strip; stopped after global placement"
 lag-6,5_2_route,-0.667,-58.9,+0.038,5,"118 after 20 passes",-,"RTL 5bbcbdf (engine restructure), flow d8bd454 (corner padding, GRT reduction at the corner); CTS -0.366 ns; after the repair before detailed routing (FLW-0992), decoder parsed; no ECO or sign-off"
 lag-6-v2,5_1_grt,-,-,-,1567,not routed,-,"trial on lag-6's CTS database with met1 and met2 layer adjustment 0.40 in place of 0.20; 8.78 m"
+lag-6-eco,5_4_eco,-0.063,-,-,-,"0 after the ECO route, then stopped",-,"one ECO round on lag-6's routed database with the scripts of dfdbbf7: functional repair -0.063 ns, 0.028 ns after the shift repair (round's own report); routing session ended 0 markers, 96 diodes, then DPL-0033 (103 padding faults); no completed round"
+ci-23,ci,-,-,-,-,-,-,".ci/run on c63c6a1, passed (make ci 18 min 20 s, beside lag-6's ECO round)"

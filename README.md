@@ -57,8 +57,12 @@ ends at **-0.667 ns** on 846 endpoints, worst on the decoder's `parsed`
 registers, and the engine's stack flags miss by 0.37 ns at most on the
 saved global routes. Detailed routing ended its 20 passes with **118
 markers** by the router's count (60 in its final report), most of them in one 100 um square of decoder wiring about 150 um
-north of cache 0's corner, where the cells fill only 28% of the area. The
-ECO round and sign-off were not reached in the time of the run. Placement regions that
+north of cache 0's corner, where the cells fill only 28% of the area. Its ECO
+round stopped on its own placement checks, which the corner padding broke
+on the routed database (now mended in the ECO scripts), after its
+repair had reached -0.063 ns at ss on the round's own report and its
+routing had ended with no marker; no round was completed and there is no
+sign-off of this layout. Placement regions that
 would hold each lane beside its pins stop the global placer (GPL-0305),
 which counts the soft blockages' area into every region. Runs pacing-1 and
 pacing-2 laid out the 64-entry RTL and missed setup by 0.7 ns routed and
@@ -143,8 +147,9 @@ freeze (unchanged from ab6453e to d67a0a4), register for register.
     lag-6's engine change put the stream FIFO's logic along the north
     strip as far as cache 1, and its window and decoder paths now lead
     the setup misses (-0.667 ns after repair, 846 endpoints).
-  - The routed database of lag-6 has had no ECO round, no sign-off and no
-    own checks.
+  - The routed database of lag-6 has had no completed ECO round, no
+    sign-off and no own checks. The ECO scripts no longer pad the cache
+    corner on a routed database; that mend has not yet run a round.
 
   Until a run of this RTL ends SIGNOFF PASS, the layout figures above are
   those of lag-6, lag-5 and lag-3 before or without their ECO rounds, of
