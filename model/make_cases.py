@@ -576,6 +576,62 @@ def dr1_restart_reads(vectors):
     return program
 
 
+def loop_total(program):
+    return sum(1 + loop_total(item[2]) for item in program if model.is_loop(item))
+
+
+def queue_refill(vectors):
+    # A literal and five repeats after each block let the queue fill again
+    # for the next block's loop-begins. With four, dr1_pushed_lasts ends in
+    # CAUSE 6.
+    return [vectors.one(), ("repeat", 5)]
+
+
+def dr1_pushed_ends(vectors):
+    # Each level from 0 to 6 jumps back after its saved copy is loaded, and
+    # the loops that share its first line are pushed again from that copy.
+    # The innermost of them, at every level above the jumping one, has a
+    # count of 2 and ends on its first line or on the next, so its end flag
+    # decides whether it jumps on the first line.
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    for level in range(model.STACK_DEPTH - 1):
+        blocks = []
+        for inner in range(level + 1, model.STACK_DEPTH):
+            counts = [1] * (inner - level - 1) + [2]
+            for body in ([v()], [v(), v()]):
+                blocks += [("loop", 2, [nest(counts, body), v(), ("repeat", 1)]), *queue_refill(vectors)]
+        program += stair(vectors, level, blocks) + [v(), ("repeat", 2)]
+    return program
+
+
+def dr1_pushed_lasts(vectors):
+    # Each level from 0 to 6 jumps back with every level above it pushed
+    # again, all with a count of 1, so a wrong last flag makes one of them
+    # jump. A body of two lines jumps back before the level's saved copy is
+    # loaded, and one of three after it. Blocks of both follow, with a
+    # one-line loop in between where neither would reach a new queue slot,
+    # until the pushed loops have taken every slot in both.
+    v = vectors.one
+    program = [v(), v(), ("repeat", 3)]
+    for level in range(model.STACK_DEPTH - 1):
+        blocks = []
+        wanted = {(tail, slot) for tail in (0, 1) for slot in range(model.QUEUE_DEPTH)}
+        while wanted:
+            number = loop_total(program) + level + loop_total(blocks)
+            slots = {(number + 1 + pushed) % model.QUEUE_DEPTH for pushed in range(model.STACK_DEPTH - 1 - level)}
+            gains = {tail: len({(tail, slot) for slot in slots} & wanted) for tail in (0, 1)}
+            tail = max(gains, key=gains.get)
+            if gains[tail] == 0:
+                blocks += [("loop", 2, [v()]), *queue_refill(vectors)]
+                continue
+            body = [nest([1] * (model.STACK_DEPTH - 1 - level), [v()]), v(), *[("repeat", 1)] * tail]
+            blocks += [("loop", 2, body), *queue_refill(vectors)]
+            wanted -= {(tail, slot) for slot in slots}
+        program += stair(vectors, level, blocks) + [v(), ("repeat", 2)]
+    return program
+
+
 def shared_start_blocks(vectors, blocks):
     # Groups of two or three loop-begins, most on a REPEAT, so that PAD
     # tokens can move the last begin anywhere up to unit 18 of the window.
@@ -728,6 +784,8 @@ def build_cases(depth):
         legal("dr3_group_edges", dr3_group_edges(vectors("dr3_group_edges")), depth, start_line=200),
         legal("dr1_level_jumps", dr1_level_jumps(vectors("dr1_level_jumps")), depth, start_line=40),
         legal("dr1_restart_reads", dr1_restart_reads(vectors("dr1_restart_reads")), depth),
+        legal("dr1_pushed_ends", dr1_pushed_ends(vectors("dr1_pushed_ends")), depth),
+        legal("dr1_pushed_lasts", dr1_pushed_lasts(vectors("dr1_pushed_lasts")), depth),
         legal("literal_runs", literal_runs(vectors("literal_runs")), depth),
         legal("long_2to1", long_2to1(vectors("long_2to1")), depth),
     ]

@@ -268,7 +268,7 @@ def test_all_cases_written():
             problems = model.check_case(Path(folder) / case.name)[0]
             assert problems == [], (case.name, problems)
             names.add(case.name)
-    assert len(names) == 52
+    assert len(names) == 54
 
 
 def main():

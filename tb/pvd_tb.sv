@@ -1436,8 +1436,8 @@ module pvd_tb;
         string names [$];
         names = '{"dr1_shared_start", "dr1_shared_end", "dr1_siblings", "dr1_eight_deep", "dr1_body_lengths",
                   "dr1_counts", "dr1_stale", "dr1_queue", "dr1_early_jumps", "dr1_passed_copies",
-                  "dr3_loop_tokens", "dr3_group_edges", "dr1_level_jumps", "dr1_restart_reads", "dr8_body_511",
-                  "dr8_body_512"};
+                  "dr3_loop_tokens", "dr3_group_edges", "dr1_level_jumps", "dr1_restart_reads", "dr1_pushed_ends",
+                  "dr1_pushed_lasts", "dr8_body_511", "dr8_body_512"};
         idle_permille = 10;
         run_case_list(names);
         $display("covered: %0d loop cases, every vector compared, no strobe hole", names.size());
