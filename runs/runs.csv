@@ -78,3 +78,5 @@ lag-6,5_2_route,-0.667,-58.9,+0.038,5,"118 after 20 passes",-,"RTL 5bbcbdf (engi
 lag-6-v2,5_1_grt,-,-,-,1567,not routed,-,"trial on lag-6's CTS database with met1 and met2 layer adjustment 0.40 in place of 0.20; 8.78 m"
 lag-6-eco,5_4_eco,-0.063,-,-,-,"0 after the ECO route, then stopped",-,"one ECO round on lag-6's routed database with the scripts of dfdbbf7: functional repair -0.063 ns, 0.028 ns after the shift repair (round's own report); routing session ended 0 markers, 96 diodes, then DPL-0033 (103 padding faults); no completed round"
 ci-23,ci,-,-,-,-,-,-,".ci/run on c63c6a1, passed (make ci 18 min 20 s, beside lag-6's ECO round)"
+lag-7,6_final,-1.280,-26.18,+0.054,5,"0 (60 before the ECO rounds)",-,"RTL 5bbcbdf, flow 181b115; stages to detailed routing equal to lag-6; ECO round 1 kept (+0.028 ns estimated, -1.280 ns routed), round 2 -1.477 ns not kept; sign-off FAIL on slack, electrical (83 slew pins), clocks (tt slew) and antenna (1 net); DRC and LVS clean; own clock report misses insertion and skew at ss"
+ci-24,ci,-,-,-,-,-,-,".ci/run on 50f0d8a, passed (make ci 22 min 51 s, at low priority beside lag-7's detailed routing)"
