@@ -161,6 +161,11 @@ carries a repair buffer and one of the rounds' diodes. The other slew and
 capacitance misses were not traced. Holding the stream FIFO's
 logic and the decoder together in placement is the next change to try.
 Its effect must be judged at global routing, since a small change moves
-whole units. No hand-off views were built from this layout.
+whole units.
+
+``make handoff`` and ``make handoff-check`` then built the hand-off views
+from this run's final database and sign-off's parasitics. All 850 arcs
+matched the block's own timing within 4 ps at ss, ff and tt, and the GDS
+check passed. ``make handoff-check-fails`` was not run on these views.
 
 

@@ -133,7 +133,8 @@ freeze, register for register.
 - The model follows the engine's descriptor queue cycle by cycle, so the
   random-nest comparison (`make nests`) shows that the two agree, not that
   either is right. The compiler rule is exact only until the first replay.
-- No hand-off views have been built from a layout of the RTL at main.
+- The hand-off views of the RTL at main come from run lag-7's final
+  database, which is not signed off.
 
 ## Releases
 
@@ -235,13 +236,11 @@ clock-to-output. The files go to `build/handoff`:
 `make handoff-check` compares each model with the block's own timing at
 that corner: the setup and hold requirement of every input and the
 clock-to-output of every output against its own clock, within 50 ps or 5%.
-On run closure-11's final database, of the RTL before the buffer mend, all
-850 arcs matched within 6 ps at each corner, and each check failed on its
-bad input (`make handoff-check-fails`). No views have been built from a
-layout of the mended RTL yet. The three models took
-54 to 60 s each, the abstract and netlists 22 s and the checks 58 to 61 s
-a corner (with `BUILD` set to a folder of their own). Release 1.0 shipped
-run closure-5's views.
+The views were last built from run lag-7's final database, which is
+**not signed off** (Status), with sign-off's parasitics of that run. All
+850 arcs matched the block's own timing within 4 ps at each corner. The
+three models took 43 to 48 s each, the abstract and netlists 14 s and the
+checks 44 to 51 s a corner. Release 1.0 shipped run closure-5's views.
 The chip-level notes are in `doc/integration.rst`.
 
 ## Records
