@@ -166,6 +166,7 @@ whole units.
 ``make handoff`` and ``make handoff-check`` then built the hand-off views
 from this run's final database and sign-off's parasitics. All 850 arcs
 matched the block's own timing within 4 ps at ss, ff and tt, and the GDS
-check passed. ``make handoff-check-fails`` was not run on these views.
+check passed. ``make handoff-check-fails`` saw each check fail on its bad
+input.
 
 
