@@ -112,6 +112,10 @@ freeze, register for register.
     the FIFO read channel. The ECO rounds' routing clears the markers.
     A reduction of routing resources that follows the decoder's own area,
     or a lower density for the decoder's cells alone, is not yet tried.
+  - The clock trees at ss. In lag-7 core_clk reaches its latest sink
+    3.847 ns after its pin, with 1.021 ns between its earliest (the stream
+    FIFO's low SRAM) and latest sinks, and lane_clk2 and lane_clk3 exceed
+    their 3.0 ns of insertion. The cause has not been traced.
   - Placement repeats exactly at a fixed thread count, but small changes
     move whole units.
 - Utilization at the floorplan is 49.85% in run lag-7 against the
